@@ -1,0 +1,122 @@
+Chinchilla-MPIC design review
+=============================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second
+time later from the same two documents. Each row below is a case that broke the plan as it stood, the fix that the
+plan or the specification now carries, and the test or run that covers it. Rows R1 to R9 come from the first
+review and S1 to S4 from the second. The last column names what exists now, and says so where it does not exist
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - One 8 um channel carried P0's outputs and P1's inputs, 448 wires against about 385 usable vertical
+       tracks at the spine end, in all six inner channels.
+     - high
+     - Inputs run along the spine and enter each west channel from the spine end, outputs leave each east
+       channel at the outer end for lanes along the north and south edges. Input pins sit in the spine half of
+       the partition's west edge and outputs in the outer half of its east edge. Channels are 10 um, so a cut
+       carries at most 256 wires.
+     - The top's first global route and its congestion map; the floorplan check counts the wires at each
+       channel cut.
+   * - R2
+     - Without a valid input, idle data (zeros decide an inner point with an 8 LSB error) entered the sums,
+       counts, ``loop_pd`` and ``stat_flips``. Holding the pipelines instead broke the fixed latency.
+     - high
+     - ``sym_in_valid`` enters each partition. Valid moves every cycle, data registers load only valid data, the
+       delay line is written every cycle, invalid cycles add nothing, and the top masks ``stat_flips`` with its
+       delayed valid.
+     - Bench runs ``gaps`` (zero and random idle data) and ``half``, compared with the model in every cycle, and
+       the bench's assertion that every accepted cycle leaves exactly 264 cycles later.
+   * - R3
+     - Updating with ``T - (T >>> leak) + (S >>> gain)`` truncated a +3 LSB offset to nothing and stopped
+       +7 LSB at 4.
+     - high
+     - Each entry is kept with 17 fraction bits below the quarter-LSB (the largest leak), updated with rounding
+       and broadcast rounded to 8 bits.
+     - Bench runs ``offsets_min`` and ``offsets_max``; the model's tests of small positive and negative offsets
+       at leak 14 and 17.
+   * - R4
+     - The entry settled at ``S * 2^(leak-gain)``, so it scaled with the lane count and the valid share (3e or
+       6e at 6 lanes, e/2 with half the cycles valid).
+     - medium
+     - Each point also counts its valid symbols, and the update ``T + ((4S - nT) >>> leak)`` settles at the mean
+       error for any count.
+     - Bench run ``half``; the model's tests at 6 lanes and with half the cycles valid.
+   * - R5
+     - After an even number of writes, a symbol reset alone left the symbol side at its defaults with nothing
+       reloaded, while APB read back the written values. An APB reset alone had the mirror fault, and a write
+       during the symbol reset was lost without an error.
+     - high
+     - Each receiver's last-seen flop resets to its synchronized input. The end of a symbol reset makes the APB
+       side send the whole configuration again, an APB reset sends the reset values once, and accesses that
+       need the symbol domain answer PSLVERR during its reset.
+     - Bench runs ``sym_reset``, ``apb_reset`` and ``min_resets``; the model's test of a symbol reset after an
+       odd and an even number of writes.
+   * - R6
+     - An accumulator gated only by decisions was shut at its slot in about 60% of blocks under uniform data,
+       so its word carried several windows and could overflow.
+     - medium
+     - The gate also opens for the accumulator's own slot strobe (and, after S2, during reset).
+     - Bench run ``rare``; the model's test that a rarely used point restarts every block.
+   * - R7
+     - A new entry reached the table copies 10 to 15 cycles after its window closed, so 4 to 6% of every
+       window's symbols met the previous entry.
+     - medium
+     - Windows are 240 cycles with a 16-cycle guard that is not accumulated. The specification fixes the write
+       at ``n_t(b) + 19``, 14 cycles after the window's last accumulation, and every symbol of the window is
+       looked up at ``n_t(b) + 22`` or later.
+     - The model follows the schedule cycle by cycle and every bench run compares with it.
+   * - R8
+     - With the top's tree balanced to the partition clock pins, the partitions' own insertion delay made about
+       600 top-to-partition bits miss hold by 25 to 90 ps.
+     - medium
+     - The top's tree is balanced to the registers: each partition clock pin is driven earlier by that
+       partition's insertion delay from its timing view, at each corner.
+     - Not built yet: flat timing across the hierarchy at SS and FF, and the hold-buffer share at the top,
+       come with the first clock tree of the top.
+   * - R9
+     - The locked cell counts are twice the estimates, so synthesis could reach three times the estimate and
+       still pass the size check.
+     - medium
+     - No change to the limit, because the counts are estimates. The lane parameter is set at the first
+       synthesis to come nearest 26,000 cells, and the outline is held by the utilization check.
+     - The first synthesis counts in the run records; the floorplan check's utilization bar.
+   * - S1
+     - The update error shrinks by ``1 - n/2^leak`` a block. With a quarter of one polarization's symbols on one
+       point (``n`` = 3,840) at leak 10 the factor is -2.75, and the entry oscillates and saturates.
+     - high
+     - ``leak`` is ``14 + leak_sel`` with ``leak_sel`` 0 to 3, so it is never below 14, and ``n`` can reach at
+       most 15,360, below 2^14. The fraction bits are sized for leak 17.
+     - Bench run ``concentrate`` (every symbol on one point); the model's test that the entry settles without
+       overshoot at ``n`` = 15,360.
+   * - S2
+     - Accumulators and table copies restarted only at their slot or on a write, so random power-up sums could
+       reach the table after reset and miscorrect valid symbols for many blocks.
+     - medium
+     - Accumulators, send registers, table copies and each ``Tf`` have a synchronous reset, and their clock
+       gates open during reset.
+     - The model's test with random sums before a symbol reset; bench run ``min_resets``; the sign-off gate
+       simulation from random starts.
+   * - S3
+     - With a pipelined reset tree, the top accepted symbols before the partitions left reset, and the output
+       valid later marked stale data as good.
+     - medium
+     - The input bank's ``run`` flag accepts the first cycle at ``r0 + 4``, whose symbols reach the partitions
+       as they leave reset. The interface gives the first accepted cycle.
+     - The bench's assertion that only accepted cycles are marked valid, in every run that releases a reset in
+       traffic; the model's test of cycles offered before ``n_run``.
+   * - S4
+     - The top's IR analysis had no load for the eight partitions, so a mesh far too weak for 48 SRAMs and
+       208,000 partition cells would pass its 2.25%.
+     - medium
+     - The top's sign-off configuration gives each partition its power: 18 mW for its SRAMs (estimate) plus its
+       logic and clock power from the sustained workload.
+     - Not built yet: the top's IR analysis comes with the first routed top.

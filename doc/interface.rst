@@ -1,0 +1,156 @@
+Chinchilla-MPIC interface
+=========================
+
+This is what the equalizer, the demapper, software and chip integration see of Chinchilla-MPIC. Formats, latencies
+and the timing of every internal step are in *Chinchilla-MPIC specification*. Widths are for ``LANES = 8``.
+
+Top ports
+---------
+
+=================== ===== ======= ====== ===================================================================
+port                dir   width   edge   function
+=================== ===== ======= ====== ===================================================================
+``clk_sym``         in    1       north  symbol clock, 1.0 GHz
+``rst_sym_n``       in    1       north  symbol-domain reset, active low, asynchronous assertion
+``sym_in_valid``    in    1       west   the whole cycle of ``sym_in_x`` and ``sym_in_y`` is valid
+``sym_in_x``        in    768     west   64 X symbols, 12 bits each
+``sym_in_y``        in    768     west   64 Y symbols, 12 bits each
+``sym_out_valid``   out   1       east   ``sym_in_valid`` of 264 cycles earlier
+``sym_out_x``       out   1024    east   64 X output lanes, 16 bits each
+``sym_out_y``       out   1024    east   64 Y output lanes, 16 bits each
+``apb_pclk``        in    1       north  APB clock, 100 MHz, asynchronous to ``clk_sym``
+``apb_presetn``     in    1       north  APB-domain reset, active low, asynchronous assertion
+``apb_psel``        in    1       north  APB3 select
+``apb_penable``     in    1       north  APB3 enable
+``apb_pwrite``      in    1       north  APB3 write
+``apb_paddr``       in    12      north  byte address; bits 1:0 are ignored
+``apb_pwdata``      in    32      north  write data
+``apb_prdata``      out   32      north  read data, valid in the access phase
+``apb_pready``      out   1       north  always 1 (no wait states)
+``apb_pslverr``     out   1       north  error response, valid in the access phase
+``test_mode``       in    1       north  0 in function, 1 in scan test
+``scan_en``         in    1       north  scan shift enable
+``scan_in``         in    17      north  chain inputs; 0 to 15 on ``clk_sym``, 16 on ``apb_pclk``
+``scan_out``        out   17      north  chain outputs
+=================== ===== ======= ====== ===================================================================
+
+``sym_in_valid`` qualifies a whole cycle of both polarizations. Input data in invalid cycles is ignored.
+``sym_out_x`` and ``sym_out_y`` change only in cycles in which ``sym_out_valid`` is 1 and hold the last valid
+cycle's lanes otherwise. In ``func`` mode ``test_mode`` and ``scan_en`` must be 0, and ``scan_out`` is then
+undefined.
+
+The first cycle accepted after ``rst_sym_n`` rises is the one sampled at the fifth rising edge of ``clk_sym`` at
+which ``rst_sym_n`` is high (``n_run`` in the specification). Cycles offered earlier are discarded and never
+marked valid at the output, so the equalizer may drive traffic through the reset.
+
+Partition ports (``mpic_part``)
+-------------------------------
+
+The partition is placed as eight copies. Every input is registered next to its pin, and every output comes from a
+register. The pin edges are those of the copies in the north row, whose spine edge is south.
+
+=================== ===== ======= ==================== ======================================================
+port                dir   width   edge                 function
+=================== ===== ======= ==================== ======================================================
+``clk_sym``         in    1       south, centre        symbol clock
+``rst_sym_n``       in    1       south                synchronous reset from the top's reset tree
+``sym_in_valid``    in    1       west, south half     valid of the cycle
+``sym_in_x``        in    96      west, south half     ``LANES`` X symbols
+``sym_in_y``        in    96      west, south half     ``LANES`` Y symbols
+``sym_out_x``       out   128     east, north half     ``LANES`` X output lanes
+``sym_out_y``       out   128     east, north half     ``LANES`` Y output lanes
+``blk_start``       in    1       south                phase 0 of the block, beside the symbols of that cycle
+``loop_pd``         out   13      south                sum of the partition's phase errors
+``loop_cos``        in    8       south                rotator cosine, unity at 64
+``loop_sin``        in    8       south                rotator sine
+``acc_data``        out   12      south                point sums, four words in each entry's slot
+``tbl_wr_en``       in    1       south                table write strobe
+``tbl_wr_index``    in    5       south                entry index ``16 * pol + point``
+``tbl_wr_i``        in    8       south                entry I, quarter-LSB
+``tbl_wr_q``        in    8       south                entry Q, quarter-LSB
+``cfg_cancel_en``   in    1       south                subtract the entries
+``cfg_acc_en``      in    1       south                accumulate errors
+``stat_flips``      out   5       south                lanes whose second decision differs from the first
+``test_mode``       in    1       south                scan test
+``scan_en``         in    1       south                scan shift enable
+``scan_in``         in    16      south                chain inputs
+``scan_out``        out   16      south                chain outputs
+=================== ===== ======= ==================== ======================================================
+
+A table write takes effect in the partition's copy two edges after the top's broadcast register drives it, and a
+lookup of that entry in the cycle of the write still takes the old entry.
+
+APB registers
+-------------
+
+Every register is 32 bits at a word address. Unused bits read as 0, and writes to them are ignored. ``apb_pready``
+is always 1, so every access takes the two cycles of APB3.
+
+========= ============== ====== ==================================================================
+address   name           access fields
+========= ============== ====== ==================================================================
+0x000     ID             RO     ``0x4D504900 + LANES``
+0x004     CTRL           RW     [0] ``cancel_en`` (1), [1] ``acc_en`` (1), [2] ``loop_en`` (1)
+0x008     LOOP           RW     [3:0] ``kp`` (4), [11:8] ``ki`` (12)
+0x00C     EST            RW     [1:0] ``leak_sel`` (0); the leak is ``14 + leak_sel``
+0x010     STATUS         RO     [0] ``sym_reset``, [1] ``cfg_pending``, [2] ``snap_valid``
+0x020     VALID_COUNT    RO     snapshot of ``valid_count``
+0x024     FLIP_COUNT     RO     snapshot of ``flip_count``
+0x028     BLOCK_COUNT    RO     snapshot of ``block_count``
+0x02C     PHASE          RO     [23:0] snapshot of ``phi``
+0x030     FREQ           RO     [23:0] snapshot of ``nu``
+========= ============== ====== ==================================================================
+
+Reset values are in parentheses. STATUS bits:
+
+* ``sym_reset`` is the APB side's synchronized copy of the symbol domain's busy flag. It is 1 from two or three
+  APB cycles after ``rst_sym_n`` falls until two or three APB cycles after the first cycle is accepted.
+* ``cfg_pending`` is 1 while a configuration transfer is pending or in flight, that is while ``pend`` is set or the
+  synchronized acknowledge differs from ``req``. Once it reads 0 after a write, the symbol domain runs with the
+  written values.
+* ``snap_valid`` is 1 once a snapshot has arrived since the APB reset.
+
+Responses
+~~~~~~~~~
+
+============================================================== ==========================================
+access                                                         response
+============================================================== ==========================================
+read of ID, CTRL, LOOP, EST or STATUS                          the value, no error
+read of a snapshot register, ``sym_reset`` 0                   the last complete snapshot, no error
+read of a snapshot register, ``sym_reset`` 1                   PSLVERR, read data 0
+write of CTRL, LOOP or EST, ``sym_reset`` 0                    written, a transfer is made pending
+write of CTRL, LOOP or EST, ``sym_reset`` 1                    PSLVERR, nothing changes
+write of ID, STATUS or a snapshot register                     PSLVERR, nothing changes
+read or write of any other address                             PSLVERR, read data 0, nothing changes
+============================================================== ==========================================
+
+Accesses that meet
+~~~~~~~~~~~~~~~~~~
+
+A write while a configuration transfer is in flight. The write lands in the APB register at once and reads back
+at once. The transfer in flight completes with the older values, and the write's values follow in the next
+transfer, so the symbol domain always ends with the last values written. Several writes during one transfer
+collapse into one later transfer.
+
+A write in the APB cycle in which a transfer starts. The transfer carries the values from before the write, and
+``pend`` stays set, so the write's values follow.
+
+A status read while the counters move. The read returns the snapshot registers, which change only when a whole
+snapshot lands at an APB edge. All five snapshot registers come from the same ``clk_sym`` edge, the start of a
+block. A read in the access cycle of a snapshot landing returns the older snapshot.
+
+A table write to an entry that a lane looks up in the same cycle. The lookup takes the old entry and the next
+cycle's lookup the new one. The specification gives the edge of every write, so which symbols see which entry is
+fixed.
+
+An access while the symbol domain is in reset. Accesses that need the symbol domain (configuration writes and
+snapshot reads) answer PSLVERR while ``sym_reset`` is 1 and change nothing. The APB registers keep their values
+through a symbol reset, and are sent again once it ends. Reads of ID, CTRL, LOOP, EST and STATUS answer normally.
+
+An access while the APB domain is in reset. The APB side ignores the bus until ``apb_presetn`` has left its
+synchronizer, and ``apb_pslverr`` and ``apb_prdata`` are 0 meanwhile. The first access after the reset is
+answered normally.
+
+Both resets at once. The configuration transfer after them carries the reset values. Writes are refused with
+PSLVERR until the symbol reset has ended.

@@ -1,0 +1,467 @@
+Chinchilla-MPIC specification
+=============================
+
+Chinchilla-MPIC cancels multipath interference on a dual-polarization DP-16QAM line. Every cycle of ``clk_sym``
+(1.0 GHz) it takes 64 symbols of each polarization (X and Y) from the equalizer, removes the residual carrier
+phase with one joint phase loop, decides each symbol, subtracts a per-point interference estimate that is learned
+over 256-cycle blocks, decides again, and hands the corrected symbols with their new decisions to the demapper at a
+fixed latency. There is no backpressure in either direction.
+
+The work is split into eight copies of one hardened partition (``mpic_part``) and a top level (``mpic_top``).
+Each partition owns ``LANES`` lanes of each polarization: it rotates, decides, accumulates errors per point and
+delays one block of symbols in six SRAMs. The top owns the input and output register banks, the joint phase loop,
+the table estimator, the APB3 register file and the status counters.
+
+This document is exact about formats and cycles, because the reference model (``model/``) and the testbench
+(``tb/``) are written from it. The APB registers and every port are listed in *Chinchilla-MPIC interface*.
+
+Size parameter
+--------------
+
+``LANES`` is the number of lanes of each polarization in one partition. It is 8 and may be set from 6 to 8, in
+which case the line rate is ``16 * LANES`` symbols of each polarization per ns (48 GBd at 6). The parameter has the
+same default in ``mpic_part`` and ``mpic_top``, and the top instantiates the partition without an override. All
+widths below are written for ``LANES = 8``.
+
+========================== ============================ ==========
+quantity                   formula                      LANES = 8
+========================== ============================ ==========
+lanes per polarization     ``N = 8 * LANES``            64
+partition lanes in total   ``2 * LANES``                16
+top symbol input bus       ``12 * N`` per polarization  768
+top symbol output bus      ``16 * N`` per polarization  1024
+delay-line word            ``24 * LANES`` of 192 bits   192
+========================== ============================ ==========
+
+Data formats
+------------
+
+A symbol is 12 bits: I in bits 11:6 and Q in bits 5:0, each a 6-bit two's complement number (-32 to 31). The
+nominal 16QAM levels are -24, -8, +8 and +24.
+
+The slicer maps a 6-bit value ``v`` to a level index ``idx(v) = {~v[5], v[4]}``, that is 0 for -32..-17, 1 for
+-16..-1, 2 for 0..15 and 3 for 16..31. The level of index ``i`` is ``lvl(i) = 16 * i - 24``. A decided point is
+4 bits, ``{idx(I), idx(Q)}``, so point 0 is (-24, -24) and point 15 is (+24, +24).
+
+The decision error of one component is ``v - lvl(idx(v))``. It always lies in -8..+7 and is carried as a 4-bit
+two's complement number.
+
+An output lane is 16 bits: corrected I in bits 15:10, corrected Q in 9:4 and the new decision in 3:0.
+
+Lane ``k`` of a bus of ``W``-bit lanes sits in bits ``[W*k+W-1 : W*k]``. Partition ``p`` takes lanes
+``LANES*p`` to ``LANES*p + LANES - 1`` of both polarizations. P0 to P3 form the north row from west to east and
+P4 to P7 the south row.
+
+Table entries are signed 8-bit numbers in quarter-LSB units (-128 to 127, that is -32 to +31.75 LSB). Entry
+index ``t`` is ``16 * pol + point``, with ``pol`` 0 for X and 1 for Y.
+
+Notation
+--------
+
+Edge ``m`` is the m-th rising edge of ``clk_sym``. "Register R at ``m``" is the value that R holds after edge
+``m``. A symbol cycle is named by the edge ``n`` at which the top's input bank samples ``sym_in_*``. Every
+pipeline step below is given as the edge, counted from ``n``, at which a register takes the value.
+
+``sat6(x)`` clamps to -32..31, ``sat8(x)`` to -128..127. ``a >>> b`` is an arithmetic shift right, which rounds
+toward minus infinity. Rounding is always done by adding half an output LSB and then shifting.
+
+Symbol path and latency
+-----------------------
+
+The latency from ``sym_in_*`` to ``sym_out_*`` is exactly 264 cycles: the symbol sampled at edge ``n`` is on
+``sym_out_x`` and ``sym_out_y`` after edge ``n + 264``, and ``sym_out_valid`` at ``n + 264`` equals the accepted
+valid of cycle ``n``.
+
+============ ============== ===============================================================================
+edge         level          register and function
+============ ============== ===============================================================================
+n            top            input bank: ``valid = sym_in_valid & run``; symbols loaded only when valid
+n + 1        partition      input register: valid always, symbols only when the valid being loaded is 1
+n + 2        partition      products ``xI*c``, ``xQ*s``, ``xI*s``, ``xQ*c`` per lane (gated by valid)
+n + 3        partition      rotated symbol ``y`` (gated by valid)
+n + 4        partition      decision, errors, phase error; write register of the bank written at ``n + 5``
+n + 5        partition      per-point sums and counts; phase partial sums; SRAM write
+n + 6        partition      ``loop_pd``; point accumulators updated
+n + 260      partition      SRAM read of the word written at ``n + 5``
+n + 261      partition      delay register ``D0``: ``y`` of cycle ``n``
+n + 262      partition      lookup register ``D1``: ``y``, first decision ``p1``, table entry
+n + 263      partition      output register ``D2``: corrected symbol and new decision (``sym_out_*`` pins)
+n + 264      partition      ``stat_flips``
+n + 264      top            output bank: ``sym_out_valid``; symbols loaded only when that valid is 1
+============ ============== ===============================================================================
+
+The valid bit moves through the input stages every cycle, and the data registers of a stage load only when the
+valid that is loaded beside them is 1. Otherwise they keep their old value. The delay line is written every cycle,
+and the output side from ``D0`` to ``D2`` runs every cycle, so an invalid cycle carries stale data at a fixed
+latency. The output bank at the top loads only in valid cycles, so ``sym_out_x`` and ``sym_out_y`` hold the last
+valid cycle's symbols while ``sym_out_valid`` is 0.
+
+Rotator
+~~~~~~~
+
+Each lane rotates its symbol ``x`` by the loop's correction ``(c, s)``, two signed 8-bit numbers with unity at 64:
+
+.. code-block:: text
+
+   yI = sat6((xI*c - xQ*s + 32) >>> 6)
+   yQ = sat6((xI*s + xQ*c + 32) >>> 6)
+
+The four products are registered at ``n + 2`` (each fits 13 bits) and ``y`` at ``n + 3``. The coefficients used
+for cycle ``n`` are those that the coefficient registers hold at ``n + 1``. With ``(c, s) = (64, 0)`` the rotator
+passes ``x`` unchanged.
+
+Decision and phase detector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``n + 4`` each lane registers its point ``p = {idx(yI), idx(yQ)}``, its errors ``eI = yI - lvl(idx(yI))`` and
+``eQ``, and its phase error
+
+.. code-block:: text
+
+   pe = yQ * (lvl(idx(yI)) / 8) - yI * (lvl(idx(yQ)) / 8)      (0 when the cycle is invalid)
+
+``lvl / 8`` is one of -3, -1, 1 and 3, so ``pe`` lies in -192..192 and fits 9 bits. ``pe`` is the imaginary part
+of ``y`` times the conjugate of the decided point, divided by 8, and is positive when ``y`` lies
+counter-clockwise of its point.
+
+At ``n + 5`` the ``2 * LANES`` phase errors are added in partial sums, and at ``n + 6`` the partition's total
+leaves on ``loop_pd`` (13 bits, within -3072..3072). An invalid cycle adds nothing.
+
+Delay line
+~~~~~~~~~~
+
+The delay line holds one 256-cycle block in six ``fakeregfile_128x64`` two-port macros, grouped as bank A (three
+macros) and bank B (three macros). A word is ``{y of the Y lanes, y of the X lanes}``: X lane ``k`` in bits
+``[12k+11:12k]`` and Y lane ``k`` in bits ``[12*LANES + 12k + 11 : 12*LANES + 12k]``. Macro ``m`` of a bank holds
+word bits ``[64m+63:64m]``. With ``LANES`` below 8 the upper bits are written as 0 and never read.
+
+A free-running 8-bit count ``w`` steps every cycle. At SRAM write edge ``n + 5`` the bank ``w[0]`` (0 is A) is
+written at address ``w[7:1]``, and the other bank is read. Bank A is written only at even counts and read only at
+odd ones, so no macro is read and written at one edge. The word written at ``n + 5`` is read at ``n + 260`` and
+registered in ``D0`` at ``n + 261``. Each bank has its own write register, loaded at ``n + 4`` from ``y`` only in
+the cycles in which that bank is written next. All SRAM inputs come straight from registers.
+
+In ``shift`` mode (``scan_en`` high) every SRAM write and read enable is held off.
+
+Output side
+~~~~~~~~~~~
+
+At ``n + 262`` each lane registers its delayed ``y``, the first decision ``p1 = {idx(yI), idx(yQ)}`` and the table
+entry ``(TI, TQ) = table[16 * pol + p1]`` from the partition's own copy, or ``(0, 0)`` when ``cfg_cancel_en`` is
+0. At ``n + 263`` it registers
+
+.. code-block:: text
+
+   zI = sat6((4*yI - TI + 2) >>> 2)
+   zQ = sat6((4*yQ - TQ + 2) >>> 2)
+   p2 = {idx(zI), idx(zQ)}
+
+and drives ``{zI, zQ, p2}`` on its output lane. At ``n + 264`` the partition drives ``stat_flips``, the number of
+its ``2 * LANES`` lanes whose ``p2`` differs from ``p1``, for every cycle, valid or not. A table copy that is
+written at edge ``m`` is first seen by the lookup register at ``m + 1``, so a lookup in the same cycle as a write
+to its entry takes the old entry.
+
+Block timing
+------------
+
+Cycles are counted in blocks of 256. Each symbol cycle ``n`` has a block phase ``beta(n)`` in 0..255, with
+``beta(n + 1) = beta(n) + 1`` modulo 256. The first cycle that the input bank accepts after ``rst_sym_n`` ends,
+``n_run`` (see *Resets*), has phase 0, and blocks are numbered from 0 there. The top drives ``blk_start`` so that
+the partition's input register holds 1 exactly at the edges ``n + 1`` with ``beta(n) = 0``, beside the symbols of
+that cycle.
+
+Each of the 32 table entries ``t`` has a slot, the eight phases ``8t`` to ``8t + 7``. Entry ``t``'s window in
+block ``b`` is the 240 cycles before its slot, from phase ``8t + 16`` of block ``b - 1`` to phase ``8t - 1`` of
+block ``b``. The 16 phases ``8t`` to ``8t + 15`` are the guard, in which nothing is accumulated for ``t``.
+``n_t(b)`` denotes the cycle of phase ``8t`` in block ``b``, that is ``n_run + 256*b + 8t``.
+
+Point accumulators
+------------------
+
+Each partition has, for each entry ``t``, an I sum and a Q sum of the errors of its own lanes of that
+polarization that decided point ``t mod 16`` in valid cycles (16 bits each, two's complement) and a count of those
+symbols (11 bits). At ``n + 5`` the partition registers, per entry, the sums of ``eI`` and ``eQ`` and the count of
+the cycle's matching valid lanes. At ``n + 6`` each accumulator ``t`` is updated from the phase of cycle ``n``:
+
+============================================ =====================================================================
+condition                                    action
+============================================ =====================================================================
+``beta(n) = 8t``                             the three words move to the send register, and the accumulator is 0
+``beta(n)`` in the guard (``8t+1..8t+15``)   no change (the accumulator stays 0)
+otherwise, with ``cfg_acc_en`` 1             the cycle's sums and count are added
+otherwise                                    no change
+============================================ =====================================================================
+
+A full window holds at most ``240 * LANES`` symbols with errors of at most 8 in magnitude, so ``|S| <= 15,360``
+and the count is at most 1,920. Neither word can overflow, so no saturation is built. The clock gate of an
+accumulator opens for a valid matching lane outside the guard, for its slot strobe and during reset.
+
+The send register leaves on ``acc_data`` as four 12-bit words. With ``A = {5'b0, count[10:0], SQ[15:0],
+SI[15:0]}`` (48 bits), the partition drives word ``j`` (``A[12j+11:12j]``) at edge ``n_t(b) + 7 + j`` for
+``j = 0..3``. In the other four cycles of each slot ``acc_data`` is 0.
+
+Joint phase loop
+----------------
+
+The loop keeps a phase ``phi`` and a frequency ``nu``, each 24 bits, with a full turn at 2^24, and the gains
+``kp`` and ``ki`` (0..15) and ``loop_en`` of the configuration.
+
+============ ============ ===============================================================================
+edge         level        register and function
+============ ============ ===============================================================================
+n + 6        partition    ``loop_pd`` of cycle ``n``
+n + 7        top          capture of the eight ``loop_pd``
+n + 8        top          merge ``E``, the sum of the eight (16 bits)
+n + 9        top          gains ``prop = (E * 64) >>> kp`` and ``integ = (E * 64) >>> ki`` (24 bits)
+n + 10       top          accumulate: ``nu' = nu - integ`` and ``phi' = phi + nu - prop``, modulo 2^24
+n + 11       top          ``(c, s)`` from the table below, indexed by ``phi[23:16]``
+n + 12       top          broadcast register beside each pair of partitions
+n + 13       partition    ``loop_cos``, ``loop_sin`` input register
+n + 14       partition    rotator coefficient registers
+============ ============ ===============================================================================
+
+The accumulate step is one cycle: ``phi`` and ``nu`` are updated together from their old values. When
+``loop_en`` is 0 both hold. A symbol that enters the rotator's input register at ``n + 1`` therefore moves every
+rotator's coefficients at ``n + 14``, 13 cycles later against the requirement of 18, and the first symbol rotated
+by the new coefficients is the one sampled at ``n + 13``. The five spare cycles are kept for wire stages that the
+layout may prove necessary. Equivalently, the coefficients used for cycle ``n`` are ``cs(phi at n - 3)``.
+
+Every register of the loop, in both levels, is reset to zero, and the cosine and sine registers to ``(64, 0)``,
+so the loop starts from no correction.
+
+The cosine and sine are read from a quarter-wave table ``Q[m] = round(64 * sin(2*pi*m/256))`` for ``m = 0..64``,
+rounded half away from zero:
+
+.. code-block:: text
+
+   m =  0..15 :  0  2  3  5  6  8  9 11 12 14 16 17 19 20 22 23
+   m = 16..31 : 24 26 27 29 30 32 33 34 36 37 38 39 41 42 43 44
+   m = 32..47 : 45 46 47 48 49 50 51 52 53 54 55 56 56 57 58 59
+   m = 48..63 : 59 60 60 61 61 62 62 62 63 63 63 64 64 64 64 64
+   m = 64     : 64
+
+With ``a = phi[23:16]``, quadrant ``q = a[7:6]`` and ``m = a[5:0]``:
+
+======= ============= =============
+``q``   ``c``         ``s``
+======= ============= =============
+0       ``Q[64-m]``   ``Q[m]``
+1       ``-Q[m]``     ``Q[64-m]``
+2       ``-Q[64-m]``  ``-Q[m]``
+3       ``Q[m]``      ``-Q[64-m]``
+======= ============= =============
+
+The loop's gain follows from the detector. For a small phase error ``d`` (radians), one lane gives
+``pe`` of about ``80 * d`` on average over the 16 points, so ``E`` is about ``10,240 * d`` with all 128 lanes valid
+and ``prop`` corrects ``0.245 / 2^kp`` of the error per cycle. With the loop delay of 13 cycles, ``kp`` of 3 or
+more is stable. The reset gains are ``kp = 4`` and ``ki = 12``.
+
+Interference table estimator
+----------------------------
+
+The top merges the eight partitions' ``acc_data`` words of entry ``t`` into ``S_I``, ``S_Q`` (19 bits) and ``n``
+(14 bits), and updates the entry once per block:
+
+.. code-block:: text
+
+   leak  = 14 + leak_sel                         (leak_sel 0..3, so leak is 14..17)
+   D     = 4 * S * 2^17 - n * Tf                 (for I and Q apart, exact)
+   Tf'   = sat25(Tf + ((D + 2^(leak-1)) >>> leak))
+   entry = sat8((Tf' + 2^16) >>> 17)
+
+``Tf`` is the entry kept with 17 fraction bits below the quarter-LSB, a 25-bit two's complement number, and
+``sat25`` clamps it to -2^24..2^24-1. The update is ``T = T + ((4S - nT) >>> leak)`` of the plan, done at full
+precision with rounding, and ``T`` settles at ``4S/n``, the mean error of its point in quarter-LSB, whatever the
+number of lanes or valid cycles.
+
+The error left in ``T`` shrinks by ``1 - n/2^leak`` in each block. One point can be decided by every valid symbol
+of a window, so ``n`` can reach ``8 * 8 * 240 = 15,360`` at ``LANES = 8``, and ``leak`` is therefore never below 14
+(2^14 = 16,384), which keeps the factor between 0 and 1 for any data. The fraction bits equal the largest leak, so
+even a point with ``n = 1`` moves ``T`` until it is within half a quarter-LSB of its mean. With ``acc_en`` 0 the
+sums and counts are zero and every entry holds. Each ``Tf`` is reset to 0.
+
+The new entry is written into every partition's table copy at edge ``n_t(b) + 19``. The last word of entry ``t``
+is captured at the top at ``n_t(b) + 11``, the merge and the update take the edges up to ``n_t(b) + 16``, the
+write is broadcast from a register beside each pair of partitions at ``n_t(b) + 17`` and is registered at the
+partition's pins at ``n_t(b) + 18``. The window of entry ``t`` in block ``b`` closes with the cycle
+``n_t(b) - 1``, whose sums are accumulated at ``n_t(b) + 5``, so the estimator's latency is 14 cycles against the
+16 of the guard.
+
+Every symbol of the window (cycles ``n_t(b) - 240`` to ``n_t(b) - 1``) is looked up at ``n_t(b) + 22`` or later
+and so is corrected by that window's own entry, and every symbol of the previous window is looked up by
+``n_t(b) + 5``, before the write. The write at ``n_t(b) + 19`` leaves two cycles of margin. The table copies are
+reset to 0.
+
+Status counters
+---------------
+
+The top keeps three 32-bit counters that wrap, reset to 0:
+
+================ =================================================================================
+counter          update
+================ =================================================================================
+``valid_count``  at ``n + 1``, plus 1 for every accepted valid cycle ``n``
+``flip_count``   at ``n + 267``, plus the sum of the eight ``stat_flips`` of cycle ``n`` if it was valid
+``block_count``  at ``n``, plus 1 for every cycle ``n`` with ``beta(n) = 0``
+================ =================================================================================
+
+A snapshot of ``valid_count``, ``flip_count``, ``block_count``, ``phi`` and ``nu`` is taken at every edge ``n``
+with ``beta(n) = 0`` at which the snapshot handshake is idle. It holds the values that the registers had before
+that edge, so the snapshot of block ``b`` shows ``block_count = b``. The APB side reads only whole snapshots.
+
+Clocks and modes
+----------------
+
+``clk_sym`` runs at 1.0 GHz and ``apb_pclk`` at 100 MHz, asynchronous to each other. The partition sees only
+``clk_sym``.
+
+======== ============= =========== =========== ============
+mode     ``test_mode`` ``scan_en`` ``clk_sym`` ``apb_pclk``
+======== ============= =========== =========== ============
+func     0             0           1.0 ns      10 ns
+shift    1             1           10 ns       10 ns
+======== ============= =========== =========== ============
+
+Every flip-flop except those of the reset synchronizers is a scan flop. The partition has 16 chains on
+``clk_sym``. At the top, chain ``i`` (0..15) runs through chain ``i`` of P0 to P7 and then through the top's own
+``clk_sym`` flops, and chain 16 holds the ``apb_pclk`` domain. No chain mixes clocks or ends on a synchronizer's
+first stage. Clock gates are ASAP7 integrated clock gates whose test enable is ``scan_en``. They hold the lane
+data registers in invalid cycles, gate the accumulators by point and slot, the table copies by write and the bank
+write registers by parity. In ``test_mode`` each reset synchronizer passes its pin straight through, so a scan
+test controls the resets.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously at its synchronizer and leaves it synchronously after two edges of its
+own clock. Control registers have a synchronous reset. Datapath registers, the SRAMs and the two flops of each
+``mpic_sync`` have none. No port accepts a transfer while the logic behind it is in reset.
+
+Symbol reset
+~~~~~~~~~~~~
+
+Let ``r0`` be the first edge at which the synchronizer's first flop samples ``rst_sym_n`` high. The synchronizer
+output leaves reset at ``r0 + 1``, a top register at ``r0 + 2`` feeds the top's own logic, a register beside each
+pair of partitions at ``r0 + 3`` feeds the partition pins, and each partition's input register at ``r0 + 4``
+releases the partition. The input bank's ``run`` flag is 0 in reset and is set at ``r0 + 3``, so the first
+accepted cycle is ``n_run = r0 + 4`` and its symbols reach each partition's input register at ``r0 + 5``, the
+first edge at which the partition runs. Before ``n_run`` the input bank records every cycle as invalid.
+
+A symbol reset, alone, does the following:
+
+* The valid bits of every stage, ``sym_out_valid`` and its 264-cycle delay, the per-lane phase errors, the
+  per-point sums and counts, the point accumulators, the send registers, ``acc_data``, the table copies, every loop register, the estimator's ``Tf``, the block timer, the
+  status counters and the symbol side of both handshakes are reset. ``sym_out_valid`` is therefore 0 for the 264
+  cycles after ``n_run``, and the first valid output is the symbol accepted at ``n_run`` or later.
+* The SRAMs and the data registers keep their contents. They are never marked valid again.
+* The symbol side's configuration returns to its reset values and is reloaded from the APB registers (see below),
+  so the datapath runs with the APB values again without software action.
+* While the APB side sees the reset, accesses that need the symbol domain answer PSLVERR.
+
+The shortest ``rst_sym_n`` pulse is 30 ``clk_sym`` cycles and three ``apb_pclk`` cycles, whichever is longer.
+That lets the tree reach every partition, and lets the APB side sample the symbol reset at least twice, so that it
+sees the reset start and end and asks for the reload.
+
+APB reset
+~~~~~~~~~
+
+``apb_presetn`` resets the APB registers to their reset values and the APB side of both handshakes, and marks one
+configuration transfer as pending, so the reset values are sent to the symbol side once. The symbol domain keeps
+running, and its configuration changes only when that transfer lands. The snapshot registers read 0 until the
+next snapshot arrives. The shortest ``apb_presetn`` pulse is three ``apb_pclk`` cycles.
+
+Both resets together leave every register at its reset value, and the configuration transfer after them carries
+the reset values.
+
+Crossings
+---------
+
+Both crossings are toggle handshakes with a data register that is held while the toggle is in flight. Each
+synchronizer (``mpic_sync``) has two flops and no reset. Each receiver's last-seen flop resets to its synchronized
+input, so a reset makes no event, and the last-seen flop is also the acknowledge.
+
+Configuration (APB to symbol domain). On the APB side:
+
+* ``pend`` is set by an accepted write to CTRL, LOOP or EST, by the APB reset, and when the synchronized symbol
+  busy flag falls (the symbol reset has ended). A write in the same edge as a transfer start leaves ``pend`` set.
+* A transfer starts at an APB edge with ``pend`` set, the handshake idle (the synchronized acknowledge equals
+  ``req``) and the synchronized busy flag low. It loads the data register from the APB registers as they were
+  before the edge, toggles ``req`` and clears ``pend``.
+* ``req`` is reset to the synchronized acknowledge, and the data register to the reset values.
+
+On the symbol side, when the synchronized ``req`` differs from the last-seen flop, the configuration register
+takes the data register and the last-seen flop takes the synchronized ``req``. The configuration register is
+reset to the reset values. A new configuration register value set at edge ``m`` is used from ``m + 1`` by the
+loop gains (``loop_en``, ``kp``, ``ki``) and the estimator (``leak_sel``), and reaches the partitions through a
+top register at ``m + 1`` and their input register at ``m + 2``. ``cfg_cancel_en`` takes effect at the lookup
+register at ``m + 3`` and ``cfg_acc_en`` at the accumulators at ``m + 3``.
+
+The symbol side's busy flag is the inverse of ``run``. The APB side synchronizes it for the STATUS register, for
+PSLVERR and for the reload request.
+
+Snapshot (symbol to APB domain). On the symbol side, at an edge with ``beta = 0`` and the synchronized
+acknowledge equal to ``req``, the data register takes the snapshot and ``req`` toggles. ``req`` is reset to the
+synchronized acknowledge. On the APB side, when the synchronized ``req`` differs from the last-seen flop, the five
+snapshot registers take the data register and the valid flag is set.
+
+Test plan
+---------
+
+The testbench is a self-checking top-level bench that compares ``sym_out_*`` in every cycle, and APB read data
+and PSLVERR on every access, with files that the reference model writes into ``tests/cases/``. The model runs
+both clocks with ``clk_sym`` rising at whole nanoseconds and ``apb_pclk`` rising at ``10j + 0.5`` ns, which the
+bench reproduces. Values that depend on the power-up state are marked as free in the files. The bench's own
+assertions add that every valid input leaves exactly 264 cycles later, that no control output is unknown after
+reset, and the phase-step timing.
+
+========================== ============================================================================
+run                        what it shows
+========================== ============================================================================
+workload                   every cycle valid, offsets on some points, a slow phase ramp; prints
+                           ``FIGURE line_gbd`` and gives the activity for power
+gaps                       random valid gaps with zero idle data and then random idle data (R2)
+rare                       rarely used points with gaps over their slot cycles (R6)
+offsets                    small positive and negative offsets at the smallest and largest leak (R3)
+half                       about half the cycles valid, entries converge to the offsets (R4)
+concentrate                every symbol on one point, ``n`` = 15,360, entries settle without overshoot
+phase step                 a step of the channel phase, every rotator's correction moves at ``n + 14``
+symbol reset               alone in mid-traffic and in mid-handshake, after an odd and an even number of
+                           configuration writes, access in the first cycle after the reset ends (R5)
+APB reset                  the same for ``apb_presetn``
+minimum resets             both resets at their shortest, alone and together, from a random state, and
+                           in each cycle of a configuration transfer
+========================== ============================================================================
+
+Case files
+~~~~~~~~~~
+
+Each run reads the folder ``tests/cases/RUN/``, named by the bench's ``+test=RUN``. All files are read with
+``$readmemh``, one value per line, written by ``model/`` and never edited by hand. In the bench, rising edge ``i``
+of ``clk_sym`` (``i`` = 0, 1, ...) is at ``(i + 1)`` ns, and rising edge ``j`` of ``apb_pclk`` at ``(10j + 0.5)``
+ns. Line ``i`` of a ``clk_sym`` file is driven at ``(i + 0.5)`` ns, so that edge ``i`` samples it, and line ``i`` of
+an expected file is compared at ``(i + 1.25)`` ns, after edge ``i``. Line ``j`` of an ``apb_pclk`` file is driven at
+``(10j - 4.5)`` ns (line 0 at 0 ns), so that edge ``j`` samples it, and its expected line is compared at
+``(10j + 0.25)`` ns, just before edge ``j`` completes the access.
+
+=============== ====================== ============================================================================
+file            width                  contents of line ``i`` (or ``j``)
+=============== ====================== ============================================================================
+``length.hex``  32 bits, 2 lines       line 0 the number of ``clk_sym`` lines, line 1 the number of APB lines
+``sym_ctl.hex`` 4 bits                 bit 1 ``rst_sym_n``, bit 0 ``sym_in_valid``
+``sym_x.hex``   ``12 * N`` bits        ``sym_in_x``
+``sym_y.hex``   ``12 * N`` bits        ``sym_in_y``
+``out_ctl.hex`` 4 bits                 bit 1 ``sym_out_valid`` is checked, bit 0 its expected value
+``out_care.hex`` ``2 * N`` bits        bit ``k`` checks X lane ``k``, bit ``N + k`` checks Y lane ``k``
+``out_x.hex``   ``16 * N`` bits        expected ``sym_out_x`` (unchecked lanes 0)
+``out_y.hex``   ``16 * N`` bits        expected ``sym_out_y`` (unchecked lanes 0)
+``apb_in.hex``  48 bits                [47] ``apb_presetn``, [46] ``apb_psel``, [45] ``apb_penable``,
+                                       [44] ``apb_pwrite``, [43:32] ``apb_paddr``, [31:0] ``apb_pwdata``
+``apb_out.hex`` 36 bits                [33] check, [32] expected ``apb_pslverr``, [31:0] expected
+                                       ``apb_prdata``
+``events.txt``  text                   what the run does and when, for people; the bench does not read it
+=============== ====================== ============================================================================
+
+``test_mode``, ``scan_en`` and ``scan_in`` are 0 throughout, and ``apb_pready`` must be 1 at every check. A run
+ends after the last line of either clock, then the bench prints ``BENCH PASS`` if nothing differed. The model
+marks as unchecked every output bit that depends on state from before the first reset (power-up contents of the
+SRAMs and of data registers), so a run passes from any start state.
