@@ -1,0 +1,687 @@
+"""Writes the testbench's case files in tests/cases/ from the reference model."""
+
+import argparse
+import copy
+import pathlib
+import sys
+
+import numpy as np
+
+from mpic_model import (
+    ADDR_BLOCK_COUNT, ADDR_CTRL, ADDR_EST, ADDR_FLIP_COUNT, ADDR_FREQ, ADDR_ID, ADDR_LOOP,
+    ADDR_PHASE, ADDR_STATUS, ADDR_VALID_COUNT, SNAPSHOT_ADDRS, Mpic, apb_line_count,
+)
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+LEVELS = np.array([-24, -8, 8, 24])
+ADDR_NAMES = {
+    ADDR_ID: "ID", ADDR_CTRL: "CTRL", ADDR_LOOP: "LOOP", ADDR_EST: "EST", ADDR_STATUS: "STATUS",
+    ADDR_VALID_COUNT: "VALID_COUNT", ADDR_FLIP_COUNT: "FLIP_COUNT", ADDR_BLOCK_COUNT: "BLOCK_COUNT",
+    ADDR_PHASE: "PHASE", ADDR_FREQ: "FREQ",
+}
+
+
+# Channel
+
+def offset_table(entries):
+    """Per-point interference offsets in LSB, from {(pol, point): (I, Q)}."""
+    table = np.zeros((2, 16, 2))
+    for (pol, point), value in entries.items():
+        table[pol, point] = value
+    return table
+
+
+def uniform_points(rng, count, width, choices=None):
+    if choices is None:
+        return rng.integers(0, 16, (count, 2, width))
+    points = np.empty((count, 2, width), np.int64)
+    for pol in range(2):
+        points[:, pol] = rng.choice(np.asarray(choices[pol]), (count, width))
+    return points
+
+
+def symbols(rng, points, phase, offsets, noise):
+    """Ideal 16QAM points with their offsets, turned by the channel phase, noisy and clipped to 6 bits."""
+    pol = np.arange(2)[None, :, None]
+    ideal_i = LEVELS[points >> 2] + offsets[pol, points, 0]
+    ideal_q = LEVELS[points & 3] + offsets[pol, points, 1]
+    angle = np.asarray(phase, float).reshape(-1, 1, 1)
+    turned_i = ideal_i * np.cos(angle) - ideal_q * np.sin(angle)
+    turned_q = ideal_i * np.sin(angle) + ideal_q * np.cos(angle)
+    if noise:
+        turned_i = turned_i + rng.normal(0.0, noise, turned_i.shape)
+        turned_q = turned_q + rng.normal(0.0, noise, turned_q.shape)
+    sym_i = np.clip(np.rint(turned_i), -32, 31).astype(np.int64)
+    sym_q = np.clip(np.rint(turned_q), -32, 31).astype(np.int64)
+    return sym_i, sym_q
+
+
+def bursts(rng, count, on_mean, off_mean):
+    """A valid pattern of random bursts and gaps."""
+    pattern = np.zeros(count, np.uint8)
+    position, on = 0, True
+    while position < count:
+        length = int(rng.geometric(1.0 / (on_mean if on else off_mean)))
+        pattern[position:position + length] = on
+        position += length
+        on = not on
+    return pattern
+
+
+# Hex files
+
+def hex_lines(values, digits):
+    """One line per row of values (rows, fields), field 0 in the lowest digits."""
+    values = np.asarray(values, np.int64)
+    if values.ndim == 1:
+        values = values[:, None]
+    shifts = 4 * np.arange(digits - 1, -1, -1)
+    nibbles = (values[:, ::-1, None] >> shifts) & 15
+    text = np.frombuffer(b"0123456789abcdef", np.uint8)[nibbles.reshape(len(values), -1)]
+    newline = np.full((len(values), 1), ord("\n"), np.uint8)
+    return np.hstack([text, newline]).tobytes()
+
+
+def bits_to_nibbles(bits):
+    """(rows, width) booleans, bit 0 first, to (rows, width / 4) nibbles, bit 0 in nibble 0."""
+    rows, width = bits.shape
+    weights = np.array([1, 2, 4, 8])
+    return (bits.reshape(rows, width // 4, 4) * weights).sum(axis=2)
+
+
+# Case run
+
+# lanes of each polarization in one partition, the default of mpic_part and mpic_top
+LANES = 6
+
+
+class CaseRun:
+    """Drives the model line by line like the testbench, and records stimulus and expected outputs."""
+
+    def __init__(self, name, cycles, seed, lanes=LANES):
+        self.name = name
+        self.cycles = cycles
+        self.lanes = lanes
+        self.width = 8 * lanes
+        self.model = Mpic(lanes, seed)
+        self.rng = np.random.default_rng(seed + 7919)
+        self.apb_lines = apb_line_count(cycles)
+
+        self.rst_n = np.ones(cycles, np.uint8)
+        self.valid = np.zeros(cycles, np.uint8)
+        self.sym_i = np.zeros((cycles, 2, self.width), np.int64)
+        self.sym_q = np.zeros((cycles, 2, self.width), np.int64)
+        self.apb = np.zeros((self.apb_lines, 6), np.int64)
+        self.apb[:, 0] = 1
+
+        self.out_valid = np.zeros(cycles, np.uint8)
+        self.out_checked = np.zeros(cycles, bool)
+        self.out_lanes = np.zeros((cycles, 2, self.width), np.int64)
+        self.out_care = np.zeros((cycles, 2, self.width), bool)
+        self.apb_out = np.zeros((self.apb_lines, 3), np.int64)
+
+        self.now = 0
+        self.apb_next = 0
+        self.events = []
+        self.watchers = []
+        self.extra_files = {}
+
+    def note(self, cycle, text):
+        self.events.append((cycle, text))
+
+    # time
+
+    def run_to(self, cycle):
+        model = self.model
+        cycle = min(cycle, self.cycles)
+        while self.now < cycle:
+            i = self.now
+            if i % 10 == 0 and i // 10 < self.apb_lines:
+                line = tuple(int(v) for v in self.apb[i // 10])
+                self.apb_out[i // 10] = model.apb_response(line)
+                model.apb_edge(line)
+            model.sym_edge(int(self.rst_n[i]), int(self.valid[i]), self.sym_i[i], self.sym_q[i])
+            valid, checked, lanes, care = model.outputs()
+            self.out_valid[i], self.out_checked[i] = valid, checked
+            self.out_lanes[i], self.out_care[i] = lanes, care
+            for watch in self.watchers:
+                watch(self, i)
+            self.now += 1
+
+    def apb_now(self):
+        """First APB line that the model has not yet used."""
+        return -(-self.now // 10)
+
+    def run_to_apb(self, line):
+        self.run_to(10 * line)
+
+    # symbol side
+
+    def sym_reset(self, start, length, text=""):
+        """rst_sym_n low from a line; returns the first APB line whose access sees the reset over."""
+        assert start >= self.now
+        self.rst_n[start:start + length] = 0
+        self.note(start, f"rst_sym_n low for {length} cycles{text}")
+        release = start + length
+        self.note(release + 4, "first accepted cycle after the symbol reset (n_run)")
+        return -(-(release + 4) // 10) + 2
+
+    def traffic(self, start, stop, sym_i, sym_q, valid):
+        assert start >= self.now
+        self.sym_i[start:stop] = sym_i
+        self.sym_q[start:stop] = sym_q
+        self.valid[start:stop] = valid
+
+    def idle_random(self, start, stop):
+        """Random data in the invalid cycles of a range."""
+        idle = self.valid[start:stop] == 0
+        shape = (stop - start, 2, self.width)
+        self.sym_i[start:stop][idle] = self.rng.integers(-32, 32, shape)[idle]
+        self.sym_q[start:stop][idle] = self.rng.integers(-32, 32, shape)[idle]
+
+    # APB side
+
+    def apb_reset(self, line, length, text=""):
+        """apb_presetn low from an APB line; returns the first APB line at which the APB side runs."""
+        assert line >= self.apb_now()
+        self.apb[line:line + length, 0] = 0
+        self.note(10 * line, f"apb_presetn low for {length} APB cycles from APB line {line}{text}")
+        return line + length + 2
+
+    def access(self, write, addr, data=0, line=None):
+        """One APB3 transfer, setup phase at the given line or the next free one; returns the access line."""
+        start = max(self.apb_next, self.apb_now(), line if line is not None else 0)
+        if line is not None:
+            assert start == line, f"APB line {line} is taken"
+        for offset, enable in ((0, 0), (1, 1)):
+            self.apb[start + offset, 1:] = (1, enable, write, addr, data)
+        self.apb_next = start + 2
+        what = f"write {ADDR_NAMES.get(addr, hex(addr))} = {data:#x}" if write else f"read {ADDR_NAMES.get(addr, hex(addr))}"
+        self.note(10 * start, f"APB {what}, access phase at APB line {start + 1}")
+        return start + 1
+
+    def write(self, addr, data, line=None):
+        return self.access(1, addr, data, line)
+
+    def read(self, addr, line=None):
+        return self.access(0, addr, 0, line)
+
+    def read_snapshot(self, line=None):
+        for addr in SNAPSHOT_ADDRS:
+            line = self.read(addr, line)
+            line = None if line is None else line + 1
+        return line
+
+    def config_idle(self):
+        """No transfer pending, in flight or about to be asked for by the end of a symbol reset."""
+        state = self.model.cfg_hs.actual
+        settled = len(self.model.cfg_hs.possible) == 1
+        return settled and not state.pend and state.ack2 == state.req and not state.busy2
+
+    def wait_config(self):
+        """Run until the configuration has reached the symbol side; returns the APB line."""
+        line = max(self.apb_now(), self.apb_next)
+        self.run_to_apb(line)
+        while not self.config_idle():
+            line += 1
+            self.run_to_apb(line)
+        return line
+
+    def settle(self):
+        """Run until the configuration handshake no longer depends on the power-up state."""
+        line = self.apb_now()
+        while len(self.model.cfg_hs.possible) > 1:
+            line += 1
+            self.run_to_apb(line)
+        self.note(10 * line, "configuration handshake free of the power-up state")
+        return line
+
+    def wait_sym_reset_over(self):
+        """Run until the APB side has seen the symbol busy flag rise and fall; returns the first line that sees it low."""
+        line = self.apb_now()
+        for level in (1, 0):
+            self.run_to_apb(line)
+            while self.model.cfg_hs.actual.busy2 != level:
+                line += 1
+                self.run_to_apb(line)
+        return line
+
+    def next_transfer_start(self):
+        """APB line at which the next configuration transfer starts, found on a copy of the model."""
+        model = copy.deepcopy(self.model)
+        for i in range(self.now, self.cycles):
+            if i % 10 == 0 and i // 10 < self.apb_lines:
+                line = tuple(int(v) for v in self.apb[i // 10])
+                before = model.cfg_hs.actual.req
+                model.apb_response(line)
+                model.apb_edge(line)
+                if model.cfg_hs.actual.req != before:
+                    return i // 10
+            model.sym_edge(int(self.rst_n[i]), int(self.valid[i]), self.sym_i[i], self.sym_q[i])
+        return None
+
+    # files
+
+    def finish(self, folder, header):
+        self.run_to(self.cycles)
+        folder.mkdir(parents=True, exist_ok=True)
+        sym_ctl = (self.rst_n.astype(np.int64) << 1) | self.valid
+        out_ctl = (self.out_checked.astype(np.int64) << 1) | (self.out_valid & self.out_checked)
+        lanes = np.where(self.out_care, self.out_lanes, 0)
+        care = bits_to_nibbles(self.out_care.reshape(self.cycles, 2 * self.width))
+        sym_x = ((self.sym_i[:, 0] & 63) << 6) | (self.sym_q[:, 0] & 63)
+        sym_y = ((self.sym_i[:, 1] & 63) << 6) | (self.sym_q[:, 1] & 63)
+        apb = self.apb
+        apb_in = (
+            (apb[:, 0] << 47) | (apb[:, 1] << 46) | (apb[:, 2] << 45) | (apb[:, 3] << 44)
+            | ((apb[:, 4] & 0xFFF) << 32) | (apb[:, 5] & 0xFFFFFFFF)
+        )
+        apb_out = (self.apb_out[:, 0] << 33) | (self.apb_out[:, 1] << 32) | self.apb_out[:, 2]
+        files = {
+            "length.hex": hex_lines(np.array([self.cycles, self.apb_lines]), 8),
+            "sym_ctl.hex": hex_lines(sym_ctl, 1),
+            "sym_x.hex": hex_lines(sym_x, 3),
+            "sym_y.hex": hex_lines(sym_y, 3),
+            "out_ctl.hex": hex_lines(out_ctl, 1),
+            "out_care.hex": hex_lines(care, 1),
+            "out_x.hex": hex_lines(lanes[:, 0], 4),
+            "out_y.hex": hex_lines(lanes[:, 1], 4),
+            "apb_in.hex": hex_lines(apb_in, 12),
+            "apb_out.hex": hex_lines(apb_out, 9),
+        }
+        files.update(self.extra_files)
+        for name, data in files.items():
+            (folder / name).write_bytes(data)
+
+        checked_lanes = int(self.out_care.sum())
+        valid_out = int((self.out_valid & self.out_checked).sum())
+        accesses = int(self.apb_out[:, 0].sum())
+        if not (checked_lanes and valid_out and accesses):
+            raise RuntimeError(f"run {self.name} checks no output lane, valid output or APB access")
+        lines = [
+            f"Generated by model/cases.py (run {self.name}); regenerate, never edit.",
+            header,
+            f"{self.cycles} clk_sym lines, {self.apb_lines} apb_pclk lines, LANES = {self.lanes}.",
+            f"{int(self.valid.sum())} input cycles driven valid, {valid_out} valid output cycles,"
+            f" {checked_lanes} checked output lanes, {accesses} checked APB accesses.",
+            "",
+        ]
+        lines += [f"cycle {cycle:5d}: {text}" for cycle, text in sorted(self.events, key=lambda e: e[0])]
+        (folder / "events.txt").write_text("\n".join(lines) + "\n")
+        size = sum(len(data) for data in files.values())
+        return size
+
+
+def start_run(run, sym_length=40, apb_length=4):
+    """Both resets from the first line; returns n_run."""
+    run.rst_n[:sym_length] = 0
+    run.apb[:apb_length, 0] = 0
+    run.note(0, f"rst_sym_n low for {sym_length} cycles and apb_presetn low for {apb_length} APB cycles")
+    n_run = sym_length + 4
+    run.note(n_run, "first accepted cycle (n_run), block 0 starts")
+    return n_run
+
+
+def coefficient_watch(label, begin):
+    """Notes every change of the rotator coefficients from a cycle on."""
+    def watch(run, cycle):
+        coef = (run.model.part.cos, run.model.part.sin)
+        if cycle > begin and watch.last != coef:
+            run.note(cycle, f"{label}: rotator coefficients change to {coef}")
+        watch.last = coef
+    watch.last = None
+    return watch
+
+
+# Runs
+
+def run_workload(seed):
+    run = CaseRun("workload", 3000, seed)
+    rng = run.rng
+    n_run = start_run(run)
+    count = run.cycles
+    offsets = offset_table({(0, 0): (2, 0), (0, 5): (0, -1.5), (0, 10): (1, -1), (1, 3): (-2, 0),
+                            (1, 12): (0, 1.25), (1, 15): (-1, -1)})
+    phase = 0.05 + 8e-5 * np.arange(count)
+    sym_i, sym_q = symbols(rng, uniform_points(rng, count, run.width), phase, offsets, 0.6)
+    run.traffic(0, count, sym_i, sym_q, 1)
+    run.note(0, "every cycle valid; slow phase ramp 0.05 rad + 8e-5 rad per cycle; offsets on six points")
+    for addr in (ADDR_ID, ADDR_CTRL, ADDR_LOOP, ADDR_EST):
+        run.read(addr, None if addr != ADDR_ID else 10)
+    run.read(ADDR_STATUS)
+    for addr in (ADDR_ID, ADDR_STATUS, ADDR_VALID_COUNT, 0x040):
+        run.write(addr, 0x5A5A5A5A)
+    for addr in (0x014, 0x044, 0xFFC, ADDR_CTRL | 1, ADDR_LOOP | 3):
+        run.read(addr)
+    run.write(ADDR_CTRL, 0xFFFFFFFF)
+    run.read(ADDR_CTRL)
+    for line in range(60, run.apb_lines - 16, 40):
+        run.read(ADDR_STATUS, line)
+        run.read_snapshot()
+    run.note(n_run + 264, "first valid output")
+    return run, "Sustained workload: every cycle valid, offsets on some points and a slow phase ramp."
+
+
+def run_gaps(seed):
+    run = CaseRun("gaps", 2000, seed)
+    rng = run.rng
+    start_run(run)
+    count = run.cycles
+    offsets = offset_table({(0, 3): (1.5, 0), (0, 12): (0, -2), (1, 6): (-1, 1), (1, 9): (2.5, 0)})
+    sym_i, sym_q = symbols(rng, uniform_points(rng, count, run.width), np.full(count, 0.08), offsets, 0.6)
+    valid = bursts(rng, count, 20, 10)
+    run.traffic(0, count, sym_i * valid[:, None, None], sym_q * valid[:, None, None], valid)
+    half = count // 2
+    run.idle_random(half, count)
+    run.note(0, "random valid bursts and gaps, idle data zero")
+    run.note(half, "idle data random from here")
+    for line in range(30, run.apb_lines - 16, 45):
+        run.read(ADDR_STATUS, line)
+        run.read_snapshot()
+    return run, "Random valid gaps, first with zero idle data and then with random idle data."
+
+
+def run_rare(seed):
+    run = CaseRun("rare", 2200, seed)
+    rng = run.rng
+    n_run = start_run(run)
+    count = run.cycles
+    common = [[p for p in range(16) if p != 6], [p for p in range(16) if p != 9]]
+    points = uniform_points(rng, count, run.width, common)
+
+    # rare uses of X point 6 (entry 6) and Y point 9 (entry 25), a few lanes in a few cycles
+    uses = []
+    for block, phases in ((0, (60, 130)), (1, (100,)), (3, (20, 90, 200)), (5, (150,)), (7, (70,))):
+        for beta in phases:
+            cycle = n_run + 256 * block + beta
+            if cycle < count:
+                lanes = rng.choice(run.width, size=int(rng.integers(1, 4)), replace=False)
+                points[cycle, 0, lanes] = 6
+                points[cycle, 1, lanes] = 9
+                uses.append(cycle)
+    offsets = offset_table({(0, 6): (2, -1), (1, 9): (-1.5, 2), (0, 1): (1, 0)})
+    sym_i, sym_q = symbols(rng, points, np.zeros(count), offsets, 0.5)
+
+    # gaps over the slot cycles of entries 6 and 25, and over some others
+    valid = np.ones(count, np.uint8)
+    beta = (np.arange(count) - n_run) % 256
+    for t in (6, 25, 13):
+        valid[(beta >= 8 * t) & (beta < 8 * t + 8)] = 0
+    valid &= bursts(rng, count, 40, 4)
+    valid[uses] = 1
+    run.traffic(0, count, sym_i, sym_q, valid)
+    run.note(0, "X point 6 and Y point 9 used rarely; valid gaps over the slots of entries 6, 13 and 25")
+    for cycle in uses:
+        run.note(cycle, "rare points used")
+    for line in range(40, run.apb_lines - 16, 50):
+        run.read_snapshot(line)
+    return run, "Rarely used points, with valid gaps over their slot cycles."
+
+
+def run_offsets(seed, name, leak_sel, cycles):
+    run = CaseRun(name, cycles, seed)
+    rng = run.rng
+    start_run(run)
+    count = run.cycles
+    run.write(ADDR_CTRL, 0b011, run.settle())
+    run.write(ADDR_EST, leak_sel)
+    line = run.wait_config()
+    run.read(ADDR_EST)
+    run.read(ADDR_STATUS)
+    begin = 10 * line + 10
+    choices = [[5, 10], [0, 15]]
+    offsets = offset_table({(0, 5): (3, -0.5), (0, 10): (-3, 1.25), (1, 0): (0.75, -2), (1, 15): (-1.5, 0.25)})
+    points = uniform_points(rng, count - begin, run.width, choices)
+    sym_i, sym_q = symbols(rng, points, np.zeros(count - begin), offsets, 0.6)
+    run.traffic(begin, count, sym_i, sym_q, 1)
+    run.note(begin, f"traffic on X points 5 and 10 and Y points 0 and 15 with small offsets, leak {14 + leak_sel}")
+    for line in range(begin // 10 + 40, run.apb_lines - 16, 60):
+        run.read(ADDR_STATUS, line)
+        run.read_snapshot()
+    return run, f"Small positive and negative offsets at leak_sel {leak_sel}, cancelling on and the loop off."
+
+
+def run_half(seed):
+    run = CaseRun("half", 2200, seed)
+    rng = run.rng
+    start_run(run)
+    count = run.cycles
+    run.write(ADDR_CTRL, 0b011, run.settle())
+    begin = 10 * run.wait_config() + 10
+    choices = [[2], [11]]
+    offsets = offset_table({(0, 2): (-2, 1), (1, 11): (-0.75, -2.5)})
+    points = uniform_points(rng, count - begin, run.width, choices)
+    sym_i, sym_q = symbols(rng, points, np.zeros(count - begin), offsets, 0.6)
+    valid = (rng.random(count - begin) < 0.5).astype(np.uint8)
+    run.traffic(begin, count, sym_i, sym_q, valid)
+    run.note(begin, "about half the cycles valid, X point 2 and Y point 11 with offsets")
+    for line in range(begin // 10 + 30, run.apb_lines - 16, 50):
+        run.read_snapshot(line)
+    return run, "About half the cycles valid; the entries converge to the offsets."
+
+
+def run_concentrate(seed):
+    run = CaseRun("concentrate", 1800, seed)
+    rng = run.rng
+    start_run(run)
+    count = run.cycles
+    run.write(ADDR_CTRL, 0b011, run.settle())
+    begin = 10 * run.wait_config() + 10
+    points = np.empty((count - begin, 2, run.width), np.int64)
+    points[:, 0] = 15
+    points[:, 1] = 0
+    offsets = offset_table({(0, 15): (2.5, -1), (1, 0): (-3, 0.5)})
+    sym_i, sym_q = symbols(rng, points, np.zeros(count - begin), offsets, 0.6)
+    run.traffic(begin, count, sym_i, sym_q, 1)
+    run.note(begin, "every X symbol on point 15 and every Y symbol on point 0, n = 15,360 per window")
+    for line in range(begin // 10 + 30, run.apb_lines - 16, 40):
+        run.read_snapshot(line)
+    return run, "Every symbol on one point per polarization; the entries settle without overshoot."
+
+
+def run_phase_step(seed):
+    run = CaseRun("phase_step", 1700, seed)
+    rng = run.rng
+    n_run = start_run(run)
+    count = run.cycles
+    steps = (700, 1200)
+    phase = np.zeros(count)
+    phase[steps[0]:] = 0.2
+    phase[steps[1]:] = 0.05
+    points = uniform_points(rng, count, run.width)
+    sym_i, sym_q = symbols(rng, points, phase, offset_table({}), 0.0)
+    run.traffic(0, count, sym_i, sym_q, 1)
+    run.watchers.append(coefficient_watch("loop", n_run))
+    run.extra_files["step.hex"] = hex_lines(np.array([steps[0]]), 8)
+    run.note(steps[0], "channel phase steps from 0 to 0.2 rad; first symbol with the new phase")
+    run.note(steps[0] + 14, "first edge at which that symbol can move the rotator coefficients (n + 14)")
+    run.note(steps[1], "channel phase steps from 0.2 to 0.05 rad")
+    for line in range(40, run.apb_lines - 16, 40):
+        run.read(ADDR_PHASE, line)
+        run.read(ADDR_FREQ)
+    return run, "Steps of the channel phase; the noise-free constellation keeps phi still until the step."
+
+
+def run_sym_reset(seed):
+    run = CaseRun("sym_reset", 2800, seed)
+    rng = run.rng
+    start_run(run)
+    count = run.cycles
+    offsets = offset_table({(0, 1): (2, 0), (0, 14): (-1, 1.5), (1, 7): (0, -2), (1, 8): (1.25, 0)})
+    sym_i, sym_q = symbols(rng, uniform_points(rng, count, run.width), np.full(count, 0.15), offsets, 0.6)
+    run.traffic(0, count, sym_i, sym_q, 1)
+    run.note(0, "every cycle valid, also through the resets; channel phase 0.15 rad")
+
+    # one write (odd), then a symbol reset in mid-traffic
+    run.write(ADDR_LOOP, 7 | (12 << 8), run.settle())
+    run.wait_config()
+    run.read(ADDR_STATUS)
+    run.read_snapshot(40)
+    end = run.sym_reset(610, 60, ", after one configuration write (odd), loop gain kp = 7")
+    run.read(ADDR_VALID_COUNT, 63)
+    run.write(ADDR_CTRL, 0b111, 65)
+    run.read(ADDR_VALID_COUNT, end - 3)
+    run.read(ADDR_VALID_COUNT, end - 1)
+    run.read(ADDR_STATUS)
+    assert run.wait_sym_reset_over() == end
+    run.note(10 * end, f"first APB access phase that sees the symbol reset over: APB line {end}")
+    run.wait_config()
+
+    # second write (even), then a symbol reset in mid-traffic
+    run.write(ADDR_CTRL, 0b011, 100)
+    run.wait_config()
+    end = run.sym_reset(1250, 35, ", after two configuration writes (even), loop off")
+    run.read(ADDR_BLOCK_COUNT, 127)
+    run.write(ADDR_CTRL, 0b011, end - 1)
+    run.read(ADDR_BLOCK_COUNT)
+    assert run.wait_sym_reset_over() == end
+    run.note(10 * end, f"first APB access phase that sees the symbol reset over: APB line {end}")
+    run.wait_config()
+
+    # third write (odd), and a symbol reset while its transfer is in flight
+    line = run.write(ADDR_CTRL, 0b111, 185)
+    run.run_to_apb(line + 1)
+    end = run.sym_reset(10 * (line + 1) + 1, 32, ", in mid-handshake of the third configuration write (odd)")
+    run.read(ADDR_PHASE, line + 3)
+    run.read(ADDR_FREQ, end)
+    assert run.wait_sym_reset_over() == end
+    run.wait_config()
+    run.read(ADDR_STATUS)
+    run.read(ADDR_LOOP)
+    for line in range(run.apb_now() + 20, run.apb_lines - 16, 20):
+        run.read_snapshot(line)
+    return run, "Symbol reset alone: mid-traffic, mid-handshake, after odd and even numbers of writes."
+
+
+def run_apb_reset(seed):
+    run = CaseRun("apb_reset", 2200, seed)
+    rng = run.rng
+    start_run(run)
+    count = run.cycles
+    offsets = offset_table({(0, 4): (1, -1), (0, 11): (-2, 0), (1, 2): (0, 2), (1, 13): (-1.5, 1)})
+    sym_i, sym_q = symbols(rng, uniform_points(rng, count, run.width), np.full(count, -0.12), offsets, 0.6)
+    run.traffic(0, count, sym_i, sym_q, 1)
+    run.note(0, "every cycle valid; channel phase -0.12 rad")
+
+    # two writes (even), then an APB reset in mid-traffic
+    run.write(ADDR_CTRL, 0b011, run.settle())
+    run.wait_config()
+    run.write(ADDR_LOOP, 6 | (11 << 8))
+    run.wait_config()
+    run.read_snapshot(50)
+    first = run.apb_reset(70, 4, ", after two configuration writes (even), loop off and kp = 6")
+    run.read(ADDR_CTRL, 70)
+    run.read(ADDR_VALID_COUNT, 72)
+    run.read(ADDR_CTRL, first - 1)
+    run.read(ADDR_STATUS)
+    run.read(ADDR_VALID_COUNT)
+    run.wait_config()
+    run.read(ADDR_LOOP)
+    run.read(ADDR_STATUS)
+
+    # one write (odd), then an APB reset while its transfer is in flight
+    line = run.write(ADDR_CTRL, 0b011, 110)
+    first = run.apb_reset(line + 2, 3, ", in mid-handshake of a configuration write (odd)")
+    run.write(ADDR_CTRL, 0b011, first)
+    run.read(ADDR_STATUS)
+    run.wait_config()
+    run.read(ADDR_CTRL)
+
+    # an APB reset with a snapshot due, then reads until the next snapshot lands
+    run.write(ADDR_LOOP, 5 | (12 << 8), 150)
+    run.wait_config()
+    line = run.apb_now() + 2
+    first = run.apb_reset(line, 5, ", during traffic with a snapshot due")
+    run.read(ADDR_STATUS, line + 1)
+    for line in range(first, first + 36, 3):
+        run.read(ADDR_BLOCK_COUNT, line)
+    run.read(ADDR_STATUS)
+    run.wait_config()
+    for line in range(run.apb_now() + 30, run.apb_lines - 16, 30):
+        run.read_snapshot(line)
+    return run, "APB reset alone: mid-traffic, mid-handshake, after odd and even numbers of writes."
+
+
+def run_min_resets(seed):
+    run = CaseRun("min_resets", 3300, seed)
+    rng = run.rng
+    start_run(run, 30, 3)
+    count = run.cycles
+    sym_i, sym_q = symbols(rng, uniform_points(rng, count, run.width), np.full(count, 0.15), offset_table({}), 0.6)
+    valid = bursts(rng, count, 30, 5)
+    run.traffic(0, count, sym_i, sym_q, valid)
+    run.note(0, "both resets at their shortest from a random start state; valid bursts; channel phase 0.15 rad")
+
+    # configuration that every reload must restore
+    run.write(ADDR_CTRL, 0b011, run.settle())
+    run.wait_config()
+
+    # each reset alone and both together, at the shortest length
+    run.run_to(300)
+    end = run.sym_reset(300, 30, " (shortest), alone")
+    run.read(ADDR_VALID_COUNT, end - 1)
+    run.wait_config()
+    first = run.apb_reset(45, 3, " (shortest), alone")
+    run.read(ADDR_CTRL, first - 1)
+    run.read(ADDR_STATUS)
+    run.write(ADDR_CTRL, 0b011)
+    run.wait_config()
+    line = run.apb_now() + 2
+    run.apb_reset(line, 3, " (shortest), together with rst_sym_n")
+    end = run.sym_reset(10 * line, 30, " (shortest), together with apb_presetn")
+    run.read(ADDR_STATUS, line + 1)
+    run.write(ADDR_CTRL, 0b011, end - 1)
+    run.wait_config()
+
+    # rst_sym_n asserted in each cycle of a configuration transfer in turn
+    run.write(ADDR_CTRL, 0b011)
+    for offset in range(-2, 24):
+        line = run.next_transfer_start()
+        cycle = 10 * line + offset
+        run.note(cycle, f"configuration transfer starts at APB line {line}; rst_sym_n falls {offset} cycles after")
+        run.sym_reset(cycle, 30, " (shortest)")
+        run.run_to(cycle + 30)
+    run.wait_sym_reset_over()
+    run.wait_config()
+    run.read(ADDR_STATUS)
+    run.read(ADDR_CTRL)
+    for line in range(run.apb_now() + 20, run.apb_lines - 16, 25):
+        run.read_snapshot(line)
+    return run, "Both resets at their shortest, alone and together, and rst_sym_n in each cycle of a transfer."
+
+
+RUNS = {
+    "workload": run_workload,
+    "gaps": run_gaps,
+    "rare": run_rare,
+    "offsets_min": lambda seed: run_offsets(seed, "offsets_min", 0, 2800),
+    "offsets_max": lambda seed: run_offsets(seed, "offsets_max", 3, 1800),
+    "half": run_half,
+    "concentrate": run_concentrate,
+    "phase_step": run_phase_step,
+    "sym_reset": run_sym_reset,
+    "apb_reset": run_apb_reset,
+    "min_resets": run_min_resets,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to write (all by default)")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    args = parser.parse_args()
+    total_cycles = total_size = 0
+    for index, name in enumerate(RUNS):
+        if name not in args.runs:
+            continue
+        run, header = RUNS[name](1 + index)
+        size = run.finish(args.out / name, header)
+        total_cycles += run.cycles
+        total_size += size
+        print(f"{name:12s} {run.cycles:6d} clk_sym lines {run.apb_lines:5d} APB lines {size / 1e6:7.2f} MB")
+    print(f"{'total':12s} {total_cycles:6d} clk_sym lines {'':16s}{total_size / 1e6:7.2f} MB")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

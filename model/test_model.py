@@ -1,0 +1,342 @@
+"""Properties that the reference model must show."""
+
+import math
+import unittest
+
+import numpy as np
+
+from cases import CaseRun, offset_table, start_run, symbols, uniform_points
+from mpic_model import (
+    ADDR_CTRL, ADDR_EST, ADDR_ID, ADDR_LOOP, ADDR_STATUS, ADDR_VALID_COUNT, CONFIG_RESET, LATENCY,
+    QUARTER_SINE, Mpic, apb_line_count, leaky_update, simulate, table_entry,
+)
+
+CTRL_LOOP_OFF = 0b011
+
+
+def settle_config(run, writes):
+    """Runs the given (address, data) writes one transfer at a time after the start-up resets."""
+    line = run.settle()
+    for addr, data in writes:
+        run.write(addr, data, line)
+        line = run.wait_config()
+    return 10 * line + 10
+
+
+def offset_run(cycles, lanes, leak_sel, choices, offsets, valid_fraction=1.0, seed=3):
+    run = CaseRun("test", cycles, seed, lanes)
+    start_run(run)
+    begin = settle_config(run, [(ADDR_CTRL, CTRL_LOOP_OFF), (ADDR_EST, leak_sel)])
+    count = cycles - begin
+    points = uniform_points(run.rng, count, run.width, choices)
+    sym_i, sym_q = symbols(run.rng, points, np.zeros(count), offset_table(offsets), 0.6)
+    valid = (run.rng.random(count) < valid_fraction).astype(np.uint8)
+    run.traffic(begin, cycles, sym_i, sym_q, valid)
+    return run
+
+
+def entry_errors(run, offsets):
+    """Distance of every copy's entry from four times its offset, in quarter-LSB."""
+    part = run.model.part
+    errors = []
+    for (pol, point), (off_i, off_q) in offsets.items():
+        t = 16 * pol + point
+        errors.append(np.abs(part.table_i[:, t] - 4 * off_i).max())
+        errors.append(np.abs(part.table_q[:, t] - 4 * off_q).max())
+    return max(errors)
+
+
+class EstimatorTest(unittest.TestCase):
+    OFFSETS = {(0, 5): (3, -0.5), (0, 10): (-3, 1.25), (1, 0): (0.75, -2), (1, 15): (-1.5, 0.25)}
+    CHOICES = [[5, 10], [0, 15]]
+
+    def test_entries_converge_to_small_offsets_at_leak_14(self):
+        run = offset_run(3800, 8, 0, self.CHOICES, self.OFFSETS)
+        run.run_to(run.cycles)
+        self.assertLessEqual(entry_errors(run, self.OFFSETS), 1)
+
+    def test_entries_converge_to_small_offsets_at_leak_17(self):
+        offsets = {(0, 5): (3, -0.5), (1, 10): (-2.25, 1.5)}
+        run = offset_run(9000, 8, 3, [[5], [10]], offsets)
+        run.run_to(run.cycles)
+        self.assertLessEqual(entry_errors(run, offsets), 1)
+
+    def test_entries_converge_at_six_lanes(self):
+        run = offset_run(3800, 6, 0, self.CHOICES, self.OFFSETS)
+        run.run_to(run.cycles)
+        self.assertLessEqual(entry_errors(run, self.OFFSETS), 1)
+
+    def test_entries_converge_with_half_the_cycles_valid(self):
+        run = offset_run(5000, 8, 0, self.CHOICES, self.OFFSETS, valid_fraction=0.5)
+        run.run_to(run.cycles)
+        self.assertLessEqual(entry_errors(run, self.OFFSETS), 1)
+
+    def test_no_overshoot_with_every_symbol_on_one_point(self):
+        offsets = {(0, 15): (2.5, -1), (1, 0): (-3, 0.75)}
+        run = offset_run(3000, 8, 0, [[15], [0]], offsets)
+        counts, history = [], []
+
+        def watch(run, cycle):
+            est = run.model.est
+            if est.merge[0] and est.merge[1] in (15, 16):
+                counts.append(est.merge[2][2])
+            part = run.model.part
+            history.append((int(part.table_i[0, 15]), int(part.table_q[0, 15]),
+                            int(part.table_i[0, 16]), int(part.table_q[0, 16])))
+
+        run.watchers.append(watch)
+        run.run_to(run.cycles)
+        self.assertEqual(max(counts), 8 * 8 * 240)
+        history = np.array(history)
+        final = history[-1]
+        for column, target in enumerate((10, -4, -12, 3)):
+            self.assertLessEqual(abs(final[column] - target), 1)
+            if target > 0:
+                self.assertLessEqual(history[:, column].max(), final[column])
+            else:
+                self.assertGreaterEqual(history[:, column].min(), final[column])
+
+
+class AccumulatorTest(unittest.TestCase):
+    def test_rarely_used_point_restarts_every_block(self):
+        run = CaseRun("test", 2400, 5)
+        n_run = start_run(run)
+        count = run.cycles
+        common = [[p for p in range(16) if p != 6], list(range(16))]
+        points = uniform_points(run.rng, count, run.width, common)
+        uses = {n_run + 256 * 1 + 100: 3, n_run + 256 * 4 + 30: 1}
+        for cycle, lanes in uses.items():
+            points[cycle, 0, :lanes] = 6
+        sym_i, sym_q = symbols(run.rng, points, np.zeros(count), offset_table({(0, 6): (2, 0)}), 0.3)
+        beta = (np.arange(count) - n_run) % 256
+        valid = np.where((beta >= 48) & (beta < 56), 0, 1).astype(np.uint8)
+        run.traffic(0, count, sym_i, sym_q, valid)
+        merged = {}
+
+        def watch(run, cycle):
+            est = run.model.est
+            if est.merge[0] and est.merge[1] == 6:
+                merged[cycle] = est.merge[2]
+
+        run.watchers.append(watch)
+        run.run_to(count)
+        blocks = sorted(merged)
+        counts = [merged[c][2] for c in blocks]
+        expected = [0, 0, 3, 0, 1, 0, 0, 0]
+        self.assertEqual(counts[:len(expected)], expected)
+        self.assertGreater(merged[blocks[2]][0], 0)
+        self.assertEqual(merged[blocks[3]][:2], (0, 0))
+
+    def test_accumulators_and_tables_are_zero_after_a_symbol_reset(self):
+        run = CaseRun("test", 2000, 6)
+        start_run(run)
+        count = run.cycles
+        offsets = offset_table({(0, 3): (3, 2), (1, 12): (-2, -3)})
+        sym_i, sym_q = symbols(run.rng, uniform_points(run.rng, count, run.width, [[3], [12]]),
+                               np.zeros(count), offsets, 0.5)
+        run.traffic(0, count, sym_i, sym_q, 1)
+        run.run_to(1200)
+        part, est = run.model.part, run.model.est
+        self.assertTrue(part.table_i.any() and part.acc_i.any() and est.tf.any())
+        rng = np.random.default_rng(11)
+        part.acc_i = rng.integers(-30000, 30000, part.acc_i.shape)
+        part.acc_n = rng.integers(0, 2000, part.acc_n.shape)
+        part.table_i = rng.integers(-128, 128, part.table_i.shape)
+        est.tf = rng.integers(-(1 << 24), 1 << 24, est.tf.shape)
+        run.sym_reset(1200, 30)
+        run.run_to(1236)
+        self.assertFalse(part.acc_i.any() or part.acc_q.any() or part.acc_n.any())
+        self.assertFalse(part.table_i.any() or part.table_q.any() or est.tf.any())
+        self.assertFalse(part.send.any() or part.acc_data.any())
+
+    def test_power_up_sums_never_reach_the_table(self):
+        for seed in range(4):
+            model = Mpic(8, seed)
+            cycles = 40 + 2 * 256
+            rst_n = np.ones(cycles, np.uint8)
+            rst_n[:30] = 0
+            apb = [(int(j >= 3), 0, 0, 0, 0, 0) for j in range(apb_line_count(cycles))]
+            zeros = np.zeros((cycles, 2, model.width), np.int64)
+            written = []
+
+            def watch(model, cycle):
+                if cycle > 34 and (model.part.table_i.any() or model.part.table_q.any()):
+                    written.append(cycle)
+
+            simulate(model, rst_n, np.zeros(cycles, np.uint8), zeros, zeros, apb, watch)
+            self.assertEqual(written, [])
+            self.assertTrue(model.part.table_known.all())
+
+
+class TimingTest(unittest.TestCase):
+    def single_symbol_run(self, kp):
+        run = CaseRun("test", 700, 7)
+        start_run(run)
+        begin = settle_config(run, [(ADDR_LOOP, kp | (12 << 8))])
+        cycle = begin + 20
+        run.valid[cycle] = 1
+        run.sym_i[cycle] = 20
+        run.sym_q[cycle] = 14
+        return run, cycle
+
+    def test_loop_moves_the_coefficients_13_cycles_after_the_symbol_enters_the_rotator(self):
+        run, cycle = self.single_symbol_run(0)
+        entered, moved = [], []
+
+        def watch(run, i):
+            part = run.model.part
+            if part.valid1:
+                entered.append(i)
+            if (part.cos, part.sin) != (64, 0) and not moved:
+                moved.append(i)
+
+        run.watchers.append(watch)
+        run.run_to(run.cycles)
+        self.assertEqual(entered, [cycle + 1])
+        self.assertEqual(moved, [cycle + 14])
+        self.assertEqual(moved[0] - entered[0], 13)
+
+    def test_latency_is_264(self):
+        run, cycle = self.single_symbol_run(4)
+        run.run_to(run.cycles)
+        valid_edges = np.flatnonzero(run.out_valid & run.out_checked)
+        self.assertEqual(list(valid_edges), [cycle + LATENCY])
+        lanes = run.out_lanes[cycle + LATENCY]
+        self.assertTrue(run.out_care[cycle + LATENCY].all())
+        z_i = ((lanes >> 10) & 63) - 64 * ((lanes >> 15) & 1)
+        z_q = ((lanes >> 4) & 63) - 64 * ((lanes >> 9) & 1)
+        self.assertTrue((z_i == 20).all() and (z_q == 14).all())
+        self.assertTrue(((lanes & 15) == 0b1110).all())
+
+    def test_cycles_offered_before_n_run_are_never_marked_valid(self):
+        for length in (30, 37, 44):
+            run = CaseRun("test", 700, 8)
+            run.rst_n[:length] = 0
+            run.apb[:3, 0] = 0
+            run.valid[:] = 1
+            cycle = np.arange(run.cycles)
+            run.sym_i[:] = (16 * (cycle % 4) - 24)[:, None, None]
+            run.sym_q[:] = (16 * (cycle // 4 % 4) - 24)[:, None, None]
+            run.run_to(run.cycles)
+            n_run = length + 4
+            first = int(np.flatnonzero(run.out_valid & run.out_checked)[0])
+            self.assertEqual(first, n_run + LATENCY)
+            self.assertTrue(run.out_valid[first:].all())
+            expected = (((run.sym_i[n_run] & 63) << 10) | ((run.sym_q[n_run] & 63) << 4)
+                        | ((n_run % 4) << 2) | (n_run // 4 % 4))
+            np.testing.assert_array_equal(run.out_lanes[first], expected)
+
+    def test_table_write_lands_19_cycles_after_the_slot_starts(self):
+        run = CaseRun("test", 900, 9)
+        n_run = start_run(run)
+        count = run.cycles
+        points = np.full((count, 2, run.width), 9)
+        sym_i, sym_q = symbols(run.rng, points, np.zeros(count), offset_table({(0, 9): (4, 0)}), 0.0)
+        run.traffic(0, count, sym_i, sym_q, 1)
+        changes = []
+
+        def watch(run, i):
+            if i > n_run and run.model.part.table_i[0, 9] and not changes:
+                changes.append(i)
+
+        run.watchers.append(watch)
+        run.run_to(count)
+        self.assertEqual(changes, [n_run + 8 * 9 + 19])
+
+
+class ResetTest(unittest.TestCase):
+    def reset_run(self, writes, domain):
+        run = CaseRun("test", 1500, 10)
+        start_run(run)
+        settle_config(run, writes)
+        run.run_to(700)
+        if domain == "sym":
+            run.sym_reset(700, 30)
+            run.wait_sym_reset_over()
+        else:
+            run.apb_reset(run.apb_now() + 1, 3)
+            run.run_to_apb(run.apb_now() + 6)
+        run.wait_config()
+        return run.model
+
+    def test_symbol_reset_alone_after_an_odd_number_of_writes_keeps_the_apb_values(self):
+        model = self.reset_run([(ADDR_CTRL, CTRL_LOOP_OFF)], "sym")
+        self.assertEqual(model.apb.regs.loop_en, 0)
+        self.assertEqual(model.cfg, model.apb.regs)
+
+    def test_symbol_reset_alone_after_an_even_number_of_writes_keeps_the_apb_values(self):
+        model = self.reset_run([(ADDR_CTRL, CTRL_LOOP_OFF), (ADDR_LOOP, 6 | (9 << 8))], "sym")
+        self.assertEqual((model.apb.regs.loop_en, model.apb.regs.kp), (0, 6))
+        self.assertEqual(model.cfg, model.apb.regs)
+
+    def test_apb_reset_alone_sends_the_reset_values(self):
+        for writes in ([(ADDR_CTRL, CTRL_LOOP_OFF)], [(ADDR_CTRL, CTRL_LOOP_OFF), (ADDR_LOOP, 6)]):
+            model = self.reset_run(writes, "apb")
+            self.assertEqual(model.apb.regs, CONFIG_RESET)
+            self.assertEqual(model.cfg, CONFIG_RESET)
+
+    def test_checked_outputs_do_not_depend_on_the_power_up_state(self):
+        results = []
+        for seed in (21, 22, 23):
+            run = CaseRun("test", 1200, seed)
+            run.rng = np.random.default_rng(5)
+            start_run(run, 30, 3)
+            count = run.cycles
+            sym_i, sym_q = symbols(run.rng, uniform_points(run.rng, count, run.width), np.full(count, 0.1),
+                                   offset_table({(0, 2): (2, 1)}), 0.6)
+            run.traffic(0, count, sym_i, sym_q, 1)
+            for line in range(8, 110, 6):
+                run.read(ADDR_STATUS, line)
+                run.read(ADDR_VALID_COUNT)
+            run.run_to(count)
+            care = run.out_care
+            results.append((run.out_checked.copy(), run.out_valid * run.out_checked, care,
+                            np.where(care, run.out_lanes, 0), run.apb_out.copy()))
+        for other in results[1:]:
+            for first, second in zip(results[0], other):
+                np.testing.assert_array_equal(first, second)
+        self.assertGreater(results[0][4][:, 0].sum(), 10)
+
+
+class ApbTest(unittest.TestCase):
+    def test_register_responses(self):
+        run = CaseRun("test", 900, 12)
+        start_run(run)
+        line = run.settle()
+        accesses = [
+            (0, 0x001, 0, (0, 0x4D504900 + run.lanes)), (1, ADDR_CTRL, 0xFFFFFFFA, (0, 0)), (0, ADDR_CTRL, 0, (0, 0b010)),
+            (1, ADDR_LOOP, 0x0000F3F5, (0, 0)), (0, ADDR_LOOP, 0, (0, 0x0305)), (1, 0x000, 5, (1, 0)),
+            (1, ADDR_STATUS, 5, (1, 0)), (1, ADDR_VALID_COUNT, 5, (1, 0)), (0, 0x014, 0, (1, 0)),
+            (1, 0x040, 1, (1, 0)), (0, 0xFFC, 0, (1, 0)), (0, ADDR_ID, 0, (0, 0x4D504900 + run.lanes)),
+        ]
+        access_lines = [run.access(write, addr, data, line + 2 * k) for k, (write, addr, data, _) in enumerate(accesses)]
+        run.run_to(run.cycles)
+        for access_line, (_, _, _, (err, data)) in zip(access_lines, accesses):
+            self.assertEqual(tuple(run.apb_out[access_line]), (1, err, data))
+
+
+class ArithmeticTest(unittest.TestCase):
+    def test_update_rounds_half_up_and_saturates(self):
+        self.assertEqual(leaky_update(1, 0, 8192, 14), 1)
+        self.assertEqual(leaky_update(-1, 0, 8192, 14), 0)
+        self.assertEqual(leaky_update(0, 3, 1, 17), 12)
+        self.assertEqual(leaky_update(0, -3, 1, 17), -12)
+        self.assertEqual(leaky_update((1 << 24) - 1, 122880, 1, 14), (1 << 24) - 1)
+        self.assertEqual(leaky_update(-(1 << 24), -122880, 1, 14), -(1 << 24))
+
+    def test_entry_rounds_half_up_and_saturates(self):
+        cases = {1 << 16: 1, (1 << 16) - 1: 0, -(1 << 16): 0, -(1 << 16) - 1: -1,
+                 (1 << 24) - 1: 127, -(1 << 24): -128}
+        for tf, entry in cases.items():
+            self.assertEqual(table_entry(tf), entry)
+
+
+class TableTest(unittest.TestCase):
+    def test_quarter_sine_table_rounds_half_away_from_zero(self):
+        for m, value in enumerate(QUARTER_SINE):
+            exact = 64 * math.sin(2 * math.pi * m / 256)
+            self.assertEqual(value, int(math.floor(exact + 0.5)))
+
+
+if __name__ == "__main__":
+    unittest.main()
