@@ -1,0 +1,100 @@
+include = "signoff/mpic_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/mpic_top/netlist.v"
+def = "build/layout/mpic_top/final.def"
+gds = "build/layout/mpic_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mpic_top.sdc"]
+vars = { MPIC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpic_top.sdc"]
+vars = { MPIC_MODE = "shift" }
+
+# Macros
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "mpic_part"
+lef = "build/views/mpic_part.lef"
+gds = "build/views/mpic_part.gds"
+lib = { slow = "build/views/mpic_part_SS.lib", typical = "build/views/mpic_part_TT.lib", fast = "build/views/mpic_part_FF.lib" }
+
+# Resets
+# Test mode passes both reset pins around their synchronizers, so these entries hold in function only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_sym_n"]
+modes = ["func"]
+reason = "symbol reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+# Configuration, APB to symbol clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_req*"]
+reason = "the configuration request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_data*"]
+reason = "configuration word, held from the toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_seen*"]
+reason = "the configuration acknowledge toggle"
+
+# Snapshot and run flag, symbol clock to APB
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.snap_req*"]
+reason = "the snapshot request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snap_data*"]
+reason = "snapshot, held from the toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.snap_seen*"]
+reason = "the snapshot acknowledge toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sym_in.run_q*"]
+reason = "run flag, a level that the APB side reads as the symbol reset"
+
+# Scan and structure
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the top's own chains after the floorplan"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "APB3 ready is tied high because every access completes without wait states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]",
+         "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[12]", "apb_pwdata[13]",
+         "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+         "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB address is word-aligned and the write data bits outside the register fields are ignored"
