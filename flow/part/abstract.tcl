@@ -1,0 +1,40 @@
+# mpic_part abstract and timing view of one corner
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/platform.tcl
+
+set out_dir $::env(LAYOUT_DIR)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+set stage place
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+    set stage $::env(ABSTRACT_STAGE)
+}
+read_db $out_dir/$stage.odb
+foreach lib $lib_files {
+    read_liberty $lib
+}
+
+# Constraints without driving cells
+# The writer would count the driver of the clock port into every arc, so the top would read
+# hold at the partition's pins about 25 ps too kindly.
+set source [open $::env(DESIGN_SDC)]
+set lines [split [read $source] \n]
+close $source
+set sdc_file $out_dir/abstract_$corner.sdc
+set sdc [open $sdc_file w]
+foreach line $lines {
+    if {![string match set_driving_cell* [string trim $line]]} {
+        puts $sdc $line
+    }
+}
+close $sdc
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+run_hook before_views
+estimate_parasitics -placement
+
+# Views
+write_timing_model -library_name mpic_part_$corner -cell_name mpic_part $views_dir/mpic_part_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views_dir/mpic_part.lef

@@ -1,0 +1,336 @@
+# mpic_top floorplan, partition placement, power grid and scan swap
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/pins.tcl
+source $flow_dir/top/settings.tcl
+
+set out_dir $::env(LAYOUT_DIR)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $out_dir
+
+# Design
+foreach lef $lef_files {
+    read_lef $lef
+}
+read_lef $views_dir/mpic_part.lef
+foreach lib $lib_files {
+    read_liberty $lib
+}
+read_liberty $views_dir/mpic_part_$corner.lib
+read_verilog $::env(DESIGN_NETLIST)
+link_design mpic_top
+
+# Constraints
+read_sdc $::env(DESIGN_SDC)
+source $platform_dir/setRC.tcl
+run_hook after_sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Partitions by index
+# P0 to P3 form the north row from west to east and P4 to P7 the south row.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        regexp {([0-9]+)} [$inst getName] -> index
+        dict set partitions $index $inst
+    }
+}
+set partition [$db findMaster $partition_master]
+set part_width [expr {[$partition getWidth] / double($dbu)}]
+set part_height [expr {[$partition getHeight] / double($dbu)}]
+
+# Wires at each side of each partition
+# A pin's side comes from its place on the partition's outline: symbols in on the west, symbols out on
+# the east and everything else on the spine edge.
+foreach index [dict keys $partitions] {
+    set inst [dict get $partitions $index]
+    foreach side {west east south} {
+        set wires($index,$side) 0
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$iterm getNet] eq "NULL" || [$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$mterm getBBox]
+        if {[$box xMin] == 0} {
+            incr wires($index,west)
+        } elseif {[$box xMax] == [$partition getWidth]} {
+            incr wires($index,east)
+        } else {
+            incr wires($index,south)
+        }
+    }
+}
+
+# Cut counts
+# A channel carries the inputs of the partition east of it near the spine and the outputs of the
+# partition west of it near the outer lane. A spine cut carries the inputs of every partition east
+# of it, and the spine pins of the partitions on the far side from the centre units. A lane cut
+# carries the outputs of the partitions of its row west of it.
+proc column_of {index} {
+    return [expr {$index % 4}]
+}
+set spine_peak 0
+set lane_peak 0
+set channel_peak 0
+puts "Cuts: place                      inputs  outputs  others"
+for {set c 0} {$c < 3} {incr c} {
+    foreach row {0 4} name {north south} {
+        set inputs $wires([expr {$row + $c + 1}],west)
+        set outputs $wires([expr {$row + $c}],east)
+        puts [format "Cuts: channel P%d|P%d %-10s %7d %8d" [expr {$row + $c}] [expr {$row + $c + 1}] \
+            "" $inputs $outputs]
+        set channel_peak [expr {max($channel_peak, $inputs, $outputs)}]
+
+        set lane 0
+        for {set k 0} {$k <= $c} {incr k} {
+            incr lane $wires([expr {$row + $k}],east)
+        }
+        puts [format "Cuts: %s lane column %d|%d %8s %8d" $name $c [expr {$c + 1}] "" $lane]
+        set lane_peak [expr {max($lane_peak, $lane)}]
+    }
+    set inputs 0
+    set others 0
+    foreach index [dict keys $partitions] {
+        if {[column_of $index] > $c} {
+            incr inputs $wires($index,west)
+        }
+        if {($c < 2 && [column_of $index] <= $c) || ($c >= 2 && [column_of $index] > $c)} {
+            incr others $wires($index,south)
+        }
+    }
+    puts [format "Cuts: spine column %d|%d %11d %8s %7d" $c [expr {$c + 1}] $inputs "" $others]
+    set spine_peak [expr {max($spine_peak, $inputs + $others)}]
+}
+
+# Die size
+# The spine and the outer lanes are as tall as their busiest cut needs on the M4 and M6 tracks at the
+# planned share of them. The channels and the west margin are fixed.
+set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
+set spine_height [expr {ceil($spine_peak / ($track_share * $tracks_per_um))}]
+set lane_height [expr {ceil($lane_peak / ($track_share * $tracks_per_um))}]
+set channel_tracks [expr {int($channel_width / 0.036) + int($channel_width / 0.048)
+    + int($channel_width / 0.064)}]
+puts [format "Die: channels %d wires at most against %d tracks of M3, M5 and M7 in %.0f um (%.0f%%)" \
+    $channel_peak $channel_tracks $channel_width [expr {100.0 * $channel_peak / $channel_tracks}]]
+puts [format "Die: spine %d wires at %.0f%% of %.1f tracks per um of M4 and M6 need %.0f um" \
+    $spine_peak [expr {100 * $track_share}] $tracks_per_um $spine_height]
+puts [format "Die: lanes %d wires at the same share need %.0f um" $lane_peak $lane_height]
+
+# The output bank takes each row's lane and its last partition's outputs, and spreads them over
+# the east edge on the vertical layers of its margin.
+set east_peak 0
+foreach row {0 4} {
+    set east_wires 0
+    for {set k 0} {$k < 4} {incr k} {
+        incr east_wires $wires([expr {$row + $k}],east)
+    }
+    set east_peak [expr {max($east_peak, $east_wires)}]
+}
+set vertical_per_um [expr {1 / 0.036 + 1 / 0.048 + 1 / 0.064}]
+set east_margin [expr {max($bank_margin, ceil($east_peak / ($track_share * $vertical_per_um)))}]
+puts [format "Die: output bank %d wires at %.0f%% of %.1f tracks per um of M3, M5 and M7 need %.0f um" \
+    $east_peak [expr {100 * $track_share}] $vertical_per_um $east_margin]
+
+set row_width [expr {$bank_margin + $east_margin + 4 * $part_width + 3 * $channel_width}]
+set die_width [expr {0.432 * ceil($row_width / 0.432)}]
+set die_height [expr {0.27 * ceil((2 * $lane_height + 2 * $part_height + $spine_height) / 0.27)}]
+set row_count [expr {int(($die_height - 2 * $core_margin) / 0.27)}]
+set core_top [expr {$core_margin + $row_count * 0.27}]
+set core_right [expr {$die_width - $core_margin}]
+puts [format "Die: %.3f x %.3f um (%.2f:1) from partitions of %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $part_width $part_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Partitions
+# The south row is mirrored about x so that every spine edge faces the spine. Origins sit on the
+# 48 nm grid of the M4 and M5 pin tracks, and the channels round down to it.
+set halo [expr {round($partition_halo * $dbu)}]
+set north_y [expr {0.048 * round(($die_height - $lane_height - $part_height) / 0.048)}]
+set south_y [expr {0.048 * round($lane_height / 0.048)}]
+set column_pitch [expr {0.048 * floor(($part_width + $channel_width) / 0.048)}]
+dict for {index inst} $partitions {
+    set x [expr {0.048 * round($bank_margin / 0.048) + [column_of $index] * $column_pitch}]
+    if {$index < 4} {
+        set y $north_y
+        set orient R0
+    } else {
+        set y $south_y
+        set orient MX
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    puts [format "Partition P%d %s at (%.3f, %.3f) %s" $index [$inst getName] $x $y $orient]
+}
+set spine_bottom [expr {$south_y + $part_height}]
+set spine_top $north_y
+set west_end [expr {$bank_margin + $part_width}]
+
+# Unit regions
+# The input bank fills the west margin over the pin span and the spine's west end, the output bank
+# the east margin, and the loop, estimator, registers and counters the spine centre. Registers named
+# pair_* are left free, because they belong beside each pair of partitions.
+set unit_area [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^([^.]+)\.} $name -> unit] || [string match *pair_* $name]} {
+        continue
+    }
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    dict set unit_of $name $unit
+    if {[dict exists $unit_area $unit]} {
+        set area [expr {$area + [dict get $unit_area $unit]}]
+    }
+    dict set unit_area $unit $area
+}
+set centre_units {u_phase_loop u_table_est u_apb_regs u_status u_block_timer}
+set centre_area 0.0
+foreach unit $centre_units {
+    set centre_area [expr {$centre_area + [dict get $unit_area $unit]}]
+}
+set centre_width [expr {ceil($centre_area / (0.5 * ($spine_top - $spine_bottom)))}]
+set centre [expr {$die_width / 2}]
+puts [format "Regions: spine centre %.0f um2 of cells at 50%% in %.0f um" $centre_area $centre_width]
+
+set regions [dict create \
+    u_sym_in [list [list $core_margin [expr {$south_y + $part_height / 2}] $bank_margin \
+                         [expr {$north_y + $part_height / 2}]] \
+                   [list $bank_margin $spine_bottom [expr {$bank_margin + $part_width / 4}] $spine_top]] \
+    u_sym_out [list [list [expr {$die_width - $east_margin}] $core_margin $core_right $core_top]] \
+    spine_centre [list [list [expr {$centre - $centre_width / 2}] $spine_bottom \
+                             [expr {$centre + $centre_width / 2}] $spine_top]]]
+dict for {name boxes} $regions {
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    }
+    dict set groups $name [odb::dbGroup_create $region $name]
+}
+dict for {name unit} $unit_of {
+    if {$unit in $centre_units} {
+        set unit spine_centre
+    }
+    if {[dict exists $groups $unit]} {
+        [dict get $groups $unit] addInst [$block findInst $name]
+    }
+}
+
+# Rows and taps
+set tap_master TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $cell_vts 0]]
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# Symbol pins
+# Inputs span the spine and the spine halves of P0 and P4. Each partition's bits sit in the order in
+# which their wires leave the spine: P4 at the south end, then P5 to P7 along the spine's south
+# side, P3 to P1 along its north side and P0 at the north end. Outputs cover the whole east edge,
+# the south row's below the north row's.
+suppress_message PPL 70
+set order {4 5 6 7 3 2 1 0}
+set in_bits [expr {[llength [ports_matching sym_in_x*]] / 8}]
+set out_bits [expr {[llength [ports_matching sym_out_x*]] / 8}]
+set inputs {}
+set outputs {}
+foreach index $order {
+    foreach bus {sym_in_x sym_in_y} {
+        for {set bit [expr {$in_bits * $index}]} {$bit < $in_bits * ($index + 1)} {incr bit} {
+            lappend inputs $bus\[$bit\]
+        }
+    }
+    for {set bit [expr {$out_bits * $index}]} {$bit < $out_bits * ($index + 1)} {incr bit} {
+        lappend outputs sym_out_x\[$bit\] sym_out_y\[$bit\]
+    }
+    if {$index == 7} {
+        lappend inputs sym_in_valid
+        lappend outputs sym_out_valid
+    }
+}
+place_edge_pins $inputs west $pin_layer_horizontal \
+    [spread [llength $inputs] [expr {$south_y + $part_height / 2}] [expr {$north_y + $part_height / 2}]]
+place_edge_pins $outputs east $pin_layer_horizontal [spread [llength $outputs] $core_margin $core_top]
+
+# North pins
+# Chain i leaves over the i-th sixteenth of the die, where its top flops will be, and enters over
+# P0 straight above P0's own scan_in pin. The clock enters near the centre but over P1, so that it
+# crosses the north row on M7 above a partition and not in a channel. APB sits to its west, and the
+# resets, test controls and the APB chain to its east.
+set stripe [expr {$die_width / 16}]
+set scan_positions {}
+for {set i 0} {$i < 16} {incr i} {
+    lappend scan_positions [expr {($i + 0.5) * $stripe}]
+}
+set scan_outputs [ports_matching {scan_out\[[0-9]\]} {scan_out\[1[0-5]\]}]
+place_edge_pins $scan_outputs north $pin_layer_vertical $scan_positions
+set scan_inputs [ports_matching {scan_in\[[0-9]\]} {scan_in\[1[0-5]\]}]
+set input_positions {}
+foreach port $scan_inputs {
+    regexp {\[([0-9]+)\]} $port -> i
+    set position [expr {$bank_margin + ($i + 0.5) * $part_width / 16}]
+    foreach other $scan_positions {
+        if {abs($position - $other) < 1.5 * $pin_step} {
+            set position [expr {$other - 2 * $pin_step}]
+        }
+    }
+    lappend input_positions $position
+}
+place_edge_pins $scan_inputs north $pin_layer_vertical $input_positions
+lappend scan_positions {*}$input_positions
+set clock_x [expr {$west_end + $part_width + $channel_width - 4.0}]
+place_edge_pins clk_sym north $pin_layer_vertical $clock_x
+set west_ports [lreverse [ports_matching apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* \
+    apb_pwdata* apb_prdata* apb_pready apb_pslverr]]
+set east_ports [ports_matching rst_sym_n test_mode scan_en {scan_in\[16\]} {scan_out\[16\]}]
+place_edge_pins $west_ports north $pin_layer_vertical \
+    [slots_from $clock_x -1 [llength $west_ports] $pin_step $scan_positions]
+place_edge_pins $east_ports north $pin_layer_vertical \
+    [slots_from $clock_x 1 [llength $east_ports] $pin_step $scan_positions]
+
+# Power grid
+# Rails and M5 and M6 straps serve the top's own rows. M7 straps cross the partitions and join their
+# M6 supply pins, and M8 and M9 form the mesh above. The M6 to M7 and M8 to M9 cuts are spread out
+# because the default via arrays break the deck's cut spacing.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0 -snap_to_grid
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name partition -macro -cells $partition_master -halo $partition_halo
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# Routing layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Scan flops
+source $flow_dir/common/scan_swap.tcl
+
+write_db $out_dir/floorplan.odb
+write_def $out_dir/floorplan.def
