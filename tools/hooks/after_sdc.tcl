@@ -1,0 +1,2 @@
+# Router settings after the constraints are read
+set_signoff_aim
