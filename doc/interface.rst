@@ -2,7 +2,7 @@ Chinchilla-MPIC interface
 =========================
 
 This is what the equalizer, the demapper, software and chip integration see of Chinchilla-MPIC. Formats, latencies
-and the timing of every internal step are in *Chinchilla-MPIC specification*. Widths are for ``LANES = 8``.
+and the timing of every internal step are in *Chinchilla-MPIC specification*. Widths are for ``LANES = 6``.
 
 Top ports
 ---------
@@ -13,11 +13,11 @@ port                dir   width   edge   function
 ``clk_sym``         in    1       north  symbol clock, 1.0 GHz
 ``rst_sym_n``       in    1       north  symbol-domain reset, active low, asynchronous assertion
 ``sym_in_valid``    in    1       west   the whole cycle of ``sym_in_x`` and ``sym_in_y`` is valid
-``sym_in_x``        in    768     west   64 X symbols, 12 bits each
-``sym_in_y``        in    768     west   64 Y symbols, 12 bits each
+``sym_in_x``        in    576     west   48 X symbols, 12 bits each
+``sym_in_y``        in    576     west   48 Y symbols, 12 bits each
 ``sym_out_valid``   out   1       east   ``sym_in_valid`` of 264 cycles earlier
-``sym_out_x``       out   1024    east   64 X output lanes, 16 bits each
-``sym_out_y``       out   1024    east   64 Y output lanes, 16 bits each
+``sym_out_x``       out   768     east   48 X output lanes, 16 bits each
+``sym_out_y``       out   768     east   48 Y output lanes, 16 bits each
 ``apb_pclk``        in    1       north  APB clock, 100 MHz, asynchronous to ``clk_sym``
 ``apb_presetn``     in    1       north  APB-domain reset, active low, asynchronous assertion
 ``apb_psel``        in    1       north  APB3 select
@@ -55,10 +55,10 @@ port                dir   width   edge                 function
 ``clk_sym``         in    1       south, centre        symbol clock
 ``rst_sym_n``       in    1       south                synchronous reset from the top's reset tree
 ``sym_in_valid``    in    1       west, south half     valid of the cycle
-``sym_in_x``        in    96      west, south half     ``LANES`` X symbols
-``sym_in_y``        in    96      west, south half     ``LANES`` Y symbols
-``sym_out_x``       out   128     east, north half     ``LANES`` X output lanes
-``sym_out_y``       out   128     east, north half     ``LANES`` Y output lanes
+``sym_in_x``        in    72      west, south half     ``LANES`` X symbols
+``sym_in_y``        in    72      west, south half     ``LANES`` Y symbols
+``sym_out_x``       out   96      east, north half     ``LANES`` X output lanes
+``sym_out_y``       out   96      east, north half     ``LANES`` Y output lanes
 ``blk_start``       in    1       south                phase 0 of the block, beside the symbols of that cycle
 ``loop_pd``         out   13      south                sum of the partition's phase errors
 ``loop_cos``        in    8       south                rotator cosine, unity at 64
@@ -84,7 +84,8 @@ APB registers
 -------------
 
 Every register is 32 bits at a word address. Unused bits read as 0, and writes to them are ignored. ``apb_pready``
-is always 1, so every access takes the two cycles of APB3.
+is always 1, so every access takes the two cycles of APB3. ``apb_prdata`` and ``apb_pslverr`` are decoded from
+the registers as they stand during the access phase, and ``apb_prdata`` is 0 on a write.
 
 ========= ============== ====== ==================================================================
 address   name           access fields
@@ -105,6 +106,7 @@ Reset values are in parentheses. STATUS bits:
 
 * ``sym_reset`` is the APB side's synchronized copy of the symbol domain's busy flag. It is 1 from two or three
   APB cycles after ``rst_sym_n`` falls until two or three APB cycles after the first cycle is accepted.
+  ``cfg_pending`` stays 1 through that time and until the reload has landed.
 * ``cfg_pending`` is 1 while a configuration transfer is pending or in flight, that is while ``pend`` is set or the
   synchronized acknowledge differs from ``req``. Once it reads 0 after a write, the symbol domain runs with the
   written values.

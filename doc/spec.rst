@@ -18,19 +18,21 @@ This document is exact about formats and cycles, because the reference model (``
 Size parameter
 --------------
 
-``LANES`` is the number of lanes of each polarization in one partition. It is 8 and may be set from 6 to 8, in
-which case the line rate is ``16 * LANES`` symbols of each polarization per ns (48 GBd at 6). The parameter has the
-same default in ``mpic_part`` and ``mpic_top``, and the top instantiates the partition without an override. All
-widths below are written for ``LANES = 8``.
+``LANES`` is the number of lanes of each polarization in one partition, and may be set from 6 to 8. The line
+rate is ``8 * LANES`` symbols of each polarization per ns. At the first synthesis the partition came to 25,022
+cells at 6 lanes, 28,121 at 7 and 31,257 at 8, against the estimate of 26,000, so ``LANES`` is 6 and the design
+carries a 48 GBd line. The parameter has the same default in ``mpic_part`` and ``mpic_top``, and the top
+instantiates the partition without an override. Widths below are given for ``LANES = 6`` where a number is
+needed.
 
 ========================== ============================ ==========
-quantity                   formula                      LANES = 8
+quantity                   formula                      LANES = 6
 ========================== ============================ ==========
-lanes per polarization     ``N = 8 * LANES``            64
-partition lanes in total   ``2 * LANES``                16
-top symbol input bus       ``12 * N`` per polarization  768
-top symbol output bus      ``16 * N`` per polarization  1024
-delay-line word            ``24 * LANES`` of 192 bits   192
+lanes per polarization     ``N = 8 * LANES``            48
+partition lanes in total   ``2 * LANES``                12
+top symbol input bus       ``12 * N`` per polarization  576
+top symbol output bus      ``16 * N`` per polarization  768
+delay-line word            ``24 * LANES`` of 192 bits   144
 ========================== ============================ ==========
 
 Data formats
@@ -120,12 +122,13 @@ At ``n + 4`` each lane registers its point ``p = {idx(yI), idx(yQ)}``, its error
 
    pe = yQ * (lvl(idx(yI)) / 8) - yI * (lvl(idx(yQ)) / 8)      (0 when the cycle is invalid)
 
-``lvl / 8`` is one of -3, -1, 1 and 3, so ``pe`` lies in -192..192 and fits 9 bits. ``pe`` is the imaginary part
+``lvl / 8`` is one of -3, -1, 1 and 3, and ``y`` lies within 8 of its point, so ``pe`` lies in -48..48. It is
+carried in 9 bits. ``pe`` is the imaginary part
 of ``y`` times the conjugate of the decided point, divided by 8, and is positive when ``y`` lies
 counter-clockwise of its point.
 
 At ``n + 5`` the ``2 * LANES`` phase errors are added in partial sums, and at ``n + 6`` the partition's total
-leaves on ``loop_pd`` (13 bits, within -3072..3072). An invalid cycle adds nothing.
+leaves on ``loop_pd`` (13 bits). An invalid cycle adds nothing.
 
 Delay line
 ~~~~~~~~~~
@@ -251,9 +254,9 @@ With ``a = phi[23:16]``, quadrant ``q = a[7:6]`` and ``m = a[5:0]``:
 3       ``Q[m]``      ``-Q[64-m]``
 ======= ============= =============
 
-The loop's gain follows from the detector. For a small phase error ``d`` (radians), one lane gives
-``pe`` of about ``80 * d`` on average over the 16 points, so ``E`` is about ``10,240 * d`` with all 128 lanes valid
-and ``prop`` corrects ``0.245 / 2^kp`` of the error per cycle. With the loop delay of 13 cycles, ``kp`` of 3 or
+The loop's gain follows from the detector. For a small phase error ``d`` (radians), one valid lane gives a
+``pe`` of about ``80 * d`` on average over the 16 points, so with all 96 lanes valid ``E`` is about ``7,680 * d``
+and ``prop`` corrects ``0.18 / 2^kp`` of the error in each cycle. With the loop delay of 13 cycles, ``kp`` of 3 or
 more is stable. The reset gains are ``kp = 4`` and ``ki = 12``.
 
 Interference table estimator
@@ -358,6 +361,10 @@ A symbol reset, alone, does the following:
   so the datapath runs with the APB values again without software action.
 * While the APB side sees the reset, accesses that need the symbol domain answer PSLVERR.
 
+The reset reaches the top's logic at the second edge after ``rst_sym_n`` falls (the first edge loads the low
+synchronizer output into the top register), so ``sym_out_valid`` after the first edge still follows the 264-cycle
+rule and is 0 from the second edge on. The output bank does not load at that second edge.
+
 The shortest ``rst_sym_n`` pulse is 30 ``clk_sym`` cycles and three ``apb_pclk`` cycles, whichever is longer.
 That lets the tree reach every partition, and lets the APB side sample the symbol reset at least twice, so that it
 sees the reset start and end and asks for the reload.
@@ -382,12 +389,16 @@ input, so a reset makes no event, and the last-seen flop is also the acknowledge
 
 Configuration (APB to symbol domain). On the APB side:
 
-* ``pend`` is set by an accepted write to CTRL, LOOP or EST, by the APB reset, and when the synchronized symbol
-  busy flag falls (the symbol reset has ended). A write in the same edge as a transfer start leaves ``pend`` set.
+* ``pend`` is set by an accepted write to CTRL, LOOP or EST, by the APB reset, and at every APB edge at which the
+  synchronized symbol busy flag is 1, so the reload goes out as soon as the symbol reset has ended. A write in the
+  same edge as a transfer start leaves ``pend`` set.
 * A transfer starts at an APB edge with ``pend`` set, the handshake idle (the synchronized acknowledge equals
   ``req``) and the synchronized busy flag low. It loads the data register from the APB registers as they were
   before the edge, toggles ``req`` and clears ``pend``.
-* ``req`` is reset to the synchronized acknowledge, and the data register to the reset values.
+* ``req`` is reset to the synchronized acknowledge, or to 0 while the synchronized busy flag is 1, and the data
+  register to the reset values. The snapshot's last-seen flop on the APB side is reset the same way. The 0 in a
+  reset of both domains stops the two toggles of a handshake from chasing each other through the synchronizers,
+  which would otherwise keep them unknown in a four-state simulation.
 
 On the symbol side, when the synchronized ``req`` differs from the last-seen flop, the configuration register
 takes the data register and the last-seen flop takes the synchronized ``req``. The configuration register is
@@ -415,22 +426,26 @@ assertions add that every valid input leaves exactly 264 cycles later, that no c
 reset, and the phase-step timing.
 
 ========================== ============================================================================
-run                        what it shows
+run (``+test=``)           what it shows
 ========================== ============================================================================
-workload                   every cycle valid, offsets on some points, a slow phase ramp; prints
+``workload``               every cycle valid, offsets on some points, a slow phase ramp; prints
                            ``FIGURE line_gbd`` and gives the activity for power
-gaps                       random valid gaps with zero idle data and then random idle data (R2)
-rare                       rarely used points with gaps over their slot cycles (R6)
-offsets                    small positive and negative offsets at the smallest and largest leak (R3)
-half                       about half the cycles valid, entries converge to the offsets (R4)
-concentrate                every symbol on one point, ``n`` = 15,360, entries settle without overshoot
-phase step                 a step of the channel phase, every rotator's correction moves at ``n + 14``
-symbol reset               alone in mid-traffic and in mid-handshake, after an odd and an even number of
+``gaps``                   random valid gaps with zero idle data and then random idle data (R2)
+``rare``                   rarely used points with gaps over their slot cycles (R6)
+``offsets_min``            small positive and negative offsets at leak 14 (R3)
+``offsets_max``            the same at leak 17
+``half``                   about half the cycles valid, entries converge to the offsets (R4)
+``concentrate``            every symbol on one point, entries settle without overshoot (S1)
+``phase_step``             a step of the channel phase, every rotator's correction moves at ``n + 14``
+``sym_reset``              alone in mid-traffic and in mid-handshake, after an odd and an even number of
                            configuration writes, access in the first cycle after the reset ends (R5)
-APB reset                  the same for ``apb_presetn``
-minimum resets             both resets at their shortest, alone and together, from a random state, and
-                           in each cycle of a configuration transfer
+``apb_reset``              the same for ``apb_presetn``
+``min_resets``             both resets at their shortest, alone and together, and ``rst_sym_n`` falling in
+                           each cycle of a configuration transfer
 ========================== ============================================================================
+
+``line_gbd`` is the number of valid output symbols of one polarization divided by the time from the first to
+the last valid output plus one period, in ns.
 
 Case files
 ~~~~~~~~~~
@@ -458,6 +473,7 @@ file            width                  contents of line ``i`` (or ``j``)
                                        [44] ``apb_pwrite``, [43:32] ``apb_paddr``, [31:0] ``apb_pwdata``
 ``apb_out.hex`` 36 bits                [33] check, [32] expected ``apb_pslverr``, [31:0] expected
                                        ``apb_prdata``
+``step.hex``    32 bits, 1 line        ``phase_step`` only: the line of the first input cycle after the phase step
 ``events.txt``  text                   what the run does and when, for people; the bench does not read it
 =============== ====================== ============================================================================
 
