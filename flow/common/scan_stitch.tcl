@@ -90,44 +90,54 @@ for {set i 0} {$i < [llength $scan_clocks]} {incr i} {
 }
 
 # Orders
-# The chains of a clock share its flops equally, each in its own stripe of the die from west to
-# east. A chain runs through the west half of its stripe away from its output port and back through
-# the east half towards it.
+# A level may order its flops by a script of its own (scan_order_script). Otherwise the chains of a
+# clock share its flops equally, each in its own stripe of the die from west to east. A chain runs
+# through the west half of its stripe away from its output port and back through the east half
+# towards it.
 set orders [dict create]
-dict for {clock flops} $clock_flops {
-    set chains {}
-    for {set i 0} {$i < [llength $scan_clocks]} {incr i} {
-        if {[lindex $scan_clocks $i] eq $clock} {
-            lappend chains [list $i [lindex [dict get $chain_ends $i] 0]]
+if {[info exists scan_order_script]} {
+    source $scan_order_script
+} else {
+    dict for {clock flops} $clock_flops {
+        set chains {}
+        for {set i 0} {$i < [llength $scan_clocks]} {incr i} {
+            if {[lindex $scan_clocks $i] eq $clock} {
+                lappend chains [list $i [lindex [dict get $chain_ends $i] 0]]
+            }
+        }
+        set chains [lsort -integer -index 1 $chains]
+        set count [llength $flops]
+        set first 0
+        for {set k 0} {$k < [llength $chains]} {incr k} {
+            set index [lindex $chains $k 0]
+            set last [expr {($k + 1) * $count / [llength $chains] - 1}]
+            set stripe [lrange $flops $first $last]
+            set middle [expr {[llength $stripe] / 2}]
+            set outward [lsort -integer -index 2 [lrange $stripe 0 [expr {$middle - 1}]]]
+            set inward [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]
+            if {[lindex [dict get $chain_ends $index] 1] > $die_middle} {
+                set outward [lreverse $outward]
+                set inward [lreverse $inward]
+            }
+            set order {}
+            foreach flop [concat $outward $inward] {
+                lappend order [lindex $flop 0]
+            }
+            dict set orders $index $order
+            set first [expr {$last + 1}]
         }
     }
-    set chains [lsort -integer -index 1 $chains]
-    set count [llength $flops]
-    set first 0
-    for {set k 0} {$k < [llength $chains]} {incr k} {
-        set index [lindex $chains $k 0]
-        set last [expr {($k + 1) * $count / [llength $chains] - 1}]
-        set stripe [lrange $flops $first $last]
-        set middle [expr {[llength $stripe] / 2}]
-        set outward [lsort -integer -index 2 [lrange $stripe 0 [expr {$middle - 1}]]]
-        set inward [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]
-        if {[lindex [dict get $chain_ends $index] 1] > $die_middle} {
-            set outward [lreverse $outward]
-            set inward [lreverse $inward]
-        }
-        set order {}
-        foreach flop [concat $outward $inward] {
-            lappend order [lindex $flop 0]
-        }
-        set end [expr {[llength $order] - 1}]
-        for {set j $end} {$j > 0 && [dict exists $first_stages [lindex $order $j]]} {incr j -1} {}
-        if {$j != $end} {
-            set tail [lindex $order $end]
-            lset order $end [lindex $order $j]
-            lset order $j $tail
-        }
+}
+
+# No chain ends on a flop fed from another clock
+dict for {index order} $orders {
+    set end [expr {[llength $order] - 1}]
+    for {set j $end} {$j > 0 && [dict exists $first_stages [lindex $order $j]]} {incr j -1} {}
+    if {$j != $end} {
+        set tail [lindex $order $end]
+        lset order $end [lindex $order $j]
+        lset order $j $tail
         dict set orders $index $order
-        set first [expr {$last + 1}]
     }
 }
 

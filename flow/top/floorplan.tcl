@@ -180,28 +180,71 @@ set west_end [expr {$bank_margin + $part_width}]
 # The input bank fills the west margin over the pin span and the spine's west end, the output bank
 # the east margin, and the loop, estimator, registers and counters the spine centre. Registers named
 # pair_* are left free, because they belong beside each pair of partitions.
-set unit_area [dict create]
+set centre_units {u_phase_loop u_table_est u_apb_regs u_status u_block_timer}
+set region_of_unit [dict create u_sym_in u_sym_in u_sym_out u_sym_out]
+foreach unit $centre_units {
+    dict set region_of_unit $unit spine_centre
+}
+set member [dict create]
+set flat {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^([^.]+)\.} $name -> unit] || [string match *pair_* $name]} {
+    if {[[$inst getMaster] isBlock]} {
         continue
     }
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    dict set unit_of $name $unit
-    if {[dict exists $unit_area $unit]} {
-        set area [expr {$area + [dict get $unit_area $unit]}]
+    if {![regexp {^([^.]+)\.} $name -> unit]} {
+        lappend flat $inst
+    } elseif {![string match *pair_* $name] && [dict exists $region_of_unit $unit]} {
+        dict set member $inst [dict get $region_of_unit $unit]
     }
-    dict set unit_area $unit $area
 }
-set centre_units {u_phase_loop u_table_est u_apb_regs u_status u_block_timer}
-set centre_area 0.0
-foreach unit $centre_units {
-    set centre_area [expr {$centre_area + [dict get $unit_area $unit]}]
+
+# Synthesis keeps the hierarchy in the names of registers and clock gates only. A region is a fence
+# that keeps other cells out, so we give each unnamed cell the region of its neighbours when they
+# all belong to one, and the logic of a unit (the inverters of the banks too) stands with its
+# registers. Nets of over 16 pins, such as resets and enables, take no part.
+set pending $flat
+while {[llength $pending] > 0} {
+    set next {}
+    foreach inst $pending {
+        if {[dict exists $member $inst]} {
+            continue
+        }
+        set near_regions {}
+        set neighbours {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {[dict exists $member $neighbour]} {
+                    lappend near_regions [dict get $member $neighbour]
+                } elseif {$neighbour ne $inst} {
+                    lappend neighbours $neighbour
+                }
+            }
+        }
+        if {[llength [lsort -unique $near_regions]] == 1} {
+            dict set member $inst [lindex $near_regions 0]
+            lappend next {*}$neighbours
+        }
+    }
+    set pending [lsort -unique $next]
 }
+
+set region_area [dict create u_sym_in 0.0 u_sym_out 0.0 spine_centre 0.0]
+dict for {inst region} $member {
+    set master [$inst getMaster]
+    dict set region_area $region [expr {[dict get $region_area $region]
+        + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set centre_area [dict get $region_area spine_centre]
 set centre_width [expr {ceil($centre_area / (0.5 * ($spine_top - $spine_bottom)))}]
 set centre [expr {$die_width / 2}]
-puts [format "Regions: spine centre %.0f um2 of cells at 50%% in %.0f um" $centre_area $centre_width]
+puts [format "Regions: input bank %.0f um2, output bank %.0f um2, spine centre %.0f um2 at 50%% in %.0f um" \
+    [dict get $region_area u_sym_in] [dict get $region_area u_sym_out] $centre_area $centre_width]
 
 set regions [dict create \
     u_sym_in [list [list $core_margin [expr {$south_y + $part_height / 2}] $bank_margin \
@@ -219,13 +262,8 @@ dict for {name boxes} $regions {
     }
     dict set groups $name [odb::dbGroup_create $region $name]
 }
-dict for {name unit} $unit_of {
-    if {$unit in $centre_units} {
-        set unit spine_centre
-    }
-    if {[dict exists $groups $unit]} {
-        [dict get $groups $unit] addInst [$block findInst $name]
-    }
+dict for {inst region} $member {
+    [dict get $groups $region] addInst $inst
 }
 
 # Rows and taps
@@ -237,7 +275,9 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # Inputs span the spine and the spine halves of P0 and P4. Each partition's bits sit in the order in
 # which their wires leave the spine: P4 at the south end, then P5 to P7 along the spine's south
 # side, P3 to P1 along its north side and P0 at the north end. Outputs cover the whole east edge,
-# the south row's below the north row's.
+# the south row's below the north row's. Within a partition the ports follow its own pins, X lanes
+# then Y lanes from the spine edge outward, so the south row, which is mirrored, takes them in
+# reverse and no two wires of a bus cross on the way.
 suppress_message PPL 70
 set order {4 5 6 7 3 2 1 0}
 set in_bits [expr {[llength [ports_matching sym_in_x*]] / 8}]
@@ -245,14 +285,24 @@ set out_bits [expr {[llength [ports_matching sym_out_x*]] / 8}]
 set inputs {}
 set outputs {}
 foreach index $order {
+    set part_inputs {}
+    set part_outputs {}
     foreach bus {sym_in_x sym_in_y} {
         for {set bit [expr {$in_bits * $index}]} {$bit < $in_bits * ($index + 1)} {incr bit} {
-            lappend inputs $bus\[$bit\]
+            lappend part_inputs $bus\[$bit\]
         }
     }
-    for {set bit [expr {$out_bits * $index}]} {$bit < $out_bits * ($index + 1)} {incr bit} {
-        lappend outputs sym_out_x\[$bit\] sym_out_y\[$bit\]
+    foreach bus {sym_out_x sym_out_y} {
+        for {set bit [expr {$out_bits * $index}]} {$bit < $out_bits * ($index + 1)} {incr bit} {
+            lappend part_outputs $bus\[$bit\]
+        }
     }
+    if {$index >= 4} {
+        set part_inputs [lreverse $part_inputs]
+        set part_outputs [lreverse $part_outputs]
+    }
+    lappend inputs {*}$part_inputs
+    lappend outputs {*}$part_outputs
     if {$index == 7} {
         lappend inputs sym_in_valid
         lappend outputs sym_out_valid
@@ -263,15 +313,11 @@ place_edge_pins $inputs west $pin_layer_horizontal \
 place_edge_pins $outputs east $pin_layer_horizontal [spread [llength $outputs] $core_margin $core_top]
 
 # North pins
-# Chain i leaves over the i-th sixteenth of the die, where its top flops will be, and enters over
-# P0 straight above P0's own scan_in pin. The clock enters near the centre but over P1, so that it
-# crosses the north row on M7 above a partition and not in a channel. APB sits to its west, and the
-# resets, test controls and the APB chain to its east.
-set stripe [expr {$die_width / 16}]
-set scan_positions {}
-for {set i 0} {$i < 16} {incr i} {
-    lappend scan_positions [expr {($i + 0.5) * $stripe}]
-}
+# The top's clk_sym chains end at the north end of the west margin, so their outputs sit above it.
+# Chain i enters over P0 straight above P0's own scan_in pin. The clock enters near the centre but
+# over P1, so that it crosses the north row on M7 above a partition and not in a channel. APB sits
+# to its west, and the resets, test controls and the APB chain to its east.
+set scan_positions [spread 16 $core_margin $bank_margin]
 set scan_outputs [ports_matching {scan_out\[[0-9]\]} {scan_out\[1[0-5]\]}]
 place_edge_pins $scan_outputs north $pin_layer_vertical $scan_positions
 set scan_inputs [ports_matching {scan_in\[[0-9]\]} {scan_in\[1[0-5]\]}]

@@ -27,14 +27,26 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 set block [ord::get_db_block]
 
 # Global placement
-global_placement -timing_driven -density $place_density
+# The placer leaves the netlist alone, and the buffers come after it along the final wires. The unit
+# regions go once the cells are spread, because repair puts each new buffer into the group of its
+# driver, and would keep the buffers of a long net inside the bank that it leaves.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
 
 # Scan chains
+set scan_order_script $flow_dir/top/scan_order.tcl
 source $flow_dir/common/scan_stitch.tcl
 
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -9,9 +9,9 @@ set core_margin 1.08
 set track_share 0.65
 
 # Cut limits in wires
-set channel_wires 256
-set spine_wires 1450
-set lane_wires 768
+set channel_wires 192
+set spine_wires 1100
+set lane_wires 576
 
 # Pins
 set pin_layer_horizontal M4
