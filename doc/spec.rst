@@ -415,6 +415,48 @@ acknowledge equal to ``req``, the data register takes the snapshot and ``req`` t
 synchronized acknowledge. On the APB side, when the synchronized ``req`` differs from the last-seen flop, the five
 snapshot registers take the data register and the valid flag is set.
 
+Floorplan
+---------
+
+The partition is one landscape rectangle of 1.5:1 for all eight copies. Its size follows from the cell area at
+the first synthesis. At 6 lanes the cells take 4,057 um2 with every flop counted at its scan twin's size, so they
+need 7,245 um2 at the specification's 56%. The six SRAMs (8.36 by 33.6 um each) with 1 um halos keep out 2,151
+um2, which gives a core of 9,395 um2, 118.7 by 79.1 um at 1.5:1, and a die of 120.960 by 81.576 um on the row and
+track grid. The SRAMs stand along the outer long edge in three facing pairs, bank A and bank B of one 64-bit
+slice in each pair, with their pin edges across a 10 um channel. The lanes run west to east between the SRAMs and
+the spine edge, and the accumulators and phase sums lie beside the spine edge. Symbols enter on the spine half of
+the west edge and leave on the outer half of the east edge, and every other pin sits on the spine edge with the
+clock at its centre. The partition routes on M1 to M6. Its grid has M1 and M2 rails and M5 and M6 straps, and the
+M6 straps are its supply pins.
+
+The top places P0 to P3 in the north row in R0 and P4 to P7 in the south row mirrored about the x axis, so every
+spine edge faces the spine between the rows. Each cut of the layout is sized from the wires that cross it, at
+65% of the tracks of the layers that run across it:
+
+================================= =========== ===============================================================
+cut                               wires       size
+================================= =========== ===============================================================
+channel between partitions        192         10 um (30% of the 641 tracks of M3, M5 and M7)
+spine, busiest cut                1,084       46 um on M4 and M6
+outer lane, north and south       576         25 um
+east margin, output bank          768         19 um on M3, M5 and M7
+================================= =========== ===============================================================
+
+The die is 543.0 by 259.2 um (2.09:1). The input bank stands in the west margin and at the west end of the
+spine, the output bank in the east margin, and the loop, estimator, APB registers, counters and block timer in
+the centre of the spine. Input buses run along the spine and enter each partition's west channel from the spine
+end, and output buses leave each east channel at the outer end for the lanes. The top routes M1 to M7 and builds
+its grid on M7, M8 and M9 over the partitions' M6 straps.
+
+Clocking
+--------
+
+``clk_sym`` enters at the north centre of the top and crosses the north row on M7 over a partition, never in a
+channel. The top's tree is balanced to the registers, not to the pins: each partition's clock pin is driven
+earlier than the top's own registers by that partition's insertion delay from its timing view, at each corner.
+Inside the partition the SRAM clock pins are taken early from the tree, because their inputs need hold margin.
+``apb_pclk`` has its own small tree in the north part of the spine centre.
+
 Test plan
 ---------
 
