@@ -70,7 +70,8 @@
       "+test=phase_step",
       "+test=sym_reset",
       "+test=apb_reset",
-      "+test=min_resets"
+      "+test=min_resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=tracking +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/spec.rst",

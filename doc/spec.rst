@@ -465,14 +465,16 @@ and PSLVERR on every access, with files that the reference model writes into ``t
 both clocks with ``clk_sym`` rising at whole nanoseconds and ``apb_pclk`` rising at ``10j + 0.5`` ns, which the
 bench reproduces. Values that depend on the power-up state are marked as free in the files. The bench's own
 assertions add that every valid input leaves exactly 264 cycles later, that no control output is unknown after
-reset, and the phase-step timing.
+reset, and the phase-step timing. The runs ``min_resets`` and ``tracking`` start the simulator from random
+register and SRAM contents with a fixed seed, so that a register whose reset is lost starts from garbage.
 
 ========================== ============================================================================
 run (``+test=``)           what it shows
 ========================== ============================================================================
-``workload``               every cycle valid, offsets on some points, a slow phase ramp; prints
+``workload``               every cycle valid, offsets on every point, a slow phase ramp; prints
                            ``FIGURE line_gbd`` and gives the activity for power
-``gaps``                   random valid gaps with zero idle data and then random idle data (R2)
+``gaps``                   random valid gaps with zero idle data and then random idle data, offsets on
+                           every point (R2)
 ``rare``                   rarely used points with gaps over their slot cycles (R6)
 ``offsets_min``            small positive and negative offsets at leak 14 (R3)
 ``offsets_max``            the same at leak 17
@@ -480,10 +482,16 @@ run (``+test=``)           what it shows
 ``concentrate``            every symbol on one point, entries settle without overshoot (S1)
 ``phase_step``             a step of the channel phase, every rotator's correction moves at ``n + 14``
 ``sym_reset``              alone in mid-traffic and in mid-handshake, after an odd and an even number of
-                           configuration writes, access in the first cycle after the reset ends (R5)
+                           configuration writes, access in the first cycle after the reset ends, with
+                           offsets on every point (R5)
 ``apb_reset``              the same for ``apb_presetn``
-``min_resets``             both resets at their shortest, alone and together, and ``rst_sym_n`` falling in
-                           each cycle of a configuration transfer
+``min_resets``             both resets at their shortest, alone and together, from a random start state,
+                           and ``rst_sym_n`` falling in each cycle of a configuration transfer
+``tracking``               each point carried by the lanes of one partition at a time, so every
+                           partition's sums must reach every entry; offsets of 4 to 6.5 LSB that change
+                           sign while ``acc_en`` is 0 for four blocks, in which the entries hold, and
+                           then learning again; decisions flip in every lane while ``FLIP_COUNT`` is
+                           read; random start state
 ========================== ============================================================================
 
 ``line_gbd`` is the number of valid output symbols of one polarization divided by the time from the first to

@@ -40,11 +40,32 @@ def uniform_points(rng, count, width, choices=None):
     return points
 
 
+def point_offsets(rng, low, high):
+    """Offsets on all 32 points, low to high LSB in quarter steps.
+
+    A point's offset has the opposite sign of the offset of every point whose index differs from its
+    own in one bit, so an entry that takes a neighbour's symbols moves far. Which sign a point gets is
+    drawn for each polarization, so that across runs every point sees both.
+    """
+    parity = np.array([bin(point).count("1") for point in range(16)]) + rng.integers(0, 2, (2, 1))
+    sign = 1 - 2 * (parity % 2)
+    magnitude = rng.integers(round(4 * low), round(4 * high) + 1, (2, 16, 2)) / 4
+    return magnitude * sign[..., None] * np.array([1, -1])
+
+
 def symbols(rng, points, phase, offsets, noise):
-    """Ideal 16QAM points with their offsets, turned by the channel phase, noisy and clipped to 6 bits."""
+    """Ideal 16QAM points with their offsets, turned by the channel phase, noisy and clipped to 6 bits.
+
+    The offsets are one table (polarization, point, I/Q) or one table per cycle.
+    """
     pol = np.arange(2)[None, :, None]
-    ideal_i = LEVELS[points >> 2] + offsets[pol, points, 0]
-    ideal_q = LEVELS[points & 3] + offsets[pol, points, 1]
+    if offsets.ndim == 4:
+        cycle = np.arange(len(points))[:, None, None]
+        ideal_i = LEVELS[points >> 2] + offsets[cycle, pol, points, 0]
+        ideal_q = LEVELS[points & 3] + offsets[cycle, pol, points, 1]
+    else:
+        ideal_i = LEVELS[points >> 2] + offsets[pol, points, 0]
+        ideal_q = LEVELS[points & 3] + offsets[pol, points, 1]
     angle = np.asarray(phase, float).reshape(-1, 1, 1)
     turned_i = ideal_i * np.cos(angle) - ideal_q * np.sin(angle)
     turned_q = ideal_i * np.sin(angle) + ideal_q * np.cos(angle)
@@ -333,6 +354,17 @@ def coefficient_watch(label, begin):
     return watch
 
 
+def accumulation_watch(begin):
+    """Notes every change of acc_en at the partitions' input registers from a cycle on."""
+    def watch(run, cycle):
+        enabled = run.model.part.acc_en
+        if cycle > begin and watch.last != enabled:
+            run.note(cycle, f"acc_en {enabled} at the partitions' input registers")
+        watch.last = enabled
+    watch.last = None
+    return watch
+
+
 # Runs
 
 def run_workload(seed):
@@ -340,12 +372,11 @@ def run_workload(seed):
     rng = run.rng
     n_run = start_run(run)
     count = run.cycles
-    offsets = offset_table({(0, 0): (2, 0), (0, 5): (0, -1.5), (0, 10): (1, -1), (1, 3): (-2, 0),
-                            (1, 12): (0, 1.25), (1, 15): (-1, -1)})
+    offsets = point_offsets(rng, 2, 5)
     phase = 0.05 + 8e-5 * np.arange(count)
     sym_i, sym_q = symbols(rng, uniform_points(rng, count, run.width), phase, offsets, 0.6)
     run.traffic(0, count, sym_i, sym_q, 1)
-    run.note(0, "every cycle valid; slow phase ramp 0.05 rad + 8e-5 rad per cycle; offsets on six points")
+    run.note(0, "every cycle valid; slow phase ramp 0.05 rad + 8e-5 rad per cycle; offsets of 2 to 5 LSB on every point")
     for addr in (ADDR_ID, ADDR_CTRL, ADDR_LOOP, ADDR_EST):
         run.read(addr, None if addr != ADDR_ID else 10)
     run.read(ADDR_STATUS)
@@ -367,13 +398,13 @@ def run_gaps(seed):
     rng = run.rng
     start_run(run)
     count = run.cycles
-    offsets = offset_table({(0, 3): (1.5, 0), (0, 12): (0, -2), (1, 6): (-1, 1), (1, 9): (2.5, 0)})
+    offsets = point_offsets(rng, 1.5, 4)
     sym_i, sym_q = symbols(rng, uniform_points(rng, count, run.width), np.full(count, 0.08), offsets, 0.6)
     valid = bursts(rng, count, 20, 10)
     run.traffic(0, count, sym_i * valid[:, None, None], sym_q * valid[:, None, None], valid)
     half = count // 2
     run.idle_random(half, count)
-    run.note(0, "random valid bursts and gaps, idle data zero")
+    run.note(0, "random valid bursts and gaps, idle data zero; offsets of 1.5 to 4 LSB on every point")
     run.note(half, "idle data random from here")
     for line in range(30, run.apb_lines - 16, 45):
         run.read(ADDR_STATUS, line)
@@ -507,10 +538,10 @@ def run_sym_reset(seed):
     rng = run.rng
     start_run(run)
     count = run.cycles
-    offsets = offset_table({(0, 1): (2, 0), (0, 14): (-1, 1.5), (1, 7): (0, -2), (1, 8): (1.25, 0)})
+    offsets = point_offsets(rng, 2, 5)
     sym_i, sym_q = symbols(rng, uniform_points(rng, count, run.width), np.full(count, 0.15), offsets, 0.6)
     run.traffic(0, count, sym_i, sym_q, 1)
-    run.note(0, "every cycle valid, also through the resets; channel phase 0.15 rad")
+    run.note(0, "every cycle valid, also through the resets; channel phase 0.15 rad; offsets of 2 to 5 LSB on every point")
 
     # one write (odd), then a symbol reset in mid-traffic
     run.write(ADDR_LOOP, 7 | (12 << 8), run.settle())
@@ -650,6 +681,63 @@ def run_min_resets(seed):
     return run, "Both resets at their shortest, alone and together, and rst_sym_n in each cycle of a transfer."
 
 
+def owned_points(rng, count, start, n_run, lanes):
+    """Points for each lane when every point is carried by the lanes of one partition at a time.
+
+    The owner of a point moves on to the next partition at its entry's slot start, so that each guard
+    and window holds the symbols of exactly one partition, and in eight blocks every partition owns
+    every point once. X and Y points start with different owners.
+    """
+    points = np.empty((count, 2, 8 * lanes), np.int64)
+    entry = 16 * np.arange(2)[:, None] + np.arange(16)[None, :]
+    for i in range(count):
+        period = (start + i - n_run - 8 * entry) // 256
+        owner = (np.arange(16)[None, :] + 3 * np.arange(2)[:, None] + period) % 8
+        for pol in range(2):
+            for part in range(8):
+                choices = np.flatnonzero(owner[pol] == part)
+                points[i, pol, part * lanes:(part + 1) * lanes] = rng.choice(choices, lanes)
+    return points
+
+
+def run_tracking(seed):
+    run = CaseRun("tracking", 3900, seed)
+    rng = run.rng
+    n_run = start_run(run)
+    run.write(ADDR_CTRL, 0b011, run.settle())
+    begin = 10 * run.wait_config() + 10
+    count = run.cycles - begin
+
+    # interference and traffic
+    step = n_run + 9 * 256
+    table = point_offsets(rng, 4, 6.5)
+    offsets = np.repeat(table[None], count, axis=0)
+    offsets[step - begin:] = -table
+    points = owned_points(rng, count, begin, n_run, run.lanes)
+    sym_i, sym_q = symbols(rng, points, np.zeros(count), offsets, 0.8)
+    run.traffic(begin, run.cycles, sym_i, sym_q, 1)
+    run.watchers.append(accumulation_watch(begin))
+    run.note(begin, "every cycle valid, loop off; offsets of 4 to 6.5 LSB on every point; each point carried"
+                    " by the lanes of one partition, the owner moving on at the point's slot start")
+    run.note(step, "every offset changes sign (start of block 9)")
+
+    # accumulation off across the step for four blocks, snapshots throughout
+    restart = (step + 4 * 256) // 10
+    for line in range(begin // 10 + 20, step // 10 - 20, 30):
+        run.read_snapshot(line)
+    run.write(ADDR_CTRL, 0b001, step // 10 - 8)
+    run.read(ADDR_CTRL)
+    run.wait_config()
+    for line in range(run.apb_now() + 2, restart - 12, 30):
+        run.read_snapshot(line)
+    run.write(ADDR_CTRL, 0b011, restart)
+    run.wait_config()
+    for line in range(run.apb_now() + 2, run.apb_lines - 12, 30):
+        run.read_snapshot(line)
+    return run, ("Interference that changes: one partition carries each point at a time, and every offset steps"
+                 " while accumulation is off.")
+
+
 RUNS = {
     "workload": run_workload,
     "gaps": run_gaps,
@@ -662,6 +750,7 @@ RUNS = {
     "sym_reset": run_sym_reset,
     "apb_reset": run_apb_reset,
     "min_resets": run_min_resets,
+    "tracking": run_tracking,
 }
 
 

@@ -98,6 +98,24 @@ class EstimatorTest(unittest.TestCase):
 
 
 class AccumulatorTest(unittest.TestCase):
+    def test_entries_hold_while_accumulation_is_off(self):
+        offsets = {(0, 5): (3, -0.5), (1, 10): (-2.25, 1.5)}
+        run = offset_run(2800, 6, 0, [[5], [10]], offsets)
+        step = 1400
+        count = run.cycles - step
+        flipped = offset_table({key: (-off_i, -off_q) for key, (off_i, off_q) in offsets.items()})
+        points = uniform_points(run.rng, count, run.width, [[5], [10]])
+        sym_i, sym_q = symbols(run.rng, points, np.zeros(count), flipped, 0.6)
+        run.traffic(step, run.cycles, sym_i, sym_q, 1)
+        run.write(ADDR_CTRL, 0b001, 130)
+        run.run_to(step + 2 * 256)
+        part = run.model.part
+        held = (part.table_i.copy(), part.table_q.copy())
+        run.run_to(run.cycles)
+        np.testing.assert_array_equal(part.table_i, held[0])
+        np.testing.assert_array_equal(part.table_q, held[1])
+        self.assertLessEqual(entry_errors(run, offsets), 1)
+
     def test_rarely_used_point_restarts_every_block(self):
         run = CaseRun("test", 2400, 5)
         n_run = start_run(run)
