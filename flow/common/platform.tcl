@@ -20,21 +20,25 @@ foreach vt $cell_vts {
 }
 lappend lef_files $platform_dir/lef/fakeregfile_128x64.lef
 
-# Liberty of one corner
+# Liberty by corner
 # The SRAM view is in ns and must follow a cell library, which sets ps as the unit.
 set corner SS
 if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
-set lib_files {}
-foreach vt $cell_vts {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
-                   SIMPLE_%s_%s_nldm_211120.lib.gz} {
-        lappend lib_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+proc corner_lib_files {corner} {
+    set files {}
+    foreach vt $::cell_vts {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                       SIMPLE_%s_%s_nldm_211120.lib.gz} {
+            lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        }
     }
+    lappend files $::platform_dir/lib/NLDM/fakeregfile_128x64.lib
+    return $files
 }
-lappend lib_files $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+set lib_files [corner_lib_files $corner]
 
 # Cells kept out of repairs
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}

@@ -43,6 +43,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Supply pins
+# A cell made in the database gets no supply connections, so the global connections are applied again.
+global_connect
+
 puts "Scan swap: $swapped flops replaced, [llength $unswapped] left as they are"
 foreach flop $unswapped {
     puts "  not scanned: $flop"

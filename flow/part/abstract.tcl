@@ -22,7 +22,7 @@ foreach lib $lib_files {
 set source [open $::env(DESIGN_SDC)]
 set lines [split [read $source] \n]
 close $source
-set sdc_file $out_dir/abstract_$corner.sdc
+set sdc_file $out_dir/abstract_${stage}_$corner.sdc
 set sdc [open $sdc_file w]
 foreach line $lines {
     if {![string match set_driving_cell* [string trim $line]]} {
@@ -30,10 +30,21 @@ foreach line $lines {
     }
 }
 close $sdc
+
+# A routed stage is timed on its clock tree and extracted wires, a placed one on estimates.
+set routed [expr {$stage ne "place"}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 run_hook before_views
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Views
 write_timing_model -library_name mpic_part_$corner -cell_name mpic_part $views_dir/mpic_part_$corner.lib

@@ -79,6 +79,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 # SRAM pairs
 # Each 64-bit slice is one pair along the north edge, bank A mirrored so that its pins face those
 # of bank B across the pair's channel. The slice and bank come from the instance names.
+# Bank B stands 16 nm off the 48 nm grid, so that an M5 track crosses the outer half of each pin as
+# it does on the mirrored bank A. On the grid the track runs through the pin centres, and the router's
+# vias there come too close to the SRAM's own M4 supply bars.
 set pair_width [expr {2 * $sram_width + $macro_channel}]
 set pair_gap [expr {($core_right - $core_margin - 3 * $pair_width) / 4.0}]
 set sram_y [expr {0.048 * floor(($core_top - $sram_height) / 0.048)}]
@@ -92,11 +95,11 @@ foreach inst $macros {
     set x [expr {$core_margin + $pair_gap + $slice * ($pair_width + $pair_gap)}]
     if {[string equal -nocase $bank a]} {
         set orient $macro_orient_bank_a
+        set x [expr {0.048 * round($x / 0.048)}]
     } else {
         set orient $macro_orient_bank_b
-        set x [expr {$x + $sram_width + $macro_channel}]
+        set x [expr {0.048 * round(($x + $sram_width + $macro_channel) / 0.048) + 0.016}]
     }
-    set x [expr {0.048 * round($x / 0.048)}]
     place_macro -macro_name $name -location [list $x $sram_y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     odb::dbBox_create $inst $halo $halo $halo $halo

@@ -26,3 +26,22 @@ set eco_room_density 50
 
 # Scan
 set scan_clocks [lrepeat 16 clk_sym]
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_sink_slew 45
+set sram_clock_pins {wclk rclk}
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_lead 90
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Repair
+set setup_margin 10
+set hold_margin 10
+
+# Routing and fill
+set routing_adjustment 0.25
+set route_slack_allowance 20
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
