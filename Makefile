@@ -15,12 +15,18 @@ TOP_PARAMETERS :=
 # The clock gate wrapper instantiates a kit cell, so the RTL is read with the kit's model of it.
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES := tb/mpic_tb.sv $(sort $(wildcard tb/models/*.v)) $(RTL) $(CELL_MODELS)
-BENCH_RUNS := workload gaps rare offsets_min offsets_max half concentrate phase_step sym_reset apb_reset min_resets
+BENCH_RUNS := workload gaps rare offsets_min offsets_max half concentrate phase_step sym_reset apb_reset min_resets \
+	tracking
+
+# Two runs start from random register and SRAM contents, seeded as in design.json.
+BENCH_ARGS_min_resets := +verilator+rand+reset+2 +verilator+seed+5
+BENCH_ARGS_tracking := +verilator+rand+reset+2 +verilator+seed+8
 
 include tools/tools.mk
 
 .PHONY: cases model-test lint bench bench-verilator sim-bench synth-part synth-top equiv-part equiv-part-placed \
-	floorplan-part place-part views-part floorplan-top place-top floorplan-check signoff-ci early ci
+	floorplan-part place-part cts-part route-part gds-part views-part views-part-final \
+	floorplan-top place-top floorplan-check signoff-ci early ci
 
 # Model
 cases:
@@ -29,6 +35,14 @@ cases:
 model-test:
 	@test -n "$(wildcard model/test_*.py)" || { echo "no model tests (model/test_*.py)" >&2; exit 1; }
 	python3 -m unittest discover -s model -p 'test_*.py'
+
+# The committed case files must be what the model writes today.
+.PHONY: cases-check
+cases-check:
+	rm -rf build/cases
+	python3 model/cases.py --out build/cases
+	diff -rq --exclude=README.rst tests/cases build/cases \
+	    || { echo "tests/cases differs from what model/cases.py writes" >&2; exit 1; }
 
 # Lint
 build/lint/kit.vlt:
@@ -50,10 +64,10 @@ build/bench/verilator/Vmpic_tb: $(BENCH_FILES) build/lint/kit.vlt
 	    || { tail -30 build/bench/verilator.log; exit 1; }
 
 bench-verilator: build/bench/verilator/Vmpic_tb
-	@failed=0; for run in $(BENCH_RUNS); do \
-	    $< +test=$$run > build/bench/$$run.log 2>&1 && grep -q "BENCH PASS" build/bench/$$run.log \
-	        && echo "pass $$run" || { echo "FAIL $$run"; failed=1; }; \
-	done; exit $$failed
+	@failed=0; $(foreach run,$(BENCH_RUNS), \
+	    $< +test=$(run) $(BENCH_ARGS_$(run)) > build/bench/$(run).log 2>&1 && grep -q "BENCH PASS" build/bench/$(run).log \
+	        && echo "pass $(run)" || { echo "FAIL $(run)"; failed=1; };) \
+	exit $$failed
 
 # Synthesis
 synth-part: $(PART_NETLIST)
@@ -66,12 +80,100 @@ equiv-part: $(EQ_DIR)/mpic_part/result.txt
 equiv-part-placed: $(EQ_DIR)/mpic_part_placed/result.txt
 
 # Sign-off checks for every landing
+# A run with --only or --early ends at best in SIGNOFF PARTIAL, so any other last line fails.
+SIGNOFF_CI_DIR := build/signoff_ci
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+
+define SIGNOFF_PARTIAL
+@mkdir -p $(SIGNOFF_CI_DIR)
+@echo "sign-off $(2)"
+@set -o pipefail; signoff run $(1) -j $(THREADS) --out $(SIGNOFF_CI_DIR)/$(2) $(3) 2>&1 \
+    | tee $(SIGNOFF_CI_DIR)/$(2).log
+@tail -n 1 $(SIGNOFF_CI_DIR)/$(2).log | grep -q '^SIGNOFF PARTIAL' \
+    || { echo "sign-off $(2) did not end in SIGNOFF PARTIAL" >&2; exit 1; }
+endef
+
 signoff-ci:
-	signoff run signoff/mpic_top.toml --only lock,design,bench
-	signoff run signoff/mpic_part.toml --only lock,design,bench
+	$(call SIGNOFF_PARTIAL,signoff/mpic_top.toml,mpic_top,--only $(SIGNOFF_CI_CHECKS))
+	$(call SIGNOFF_PARTIAL,signoff/mpic_part.toml,mpic_part,--only $(SIGNOFF_CI_CHECKS))
 
-early: place-part synth-top
-	signoff run signoff/mpic_part.toml --early $(PART_PLACED_DEF)
-	signoff run signoff/mpic_top.toml --early $(TOP_NETLIST)
+# Constraints, macros and supply of the placed partition, in both modes
+.PHONY: gates-part
+gates-part: place-part
+	$(call PNR_GATE,mpic_part,gates_func,MPIC_MODE=func)
+	$(call PNR_GATE,mpic_part,gates_shift,MPIC_MODE=shift)
 
-ci: signoff-ci place-part equiv-part-placed early floorplan-check
+# The top is placed for its early run, which takes it under a minute.
+early: place-part place-top
+	$(call SIGNOFF_PARTIAL,signoff/mpic_part.toml,mpic_part_early,--early $(PART_PLACED_DEF))
+	$(call SIGNOFF_PARTIAL,signoff/mpic_top.toml,mpic_top_early,--early $(LAYOUT_DIR)/mpic_top/place.def)
+
+ci: model-test cases-check signoff-ci gates-part equiv-part-placed early floorplan-check
+	@echo "ci passed"
+
+# Own sign-off checks
+# Each judges what the layout and sign-off runs left in build/ and builds nothing, so a missing input fails.
+# A level's layout is its final.def, else its place.def; PART_CHECK_LAYOUT and TOP_CHECK_LAYOUT may name
+# another DEF, such as an ECO's.
+.PHONY: check-scan-part check-scan-top check-vt check-hold-share check-ir check-floorplan-final check-flat own-checks
+
+CHECKS_DIR := build/checks
+PART_CHECK_LAYOUT ?= build/layout/mpic_part
+TOP_CHECK_LAYOUT ?= build/layout/mpic_top
+PART_SIGNOFF_OUT ?= build/signoff/mpic_part
+TOP_SIGNOFF_OUT ?= build/signoff/mpic_top
+CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+check-vt:
+	@python3 scripts/cell_shares.py --measure vt --limit 35 \
+	    --level mpic_part=$(PART_CHECK_LAYOUT) --level mpic_top=$(TOP_CHECK_LAYOUT)
+
+# Timing repair names each hold buffer that it inserts hold followed by a number.
+check-hold-share:
+	@python3 scripts/cell_shares.py --measure hold --limit 8 --hold-prefix hold $(addprefix --lef ,$(CELL_LEFS)) \
+	    --level mpic_part=$(PART_CHECK_LAYOUT) --level mpic_top=$(TOP_CHECK_LAYOUT)
+
+check-ir:
+	@python3 scripts/ir_sum.py --part $(PART_SIGNOFF_OUT) --top $(TOP_SIGNOFF_OUT) --limit 3 \
+	    --part-limits signoff/mpic_part.limits.toml --top-limits signoff/mpic_top.limits.toml
+
+# The floorplan check counts every placed cell into the utilization, so it reads the final DEF without its fill.
+check-floorplan-final:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@passed=0; failed=0; \
+	for level in mpic_part mpic_top; do \
+	    def=$(LAYOUT_DIR)/$$level/final.def; log=$(CHECKS_DIR)/floorplan/$$level.log; \
+	    if [ ! -f $$def ]; then echo "FAIL  $$level final layout: no $$def"; failed=$$((failed + 1)); continue; fi; \
+	    python3 scripts/strip_fill.py $$def $(CHECKS_DIR)/floorplan/$$level.def > $$log 2>&1 \
+	        && CHECK_DEF=$(CHECKS_DIR)/floorplan/$$level.def VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	            openroad -threads $(THREADS) -exit flow/check_floorplan.tcl >> $$log 2>&1; \
+	    grep -E '^(pass|FAIL)  ' $$log; \
+	    passed=$$((passed + $$(grep -c '^pass  ' $$log))); failed=$$((failed + $$(grep -c '^FAIL  ' $$log))); \
+	    grep -q "^check_floorplan $$level: " $$log || { echo "FAIL  $$level floorplan check: ended early, see $$log"; \
+	        failed=$$((failed + 1)); }; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# One timer session for each mode and corner: setup at SS and hold at FF
+check-flat:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@passed=0; failed=0; \
+	for scene in func:SS func:FF shift:SS shift:FF; do \
+	    mode=$${scene%:*}; corner=$${scene#*:}; log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=$(TOP_SIGNOFF_OUT) FLAT_PART_OUT=$(PART_SIGNOFF_OUT) \
+	        FLAT_SDC=$(TOP_SDC) sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	    grep -E '^(pass|FAIL)  ' $$log; \
+	    passed=$$((passed + $$(grep -c '^pass  ' $$log))); failed=$$((failed + $$(grep -c '^FAIL  ' $$log))); \
+	    grep -q ' passed, [0-9]* failed$$' $$log || { echo "FAIL  $$mode $$corner: the timer ended early, see $$log"; \
+	        failed=$$((failed + 1)); }; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+OWN_CHECKS := check-scan-part check-scan-top check-vt check-hold-share check-ir check-floorplan-final check-flat
+
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "$$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
