@@ -177,3 +177,14 @@ own-checks:
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "$$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
+# Whole sign-off
+# Every level is rebuilt to GDS first. Each run and the own checks go on after a failure, so one
+# call shows every open item, and the target fails at the end if any of them failed.
+.PHONY: signoff
+signoff: gds-part views-part-final gds-top
+	@status=0; \
+	signoff run signoff/mpic_part.toml -j $(THREADS) || status=1; \
+	signoff run signoff/mpic_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
