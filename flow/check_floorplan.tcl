@@ -146,13 +146,25 @@ proc check_layers {signal_top supply_top} {
                 }
             }
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                set highest [expr {max($highest, [[$shape getTechLayer] getRoutingLevel])}]
+    }
+
+    # Routed wires
+    # The database gives no shapes of a routed wire to Tcl, so the layers are read from the
+    # DEF's NETS section instead.
+    set def [open $::def_file]
+    set in_nets 0
+    while {[gets $def line] >= 0} {
+        if {[string match "NETS *" $line]} {
+            set in_nets 1
+        } elseif {[string match "END NETS*" $line]} {
+            break
+        } elseif {$in_nets} {
+            foreach {match number} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) M([0-9]+)} $line] {
+                set highest [expr {max($highest, $number)}]
             }
         }
     }
+    close $def
     check "signal layers" [expr {$highest <= [layer_level $signal_top]}] \
         "pins and wires reach M$highest, $signal_top at most"
     check "supply layers" [expr {$highest_supply <= [layer_level $supply_top]}] \
@@ -205,7 +217,8 @@ proc check_chains {count} {
             for {set k 0} {$k < [llength $nets]} {incr k} {
                 foreach iterm [[lindex $nets $k] getITerms] {
                     set inst [$iterm getInst]
-                    set buffer [string match BUF* [[$inst getMaster] getName]]
+                    # Repair can rebuffer a chain link with inverter pairs, so both kinds are followed.
+                    set buffer [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
                     if {$buffer && [[$iterm getMTerm] getName] eq "A"} {
                         lappend nets [[$inst findITerm Y] getNet]
                     }
