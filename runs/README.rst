@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something, oldest first. Setup is the worst slack at SS in ``func``, hold the
+worst at FF, overflow the global-route edges over capacity, DRC the router's and the deck's markers. A dash means
+that the run did not reach the stage that gives the figure. Each record beside this file says what was wrong and
+what followed.
+
+=================== ========= =============== ========== ========= ========= ========== ======= ============
+run                 level     stage reached   setup ps   TNS ps    hold ps   overflow   DRC     cell um2
+=================== ========= =============== ========== ========= ========= ========== ======= ============
+synth-1             part      synthesis       +36 (est)  -         -         -          -       3,702
+synth-1             top       synthesis       -38 (est)  -         -         -          -       2,625
+top-place-1, 8 ln   top       placement       -349.4     -8,664    -         50,936     -       -
+top-place-1, first  top       placement       -1,046.9   -17,530   -         62,188     -       -
+top-place-1, final  top       placement       +60.9      0         -4.1      38         -       4,864
+part-route-1        part      GDS, sign-off   +85.6      0         +13.9     0          0 / 0   4,682
+=================== ========= =============== ========== ========= ========= ========== ======= ============
+
+``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run
+--record``. The bench's mutant and coverage results are in ``mutants-1.rst``.
