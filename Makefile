@@ -82,7 +82,7 @@ equiv-part-placed: $(EQ_DIR)/mpic_part_placed/result.txt
 # Sign-off checks for every landing
 # A run with --only or --early ends at best in SIGNOFF PARTIAL, so any other last line fails.
 SIGNOFF_CI_DIR := build/signoff_ci
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 define SIGNOFF_PARTIAL
 @mkdir -p $(SIGNOFF_CI_DIR)

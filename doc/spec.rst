@@ -257,7 +257,8 @@ With ``a = phi[23:16]``, quadrant ``q = a[7:6]`` and ``m = a[5:0]``:
 The loop's gain follows from the detector. For a small phase error ``d`` (radians), one valid lane gives a
 ``pe`` of about ``80 * d`` on average over the 16 points, so with all 96 lanes valid ``E`` is about ``7,680 * d``
 and ``prop`` corrects ``0.18 / 2^kp`` of the error in each cycle. With the loop delay of 13 cycles, ``kp`` of 3 or
-more is stable. The reset gains are ``kp = 4`` and ``ki = 12``.
+more is stable. The reset gains are ``kp = 4`` and ``ki = 12``. The loop pulls in to a carrier frequency offset
+of 0.006 rad per cycle within about 300 cycles at ``kp = 3`` and ``ki = 10``, but not at the reset gains.
 
 Interference table estimator
 ----------------------------
@@ -480,11 +481,14 @@ run (``+test=``)           what it shows
 ``offsets_max``            the same at leak 17
 ``half``                   about half the cycles valid, entries converge to the offsets (R4)
 ``concentrate``            every symbol on one point, entries settle without overshoot (S1)
-``phase_step``             a step of the channel phase, every rotator's correction moves at ``n + 14``
+``phase_step``             a step of the channel phase, every rotator's correction moves at ``n + 14``,
+                           then a carrier frequency offset of 0.006 rad per cycle at ``kp = 3`` and
+                           ``ki = 10``, which the loop tracks, so ``phi`` turns through every quadrant and
+                           every table index
 ``sym_reset``              alone in mid-traffic and in mid-handshake, after an odd and an even number of
                            configuration writes, access in the first cycle after the reset ends, with
-                           offsets on every point (R5)
-``apb_reset``              the same for ``apb_presetn``
+                           offsets on every point (R5), and learning at leak 15 after the last reset
+``apb_reset``              the same for ``apb_presetn``, which also returns the leak from 16 to 14
 ``min_resets``             both resets at their shortest, alone and together, from a random start state,
                            and ``rst_sym_n`` falling in each cycle of a configuration transfer
 ``tracking``               each point carried by the lanes of one partition at a time, so every
@@ -508,24 +512,24 @@ an expected file is compared at ``(i + 1.25)`` ns, after edge ``i``. Line ``j`` 
 ``(10j - 4.5)`` ns (line 0 at 0 ns), so that edge ``j`` samples it, and its expected line is compared at
 ``(10j + 0.25)`` ns, just before edge ``j`` completes the access.
 
-=============== ====================== ============================================================================
-file            width                  contents of line ``i`` (or ``j``)
-=============== ====================== ============================================================================
-``length.hex``  32 bits, 2 lines       line 0 the number of ``clk_sym`` lines, line 1 the number of APB lines
-``sym_ctl.hex`` 4 bits                 bit 1 ``rst_sym_n``, bit 0 ``sym_in_valid``
-``sym_x.hex``   ``12 * N`` bits        ``sym_in_x``
-``sym_y.hex``   ``12 * N`` bits        ``sym_in_y``
-``out_ctl.hex`` 4 bits                 bit 1 ``sym_out_valid`` is checked, bit 0 its expected value
-``out_care.hex`` ``2 * N`` bits        bit ``k`` checks X lane ``k``, bit ``N + k`` checks Y lane ``k``
-``out_x.hex``   ``16 * N`` bits        expected ``sym_out_x`` (unchecked lanes 0)
-``out_y.hex``   ``16 * N`` bits        expected ``sym_out_y`` (unchecked lanes 0)
-``apb_in.hex``  48 bits                [47] ``apb_presetn``, [46] ``apb_psel``, [45] ``apb_penable``,
-                                       [44] ``apb_pwrite``, [43:32] ``apb_paddr``, [31:0] ``apb_pwdata``
-``apb_out.hex`` 36 bits                [33] check, [32] expected ``apb_pslverr``, [31:0] expected
-                                       ``apb_prdata``
-``step.hex``    32 bits, 1 line        ``phase_step`` only: the line of the first input cycle after the phase step
-``events.txt``  text                   what the run does and when, for people; the bench does not read it
-=============== ====================== ============================================================================
+================ ====================== ============================================================================
+file             width                  contents of line ``i`` (or ``j``)
+================ ====================== ============================================================================
+``length.hex``   32 bits, 2 lines       line 0 the number of ``clk_sym`` lines, line 1 the number of APB lines
+``sym_ctl.hex``  4 bits                 bit 1 ``rst_sym_n``, bit 0 ``sym_in_valid``
+``sym_x.hex``    ``12 * N`` bits        ``sym_in_x``
+``sym_y.hex``    ``12 * N`` bits        ``sym_in_y``
+``out_ctl.hex``  4 bits                 bit 1 ``sym_out_valid`` is checked, bit 0 its expected value
+``out_care.hex`` ``2 * N`` bits         bit ``k`` checks X lane ``k``, bit ``N + k`` checks Y lane ``k``
+``out_x.hex``    ``16 * N`` bits        expected ``sym_out_x`` (unchecked lanes 0)
+``out_y.hex``    ``16 * N`` bits        expected ``sym_out_y`` (unchecked lanes 0)
+``apb_in.hex``   48 bits                [47] ``apb_presetn``, [46] ``apb_psel``, [45] ``apb_penable``,
+                                        [44] ``apb_pwrite``, [43:32] ``apb_paddr``, [31:0] ``apb_pwdata``
+``apb_out.hex``  36 bits                [33] check, [32] expected ``apb_pslverr``, [31:0] expected
+                                        ``apb_prdata``
+``step.hex``     32 bits, 1 line        ``phase_step`` only: the line of the first input cycle after the phase step
+``events.txt``   text                   what the run does and when, for people; the bench does not read it
+================ ====================== ============================================================================
 
 ``test_mode``, ``scan_en`` and ``scan_in`` are 0 throughout, and ``apb_pready`` must be 1 at every check. A run
 ends after the last line of either clock, then the bench prints ``BENCH PASS`` if nothing differed. The model

@@ -343,11 +343,11 @@ def start_run(run, sym_length=40, apb_length=4):
     return n_run
 
 
-def coefficient_watch(label, begin):
-    """Notes every change of the rotator coefficients from a cycle on."""
+def coefficient_watch(label, begin, end):
+    """Notes every change of the rotator coefficients between two cycles."""
     def watch(run, cycle):
         coef = (run.model.part.cos, run.model.part.sin)
-        if cycle > begin and watch.last != coef:
+        if begin < cycle < end and watch.last != coef:
             run.note(cycle, f"{label}: rotator coefficients change to {coef}")
         watch.last = coef
     watch.last = None
@@ -511,26 +511,58 @@ def run_concentrate(seed):
 
 
 def run_phase_step(seed):
-    run = CaseRun("phase_step", 1700, seed)
+    run = CaseRun("phase_step", 2800, seed)
     rng = run.rng
     n_run = start_run(run)
     count = run.cycles
     steps = (700, 1200)
+    offset_start, frequency = 1400, 0.006
     phase = np.zeros(count)
     phase[steps[0]:] = 0.2
     phase[steps[1]:] = 0.05
+    phase[offset_start:] += frequency * np.arange(1, count - offset_start + 1)
     points = uniform_points(rng, count, run.width)
     sym_i, sym_q = symbols(rng, points, phase, offset_table({}), 0.0)
     run.traffic(0, count, sym_i, sym_q, 1)
-    run.watchers.append(coefficient_watch("loop", n_run))
+    run.watchers.append(coefficient_watch("loop", n_run, offset_start))
     run.extra_files["step.hex"] = hex_lines(np.array([steps[0]]), 8)
     run.note(steps[0], "channel phase steps from 0 to 0.2 rad; first symbol with the new phase")
     run.note(steps[0] + 14, "first edge at which that symbol can move the rotator coefficients (n + 14)")
     run.note(steps[1], "channel phase steps from 0.2 to 0.05 rad")
-    for line in range(40, run.apb_lines - 16, 40):
+    run.note(offset_start, f"carrier frequency offset of {frequency} rad per cycle, a full turn in"
+                           f" {2 * np.pi / frequency:.0f} cycles")
+    gains_line = 132
+    for line in range(40, gains_line, 40):
         run.read(ADDR_PHASE, line)
         run.read(ADDR_FREQ)
-    return run, "Steps of the channel phase; the noise-free constellation keeps phi still until the step."
+
+    # Faster gains for the offset, because at the reset gains the loop fails to pull in to it.
+    run.write(ADDR_LOOP, 3 | (10 << 8), gains_line)
+    run.read(ADDR_LOOP)
+    for line in range(160, run.apb_lines - 16, 40):
+        run.read(ADDR_PHASE, line)
+        run.read(ADDR_FREQ)
+
+    # full turn of phi
+    indices = set()
+
+    def watch(run, cycle):
+        if cycle < offset_start:
+            return
+        index = run.model.loop.phi >> 16
+        if indices and index >> 6 != watch.quadrant:
+            run.note(cycle, f"loop phase index phi[23:16] = {index} enters quadrant {index >> 6}")
+        watch.quadrant = index >> 6
+        indices.add(index)
+
+    run.watchers.append(watch)
+    run.run_to(count)
+    settled = -frequency * (1 << 24) / (2 * np.pi)
+    if len(indices) < 256 or abs(run.model.loop.nu - settled) > 0.02 * abs(settled):
+        raise RuntimeError(f"phase_step: the loop reached {len(indices)} of 256 phase indices and ended at"
+                           f" nu = {run.model.loop.nu}, not near {settled:.0f}")
+    return run, ("Steps of the channel phase, then a carrier frequency offset that turns phi through every"
+                 " quadrant; the noise-free constellation keeps phi still until the first step.")
 
 
 def run_sym_reset(seed):
@@ -579,6 +611,11 @@ def run_sym_reset(seed):
     run.wait_config()
     run.read(ADDR_STATUS)
     run.read(ADDR_LOOP)
+
+    # learning again at leak 15
+    run.write(ADDR_EST, 1)
+    run.wait_config()
+    run.read(ADDR_EST)
     for line in range(run.apb_now() + 20, run.apb_lines - 16, 20):
         run.read_snapshot(line)
     return run, "Symbol reset alone: mid-traffic, mid-handshake, after odd and even numbers of writes."
@@ -618,6 +655,10 @@ def run_apb_reset(seed):
     run.wait_config()
     run.read(ADDR_CTRL)
 
+    # leak 16 until the APB reset
+    run.write(ADDR_EST, 2)
+    run.wait_config()
+
     # an APB reset with a snapshot due, then reads until the next snapshot lands
     run.write(ADDR_LOOP, 5 | (12 << 8), 150)
     run.wait_config()
@@ -628,6 +669,7 @@ def run_apb_reset(seed):
         run.read(ADDR_BLOCK_COUNT, line)
     run.read(ADDR_STATUS)
     run.wait_config()
+    run.read(ADDR_EST)
     for line in range(run.apb_now() + 30, run.apb_lines - 16, 30):
         run.read_snapshot(line)
     return run, "APB reset alone: mid-traffic, mid-handshake, after odd and even numbers of writes."

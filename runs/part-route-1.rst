@@ -18,14 +18,13 @@ item                              result                       target
 stage reached                     GDS, LEF, Liberty SS/TT/FF   views in ``build/views/``
 setup WNS / TNS, func SS          +85.6 ps / 0                 0 or better
 hold WNS / TNS, func and shift FF +13.9 ps / 0                 0 or better
-global route overflow             0 (7 edges over the 25%      0
-                                  derating, none over capacity)
+global route overflow             0 (7 edges over derating)    0
 router markers / DRC markers      0 / 0                        0
-die, core                         120.960 x 81.576 um, 9430 um2
+die, core                         120.96 x 81.58 um, 9430 um2
 cell area, macros                 4,682 um2, 1,685 um2
 utilization                       68.3%                        at least 56%
 cells (fill and taps aside)       33,058 (synthesis 25,022)    52,000 at most
-hold buffers                      1,898, 153 um2, 3.3% of area under 8%
+hold buffers                      1,898, 153 um2, 3.3%         under 8% of cell area
 SLVT / LVT                        0% / 22.4% of cells          SLVT at most 35%
 clock latency, skew, port skew    183 ps, 21 ps, 8.6 ps (SS)
 clock-pin slew                    27 ps (TT)                   60 ps

@@ -98,3 +98,14 @@ names = ["apb_paddr[0]", "apb_paddr[1]",
          "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the APB address is word-aligned and the write data bits outside the register fields are ignored"
+
+# Coverage
+[[coverage.exclude]]
+module = "mpic_reset_sync"
+text = ["assign rst_n_out = test_mode ? rst_n_in : second;"]
+reason = "test_mode is tied to 0 in function, so the pin bypass is selected only in scan test, which the scan shift check of the top simulates"
+
+[[coverage.exclude]]
+module = "mpic_sincos"
+text = ["default: quarter_wave = 7'd0;"]
+reason = "the quarter-wave index is angle[5:0] or 64 minus it, so it stays within 0..64, and each of those values has its own case item"
