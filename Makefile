@@ -188,3 +188,22 @@ signoff: gds-part views-part-final gds-top
 	signoff run signoff/mpic_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Hand-off views
+# GDS, LEF, Liberty and SPEF at each corner, netlist and constraints of both routed levels, each
+# corner in a session of its own.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+.PHONY: handoff handoff-part handoff-top
+handoff: handoff-part handoff-top
+
+handoff-part: $(LAYOUT_DIR)/mpic_part/final.gds
+	$(foreach corner,$(HANDOFF_CORNERS),$(call PNR_RUN,mpic_part,flow/handoff.tcl,LEVEL=mpic_part CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR)/mpic_part,handoff_$(corner))
+	)
+	cp $(LAYOUT_DIR)/mpic_part/final.gds $(HANDOFF_DIR)/mpic_part/mpic_part.gds
+
+handoff-top: views-part-final $(LAYOUT_DIR)/mpic_top/final.gds
+	$(foreach corner,$(HANDOFF_CORNERS),$(call PNR_RUN,mpic_top,flow/handoff.tcl,LEVEL=mpic_top CORNER=$(corner) CELL_VTS="RVT LVT SLVT" HANDOFF_DIR=$(HANDOFF_DIR)/mpic_top,handoff_$(corner))
+	)
+	cp $(LAYOUT_DIR)/mpic_top/final.gds $(HANDOFF_DIR)/mpic_top/mpic_top.gds

@@ -41,7 +41,10 @@ source $platform_dir/setRC.tcl
 run_hook before_views
 if {$routed} {
     set_propagated_clock [all_clocks]
+    # The timer sees the extracted wires only once they are read back, so the view's arcs carry them.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/abstract_${stage}_$corner.spef
+    read_spef $out_dir/abstract_${stage}_$corner.spef
 } else {
     estimate_parasitics -placement
 }
