@@ -29,6 +29,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Chain ends of the partitions
+# The scan stitch moves each scan_out port from P7's chain end to the top's last flop, and leaves P7's
+# pin on a net that still bears the port's name. Sign-off reads a net of that name as the port, which
+# then has two drivers, so such nets are renamed.
+foreach port [$block getBTerms] {
+    set net [$block findNet [$port getName]]
+    if {$net ne "NULL" && $net ne [$port getNet]} {
+        $net rename [string map {[ _ ] {}} [$port getName]]_chain
+    }
+}
+
 set partitions {}
 set spine_top 0
 foreach inst [$block getInsts] {
@@ -40,13 +51,32 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Port bank clocks
+# Symbols may change right at the mean clock arrival (minimum delays of 0), and the derates then put an
+# input register's capture about 40 ps (FF) after the port's launch with no shared path to credit, which
+# costs every input bit a string of hold buffers. The tree is therefore built with the input bank
+# bank_clock_offset (SS) before the other registers and the output bank as much after them, inside
+# sign-off's port window of 5% of the period.
+set input_bank {}
+set output_bank {}
+foreach pin [all_registers -clock clk_sym -edge_triggered -clock_pins] {
+    if {[string match u_sym_in.g_slice* [get_full_name $pin]]} {
+        lappend input_bank $pin
+    } elseif {[string match u_sym_out.g_slice* [get_full_name $pin]]} {
+        lappend output_bank $pin
+    }
+}
+set_clock_latency -$bank_clock_offset $input_bank
+set_clock_latency $bank_clock_offset $output_bank
+
 # Clock trees
 # The tree builder takes each partition's max_clock_tree_path from its view as the insertion delay of
 # that sink, so the partition pins are balanced against the top's registers and reached that much earlier.
-# The wires are priced as on M5, as in the partition.
+# The bank latencies above are built as skew and then removed. The wires are priced as on M5, as in the
+# partition.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+    -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -latency_as_skew
 
 # Clock entry
 # The builder puts each root beside its port on the north edge, and the root's nets would then find
@@ -121,6 +151,34 @@ estimate_parasitics -placement
 set offset_error [partition_offsets $partitions $views_dir]
 puts [format "Partition clock offsets after the tree: worst error %.1f ps" $offset_error]
 
+# Bank clock offsets
+proc bank_arrivals {pattern corner} {
+    set times {}
+    foreach pin [all_registers -clock clk_sym -edge_triggered -clock_pins] {
+        if {[string match $pattern [get_full_name $pin]]} {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+            if {[regexp {\(clk_sym \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                lappend times [expr {($early + $late) / 2}]
+            }
+        }
+    }
+    return $times
+}
+
+proc bank_offsets {} {
+    foreach corner {SS FF} {
+        set mean [mean_clock_arrival clk_sym $corner]
+        foreach bank {u_sym_in u_sym_out} {
+            set offsets [lmap time [bank_arrivals $bank.g_slice* $corner] {expr {$time - $mean}}]
+            puts [format "Bank clock %s %s: %+.1f ps from the mean of %.1f ps on average, %+.1f to %+.1f ps" \
+                $corner $bank [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $mean \
+                [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        }
+    }
+}
+
+bank_offsets
+
 # Shift paths in the repair
 # The func mode holds scan_en at 0, which leaves the chains' hold paths untimed. We free it here so that the
 # repair sees shift and capture paths at once, and keep its own fanout out, since it is timed at 10 ns.
@@ -157,15 +215,19 @@ report_worst_slack -min
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# The kit's delay cells are barred with the other fractional drives, but a symbol input needs some 40 ps
+# at FF, so hold repair may take them here, at about half the area that plain buffers would need.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 
 # Tree and timing at both corners
 estimate_parasitics -placement
 set offset_error [partition_offsets $partitions $views_dir]
-puts [format "Partition clock offsets after repair: worst error %.1f ps, %.1f ps allowed" \
-    $offset_error $partition_offset_tolerance]
+puts [format "Partition clock offsets after repair: worst error %.1f ps" $offset_error]
+bank_offsets
 report_clock_skew
 report_clock_latency -clock clk_sym
 report_clock_latency -clock apb_pclk

@@ -35,15 +35,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_sink_slew 45
-set clock_entry_layer M7
-set partition_offset_tolerance 10
+set bank_clock_offset 40
 set port_buffer BUFx2_ASAP7_75t_R
 
 # Repair
 set setup_margin 10
 set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing and fill
 set routing_adjustment 0.25
-set route_slack_allowance 20
+set route_slack_allowance 100
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
