@@ -24,8 +24,8 @@ yet.
        channel at the outer end for lanes along the north and south edges. Input pins sit in the spine half of
        the partition's west edge and outputs in the outer half of its east edge. Channels are 10 um, so a cut
        carries at most 256 wires.
-     - The top's first global route and its congestion map; the floorplan check counts the wires at each
-       channel cut.
+     - The top's global route (38 edges over at placement, none after routing) and the floorplan check, which
+       counts the wires at each channel cut (at most 192 at six lanes).
    * - R2
      - Without a valid input, idle data (zeros decide an inner point with an 8 LSB error) entered the sums,
        counts, ``loop_pd`` and ``stat_flips``. Holding the pipelines instead broke the fixed latency.
@@ -80,8 +80,9 @@ yet.
      - medium
      - The top's tree is balanced to the registers: each partition clock pin is driven earlier by that
        partition's insertion delay from its timing view, at each corner.
-     - Not built yet: flat timing across the hierarchy at SS and FF, and the hold-buffer share at the top,
-       come with the first clock tree of the top.
+     - The top's tree step prints each partition pin's lead against its view's tree delay at SS and FF (8.2 ps
+       worst). Flat timing across the hierarchy has not run yet, and the top's hold-buffer share (12.9%) is
+       still over its limit.
    * - R9
      - The locked cell counts are twice the estimates, so synthesis could reach three times the estimate and
        still pass the size check.
@@ -119,4 +120,5 @@ yet.
      - medium
      - The top's sign-off configuration gives each partition its power: 18 mW for its SRAMs (estimate) plus its
        logic and clock power from the sustained workload.
-     - Not built yet: the top's IR analysis comes with the first routed top.
+     - The top's sign-off configuration gives each copy 32.9 mW, and its first run reported 305 mW in all, 263
+       of them in the partitions. The drop came to 4.00% on VDD, which stays open.

@@ -15,6 +15,8 @@ top-place-1, 8 ln   top       placement       -349.4     -8,664    -         50,
 top-place-1, first  top       placement       -1,046.9   -17,530   -         62,188     -       -
 top-place-1, final  top       placement       +60.9      0         -4.1      38         -       4,864
 part-route-1        part      GDS, sign-off   +85.6      0         +13.9     0          0 / 0   4,682
+top-route-1, first  top       GDS, sign-off   +105.4     0         +15.0     0          0 / 0   6,603
+top-route-1, second top       GDS, timing     +95.8      0         +16.2     0          0 / -   6,555
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run
