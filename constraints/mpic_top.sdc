@@ -100,8 +100,9 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
 # Resets
 # Both resets are asserted asynchronously and released through their own synchronizers, so we bound the
 # wire from each pin instead of timing it against a clock. In shift the pins pass the synchronizers' bypass
-# into the reset tree, so they get the 30% of the slow cycle that the other test inputs get.
-set reset_bound [dict get {func 1000 shift 3000} $mpic_mode]
+# into the reset tree, and apb_presetn also reaches the APB outputs through the read mux, so its bound there
+# holds that wire and the 4.5 ns that the APB outputs leave outside.
+set reset_bound [dict get {func 1000 shift 6000} $mpic_mode]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_sym_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_sym_n apb_presetn}]
 
