@@ -77,7 +77,7 @@ $(SYNTH_DIR)/%/inputs.sha256: FORCE
 	@test -f "$(synth_sdc.$*)" || { echo "missing constraints for $*: '$(synth_sdc.$*)'" >&2; exit 1; }
 	@test -n "$(RTL)" || { echo "no RTL in rtl/" >&2; exit 1; }
 	@{ $(SYNTH) --version; echo "$(synth_settings)"; \
-	   sha256sum tools/synth.tcl $(synth_sdc.$*) $(CONSTRAINTS) $(RTL); } > $@.new
+	   sha256sum tools/synth.tcl $(synth_sdc.$*) $(RTL); } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(SYNTH_DIR)/%/netlist.v: $(SYNTH_DIR)/%/inputs.sha256
@@ -116,41 +116,42 @@ define PNR_RUN
     || { tail -20 $(LAYOUT_DIR)/$(1)/$(4).log; exit 1; }
 endef
 
+# Content keys
+# A stage runs again when what it reads changes in content, not when a fresh checkout or a restored
+# build folder gives the files new dates. The key of TARGET is the checksum list of its inputs, kept in
+# TARGET.key and rewritten only when it differs, and TARGET depends on that key alone.
+define CONTENT_KEY
+$(1).key: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
 floorplan-part: $(PART_NETLIST)
 	$(call PNR_RUN,mpic_part,flow/part/floorplan.tcl,,floorplan)
 
 place-part: floorplan-part
 	$(call PNR_RUN,mpic_part,flow/part/place.tcl,,place)
 
-# Views of the placed partition
-# The top reads whatever views VIEWS_DIR holds: the routed partition's once they are written, else
-# these, which are written again whenever the placement is newer. Views are written in one session
-# for each corner, since a session with several corners gives the fast view the slow corner's
-# clock-to-output.
-PART_PLACED_VIEWS := $(VIEWS_DIR)/mpic_part.lef
-
-$(PART_PLACED_VIEWS): $(LAYOUT_DIR)/mpic_part/place.odb flow/part/abstract.tcl
-	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=SS,abstract_SS)
-	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=TT,abstract_TT)
-	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=FF,abstract_FF)
-
-views-part: $(PART_PLACED_VIEWS)
-
 # Partition from placement to GDS
 # Each stage reads the database of the one before, so make restarts at the stage whose script or
 # inputs changed.
 PART_LAYOUT := $(LAYOUT_DIR)/mpic_part
 PART_STAGE_INPUTS := $(addprefix flow/common/,platform.tcl pins.tcl scan_swap.tcl scan_stitch.tcl) flow/part/settings.tcl \
-	$(PART_SDC) $(wildcard tools/hooks/*.tcl)
+	$(PART_SDC) $(addprefix tools/hooks/,after_sdc.tcl after_place.tcl after_route.tcl)
 
-$(PART_LAYOUT)/place.odb: $(PART_NETLIST) flow/part/floorplan.tcl flow/part/place.tcl $(PART_STAGE_INPUTS)
+$(eval $(call CONTENT_KEY,$(PART_LAYOUT)/place.odb,$(PART_NETLIST) flow/part/floorplan.tcl flow/part/place.tcl \
+	$(PART_STAGE_INPUTS)))
+$(PART_LAYOUT)/place.odb: $(PART_LAYOUT)/place.odb.key
 	$(call PNR_RUN,mpic_part,flow/part/floorplan.tcl,,floorplan)
 	$(call PNR_RUN,mpic_part,flow/part/place.tcl,,place)
 
-$(PART_LAYOUT)/cts.odb: $(PART_LAYOUT)/place.odb flow/part/cts.tcl $(PART_STAGE_INPUTS)
+$(eval $(call CONTENT_KEY,$(PART_LAYOUT)/cts.odb,$(PART_LAYOUT)/place.odb flow/part/cts.tcl $(PART_STAGE_INPUTS)))
+$(PART_LAYOUT)/cts.odb: $(PART_LAYOUT)/cts.odb.key
 	$(call PNR_RUN,mpic_part,flow/part/cts.tcl,,cts)
 
-$(PART_LAYOUT)/final.def: $(PART_LAYOUT)/cts.odb flow/part/route.tcl $(PART_STAGE_INPUTS)
+$(eval $(call CONTENT_KEY,$(PART_LAYOUT)/final.def,$(PART_LAYOUT)/cts.odb flow/part/route.tcl $(PART_STAGE_INPUTS)))
+$(PART_LAYOUT)/final.def: $(PART_LAYOUT)/final.def.key
 	$(call PNR_RUN,mpic_part,flow/part/route.tcl,,route)
 
 cts-part: $(PART_LAYOUT)/cts.odb
@@ -167,11 +168,12 @@ PART_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
-$(PART_LAYOUT)/final.gds: $(PART_LAYOUT)/final.def
+$(eval $(call CONTENT_KEY,$(PART_LAYOUT)/final.gds,$(PART_LAYOUT)/final.def))
+$(PART_LAYOUT)/final.gds: $(PART_LAYOUT)/final.gds.key
 	@echo "GDS of mpic_part"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --output $(@D)/klayout.lyt --lef-files $(PART_LEFS) --reference-dir $(@D)
-	@GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=mpic_part -rd in_def=$< \
+	@GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=mpic_part -rd in_def=$(PART_LAYOUT)/final.def \
 	    -rd in_files="$(PART_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt \
 	    -rd out_file=$(@:.gds=_new.gds) -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
 	    || { tail -20 $(@D)/gds.log; rm -f $(@:.gds=_new.gds); exit 1; }
@@ -179,26 +181,54 @@ $(PART_LAYOUT)/final.gds: $(PART_LAYOUT)/final.def
 
 gds-part: $(PART_LAYOUT)/final.gds
 
-# Views of the routed partition for the top's sign-off, one session for each corner as above
-PART_VIEWS_DIR := build/views
+# Partition views
+# The top and its sign-off read the partition's LEF, Liberty and GDS in VIEWS_DIR. The routed
+# partition's views go there for the top's own build, and the placed partition's for the early top
+# that CI places. Whichever set was written last stands there, with its stamp, and the other stamp is
+# removed, so a top stage that read the other set runs again. Views are written in one session for
+# each corner, since a session with several corners gives the fast view the slow corner's
+# clock-to-output.
+PART_VIEWS := $(VIEWS_DIR)/routed.stamp
+PART_PLACED_VIEWS := $(VIEWS_DIR)/placed.stamp
 
-views-part-final: $(PART_LAYOUT)/final.gds
-	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=SS ABSTRACT_STAGE=final VIEWS_DIR=$(PART_VIEWS_DIR),abstract_final_SS)
-	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=TT ABSTRACT_STAGE=final VIEWS_DIR=$(PART_VIEWS_DIR),abstract_final_TT)
-	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=FF ABSTRACT_STAGE=final VIEWS_DIR=$(PART_VIEWS_DIR),abstract_final_FF)
-	cp $(PART_LAYOUT)/final.gds $(PART_VIEWS_DIR)/mpic_part.gds
+$(eval $(call CONTENT_KEY,$(PART_PLACED_VIEWS),$(PART_LAYOUT)/place.odb flow/part/abstract.tcl tools/hooks/before_views.tcl))
+$(PART_PLACED_VIEWS): $(PART_PLACED_VIEWS).key
+	@rm -f $(PART_VIEWS)
+	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=SS,abstract_SS)
+	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=TT,abstract_TT)
+	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=FF,abstract_FF)
+	@cp $< $@
+
+$(eval $(call CONTENT_KEY,$(PART_VIEWS),$(PART_LAYOUT)/final.gds flow/part/abstract.tcl tools/hooks/before_views.tcl))
+$(PART_VIEWS): $(PART_VIEWS).key
+	@rm -f $(PART_PLACED_VIEWS)
+	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=SS ABSTRACT_STAGE=final,abstract_final_SS)
+	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=TT ABSTRACT_STAGE=final,abstract_final_TT)
+	$(call PNR_RUN,mpic_part,flow/part/abstract.tcl,CORNER=FF ABSTRACT_STAGE=final,abstract_final_FF)
+	@cp $(PART_LAYOUT)/final.gds $(VIEWS_DIR)/mpic_part.gds
+	@cp $< $@
+
+views-part: $(PART_PLACED_VIEWS)
+
+views-part-final: $(PART_VIEWS)
 
 # Top to placement
+# The top is built on the routed partition's views, or on the placed partition's where TOP_VIEWS
+# names them, as CI's early run does.
 TOP_LAYOUT := $(LAYOUT_DIR)/mpic_top
 TOP_PLACED_DEF := $(TOP_LAYOUT)/place.def
-TOP_LATE_SCRIPTS := flow/top/cts.tcl flow/top/route.tcl
-TOP_STAGE_INPUTS := $(wildcard flow/common/*.tcl) $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard flow/top/*.tcl)) $(TOP_SDC) \
-	$(wildcard tools/hooks/*.tcl)
+TOP_VIEWS ?= $(PART_VIEWS)
+TOP_STAGE_INPUTS := $(addprefix flow/common/,platform.tcl pins.tcl scan_swap.tcl scan_stitch.tcl) flow/top/settings.tcl \
+	$(TOP_SDC) $(addprefix tools/hooks/,after_sdc.tcl after_place.tcl)
 
-$(TOP_LAYOUT)/floorplan.odb: $(TOP_NETLIST) $(PART_PLACED_VIEWS) $(TOP_STAGE_INPUTS)
+$(eval $(call CONTENT_KEY,$(TOP_LAYOUT)/floorplan.odb,$(TOP_NETLIST) $(TOP_VIEWS) flow/top/floorplan.tcl \
+	$(TOP_STAGE_INPUTS)))
+$(TOP_LAYOUT)/floorplan.odb: $(TOP_LAYOUT)/floorplan.odb.key
 	$(call PNR_RUN,mpic_top,flow/top/floorplan.tcl,,floorplan)
 
-$(TOP_PLACED_DEF): $(TOP_LAYOUT)/floorplan.odb $(TOP_STAGE_INPUTS)
+$(eval $(call CONTENT_KEY,$(TOP_PLACED_DEF),$(TOP_LAYOUT)/floorplan.odb flow/top/place.tcl flow/top/scan_order.tcl \
+	$(TOP_STAGE_INPUTS)))
+$(TOP_PLACED_DEF): $(TOP_PLACED_DEF).key
 	$(call PNR_RUN,mpic_top,flow/top/place.tcl,,place)
 
 floorplan-top: $(TOP_LAYOUT)/floorplan.odb
@@ -206,13 +236,16 @@ floorplan-top: $(TOP_LAYOUT)/floorplan.odb
 place-top: $(TOP_PLACED_DEF)
 
 # Top from placement to GDS, stage by stage as for the partition
-$(TOP_LAYOUT)/cts.odb: $(TOP_PLACED_DEF) flow/top/cts.tcl $(TOP_STAGE_INPUTS)
+$(eval $(call CONTENT_KEY,$(TOP_LAYOUT)/cts.odb,$(TOP_PLACED_DEF) flow/top/cts.tcl $(TOP_STAGE_INPUTS)))
+$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/cts.odb.key
 	$(call PNR_RUN,mpic_top,flow/top/cts.tcl,,cts)
 
-$(TOP_LAYOUT)/final.def: $(TOP_LAYOUT)/cts.odb flow/top/route.tcl $(TOP_STAGE_INPUTS)
+$(eval $(call CONTENT_KEY,$(TOP_LAYOUT)/final.def,$(TOP_LAYOUT)/cts.odb flow/top/route.tcl tools/hooks/after_route_top.tcl \
+	$(TOP_STAGE_INPUTS)))
+$(TOP_LAYOUT)/final.def: $(TOP_LAYOUT)/final.def.key
 	$(call PNR_RUN,mpic_top,flow/top/route.tcl,,route)
 
-.PHONY: cts-top route-top gds-top
+.PHONY: cts-top route-top gds-top ir-estimate-top
 
 cts-top: $(TOP_LAYOUT)/cts.odb
 
@@ -222,17 +255,25 @@ route-top: $(TOP_LAYOUT)/final.def
 TOP_CELL_GDS := $(PART_CELL_GDS) $(VIEWS_DIR)/mpic_part.gds
 TOP_LEFS := $(PART_LEFS) $(VIEWS_DIR)/mpic_part.lef
 
-$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(VIEWS_DIR)/mpic_part.gds
+$(eval $(call CONTENT_KEY,$(TOP_LAYOUT)/final.gds,$(TOP_LAYOUT)/final.def $(TOP_VIEWS)))
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.gds.key
 	@echo "GDS of mpic_top"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(@D)
-	@GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=mpic_top -rd in_def=$< \
+	@GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=mpic_top -rd in_def=$(TOP_LAYOUT)/final.def \
 	    -rd in_files="$(TOP_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt \
 	    -rd out_file=$(@:.gds=_new.gds) -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
 	    || { tail -20 $(@D)/gds.log; rm -f $(@:.gds=_new.gds); exit 1; }
 	@mv $(@:.gds=_new.gds) $@
 
 gds-top: $(TOP_LAYOUT)/final.gds
+
+# Static IR drop estimate of the top's grid and bumps, in OpenROAD as sign-off's analysis runs, on the
+# floorplan or on IR_STAGE's DEF
+ir-estimate-top: $(TOP_LAYOUT)/floorplan.odb
+	@LAYOUT_DIR=$(TOP_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) openroad -threads $(THREADS) -exit \
+	    flow/top/ir_estimate.tcl > $(TOP_LAYOUT)/ir_estimate.log 2>&1 || { tail -20 $(TOP_LAYOUT)/ir_estimate.log; exit 1; }
+	@grep "^IR estimate" $(TOP_LAYOUT)/ir_estimate.log
 
 # Floorplan check of each placed level, in OpenROAD itself
 define CHECK_RUN
@@ -243,7 +284,8 @@ define CHECK_RUN
 @tail -1 $(LAYOUT_DIR)/$(1)/check_floorplan.log
 endef
 
-floorplan-check: $(PART_LAYOUT)/place.odb $(TOP_PLACED_DEF)
+# It judges the placed levels that are there, as CI's early run leaves them, and builds nothing.
+floorplan-check:
 	$(call CHECK_RUN,mpic_part,$(PART_PLACED_DEF))
 	$(call CHECK_RUN,mpic_top,$(TOP_PLACED_DEF))
 
@@ -307,20 +349,27 @@ SCAN_LIBS := $(foreach vt,RVT LVT SLVT, \
 	$(SCAN_NLDM)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
 	$(SCAN_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) $(SCAN_NLDM)/fakeregfile_128x64.lib
 
-# The routed netlist once it exists, else the placed one
+# The routed netlist once it exists, else the placed one, unless PART_SCAN_NETLIST or TOP_SCAN_NETLIST
+# names another
 scan_netlist = $(firstword $(wildcard $(LAYOUT_DIR)/$(1)/final.v) $(LAYOUT_DIR)/$(1)/place.v)
+PART_SCAN_NETLIST ?= $(call scan_netlist,mpic_part)
+TOP_SCAN_NETLIST ?= $(call scan_netlist,mpic_top)
 
 define SCAN_RUN
-@python3 scripts/scan_shift.py --level $(1) --netlist $(call scan_netlist,$(1)) \
-    --chains $(LAYOUT_DIR)/$(1)/reports/scan_chains.rpt $(2) --model tb/models/fakeregfile_128x64.v \
+@python3 scripts/scan_shift.py --level $(1) --netlist $(2) \
+    --chains $(LAYOUT_DIR)/$(1)/reports/scan_chains.rpt $(3) --model tb/models/fakeregfile_128x64.v \
     $(addprefix --liberty ,$(SCAN_LIBS)) --out $(SCAN_DIR)/$(1) \
     --simulate "$(SIM) sim -f $(SCAN_DIR)/$(1)/sources.f --top scan_shift_bench --seed 1 \
         --threads $(THREADS) --build-threads $(THREADS) -sdf_mtm max +notimingchecks"
 endef
 
 check-scan-part:
-	$(call SCAN_RUN,mpic_part)
+	$(call SCAN_RUN,mpic_part,$(PART_SCAN_NETLIST))
 
 check-scan-top:
-	$(call SCAN_RUN,mpic_top,--part-netlist $(call scan_netlist,mpic_part) \
+	$(call SCAN_RUN,mpic_top,$(TOP_SCAN_NETLIST),--part-netlist $(PART_SCAN_NETLIST) \
 	    --part-chains $(LAYOUT_DIR)/mpic_part/reports/scan_chains.rpt)
+
+# Four-state reset simulation
+# The netlist starts from X and runs with zero delays. Arguments: the file list and the bench's module.
+reset_x_simulate = $(SIM) sim -f $(1) --top $(2) -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS)
