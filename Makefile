@@ -103,8 +103,9 @@ gates-part: place-part
 	$(call PNR_GATE,mpic_part,gates_func,MPIC_MODE=func)
 	$(call PNR_GATE,mpic_part,gates_shift,MPIC_MODE=shift)
 
-# The top is placed for its early run, which takes it under a minute.
-early: place-part place-top
+# The top is placed for its early run, which takes it under a minute, on the placed partition's views.
+early: place-part
+	@$(MAKE) --no-print-directory place-top TOP_VIEWS=$(PART_PLACED_VIEWS)
 	$(call SIGNOFF_PARTIAL,signoff/mpic_part.toml,mpic_part_early,--early $(PART_PLACED_DEF))
 	$(call SIGNOFF_PARTIAL,signoff/mpic_top.toml,mpic_top_early,--early $(LAYOUT_DIR)/mpic_top/place.def)
 

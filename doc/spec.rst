@@ -449,6 +449,57 @@ the centre of the spine. Input buses run along the spine and enter each partitio
 end, and output buses leave each east channel at the outer end for the lanes. The top routes M1 to M7 and builds
 its grid on M7, M8 and M9 over the partitions' M6 straps.
 
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The supply enters through one regular array of bumps over the whole die, and the grid below it is sized for the
+current that the array must carry. All figures in this section rest on the SRAMs' assumed 3 mW and on the
+partition's own power from its workload, so they are estimates.
+
+================================= ================================================================================
+load                              figure
+================================= ================================================================================
+one partition                     32.9 mW (14.9 mW logic and clock, 18 mW in six SRAMs), 9,867 um2, 3.3 W/mm2
+top's own cells                   41.8 mW over the 61,800 um2 of spine, channels and margins, 0.7 W/mm2
+whole die at 0.7 V                305 mW, 436 mA in each rail
+================================= ================================================================================
+
+Each rail has 150 bumps. Rows of VDD and rows of VSS bumps take turns every 21.27 um, and along a row a bump lands
+on every second M9 strap of its net, 21.82 um apart, so each bump serves 928 um2. Over a partition that is
+4.4 mA a bump, and 0.9 mA over the spine. The row pitch is a third of the distance between the two rows of
+partitions and the bump pitch a sixth of the partitions' pitch, so a VDD row and a VSS row stand 10.64 um either
+side of every partition's centre line, and every copy sees the same bumps. A bump's landing is 16 um of its M9
+strap, and that landing is the net's block pin.
+
+================ ========== ========= ====================== ============================================
+layer            width      pitch     direction              job
+================ ========== ========= ====================== ============================================
+M9               2.0 um     10.91 um  vertical, VDD and VSS  bump landings, 18% of M9 for each rail
+M8               2.0 um     10.64 um  horizontal             mesh with M9, 19% of M8 for each rail
+M7               0.544 um   10.91 um  vertical               down to the partitions' M6 pins and the top's
+                                                             M6 straps, 10% of M7 for both rails
+================ ========== ========= ====================== ============================================
+
+The pitch is the distance from one VDD strap to the next, with the VSS strap of the pair 1 um (0.192 um on M7)
+beside it. Each pitch divides the partitions' pitch (130.94 um across, 127.63 um between the rows), so the grid
+over every copy is the same, with a VDD and VSS pair of M7, M8 and M9 straps on its centre lines. Over a partition
+eleven M7 straps of each rail cross its nineteen M6 pins of that rail, 209 joins a rail for each copy. M7 keeps
+most of its tracks for the signals that cross the partitions, so its straps are the narrowest. Because M8 and M9
+are as resistive as M7 in the kit (0.4 ohm a square), the straps are 2 um wide, the widest that M8 allows, which
+gives each rail about 2.2 ohm a square across the mesh in each direction.
+
+The drop limit is shared between the levels as 0.75% in the partition and 2.25% at the top. The top's analysis
+draws each partition's whole current at the partition's supply terminal, which joins its M6 pins on the
+partition's centre line, so the 47 mA of a copy enter the top's grid along that line and not spread over the
+copy's area. This concentrates the load where the M7, M8 and M9 pairs and the two nearest bump rows stand, and it
+leaves out the partition's own drop, which its own analysis gives from its M6 pins as if they were ideal, and any
+change of the current in time. The two levels' drops are added per rail by the project's own IR check.
+
+The grid was sized with an estimate of the top's analysis on the floorplan, in OpenROAD as sign-off runs it
+(``make ir-estimate-top``). On the first grid, whose bumps stood in a 43.2 um checkerboard and whose M7 straps
+missed the partitions' centre lines by up to 4.5 um, the estimate read 3.93% on VDD where sign-off read 4.00%.
+On this grid the floorplan estimate reads 0.82% on VDD and 0.84% on VSS.
+
 Clocking
 --------
 

@@ -213,13 +213,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair
+# Hold is repaired once, on extracted wires after routing. Repaired here and again on the global routes,
+# the top took 8,200 hold cells (9.3% of its cell area), and 7,500 with the global-route step alone.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-# The kit's delay cells are barred with the other fractional drives, but a symbol input needs some 40 ps
-# at FF, so hold repair may take them here, at about half the area that plain buffers would need.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -346,21 +346,37 @@ place_edge_pins $east_ports north $pin_layer_vertical \
 
 # Power grid
 # Rails and M5 and M6 straps serve the top's own rows. M7 straps cross the partitions and join their
-# M6 supply pins, and M8 and M9 form the mesh above. The M6 to M7 and M8 to M9 cuts are spread out
-# because the default via arrays break the deck's cut spacing.
+# M6 supply pins, and M8 and M9 form the mesh above. Every pitch divides the partitions' pitch, so that
+# each copy sees the same grid, with a VDD and VSS pair of M7, M8 and M9 straps on its centre lines.
+# The M6 to M7 and M8 to M9 cuts are spread out because the default via arrays break the deck's cut
+# spacing.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-define_pdn_grid -name core -pins M9
+set centre_x [expr {0.048 * round($bank_margin / 0.048) + $part_width / 2}]
+set centre_y [expr {$south_y + $part_height / 2}]
+set row_pitch [expr {$north_y - $south_y}]
+proc pair_offset {centre width spacing pitch} {
+    set start [expr {$centre - $spacing / 2 - $width / 2 - $::core_margin}]
+    return [expr {$start - $pitch * floor($start / $pitch)}]
+}
+set m7_pitch [expr {$column_pitch / $m7_per_column}]
+set m8_pitch [expr {$row_pitch / $m8_per_row}]
+set m9_pitch [expr {$column_pitch / $m9_per_column}]
+
+define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5 -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0 -snap_to_grid
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -starts_with POWER -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+    -offset [pair_offset $centre_x $m7_width $m7_spacing $m7_pitch]
+add_pdn_stripe -grid core -layer M8 -starts_with POWER -extend_to_boundary -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+    -offset [pair_offset $centre_y $m8_width $m8_spacing $m8_pitch]
+add_pdn_stripe -grid core -layer M9 -starts_with POWER -extend_to_boundary -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+    -offset [pair_offset $centre_x $m9_width $m9_spacing $m9_pitch]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -371,6 +387,50 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -macro -cells $partition_master -halo $partition_halo
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# Bumps
+# One regular array for the whole die. Rows of VDD and VSS bumps take turns every half row pitch, a row
+# of each standing the same distance either side of every partition's centre line, and each row has a
+# bump on every second M9 strap of its net. A bump lands on its M9 strap, and that landing is the
+# net's block pin, where the supply is taken to enter.
+set m9_centre(VDD) [expr {$centre_x - $m9_spacing / 2 - $m9_width / 2}]
+set m9_centre(VSS) [expr {$centre_x + $m9_spacing / 2 + $m9_width / 2}]
+set bump_row_pitch [expr {$row_pitch / $bump_rows_per_row}]
+set bump_column_pitch [expr {2 * $m9_pitch}]
+set tech [ord::get_db_tech]
+set core_box [$block getCoreArea]
+set bump_count [dict create VDD 0 VSS 0]
+foreach net_name {VDD VSS} side {1 -1} {
+    set net [$block findNet $net_name]
+    set port [$block findBTerm $net_name]
+    if {$port eq "NULL"} {
+        set port [odb::dbBTerm_create $net $net_name]
+    }
+    # Straps that reach the die's edge come with pins there, which are not where the supply enters.
+    foreach pin [$port getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    $port setIoType INOUT
+    $port setSigType [$net getSigType]
+    set first_y [expr {$centre_y + $side * $bump_row_pitch / 4}]
+    set first_y [expr {$first_y - $bump_row_pitch * floor(($first_y - $core_margin) / $bump_row_pitch)}]
+    set first_x [expr {$m9_centre($net_name) - $bump_column_pitch * floor(($m9_centre($net_name) - $core_margin) / $bump_column_pitch)}]
+    for {set y $first_y} {$y + $bump_length / 2 < [$core_box yMax] / double($dbu)} {set y [expr {$y + $bump_row_pitch}]} {
+        if {$y - $bump_length / 2 < $core_margin} {
+            continue
+        }
+        for {set x $first_x} {$x + $m9_width / 2 < [$core_box xMax] / double($dbu)} {set x [expr {$x + $bump_column_pitch}]} {
+            set pin [odb::dbBPin_create $port]
+            odb::dbBox_create $pin [$tech findLayer M9] \
+                [expr {round(($x - $m9_width / 2) * $dbu)}] [expr {round(($y - $bump_length / 2) * $dbu)}] \
+                [expr {round(($x + $m9_width / 2) * $dbu)}] [expr {round(($y + $bump_length / 2) * $dbu)}]
+            $pin setPlacementStatus FIRM
+            dict incr bump_count $net_name
+        }
+    }
+}
+puts [format "Bumps: %d VDD and %d VSS, %.3f um apart along a row and %.3f um between rows of one net" \
+    [dict get $bump_count VDD] [dict get $bump_count VSS] $bump_column_pitch $bump_row_pitch]
 
 # Routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers

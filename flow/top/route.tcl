@@ -44,11 +44,9 @@ global_route -congestion_report_file $out_dir/reports/route_congestion.rpt -verb
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+# Setup alone here, since hold waits for the extracted wires.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -75,7 +73,7 @@ check_antennas -report_file $out_dir/reports/antenna_global.rpt
 # The partitions block M1 to M6, so everything that crosses them runs on M7.
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer \
     -output_drc $out_dir/reports/route_drc.rpt
-run_hook after_route
+run_hook after_route_top
 check_antennas -report_file $out_dir/reports/antenna.rpt
 
 # Clock entry

@@ -18,6 +18,22 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_step 0.432
 
+# Power grid and bumps
+# Strap counts are per partition column or per row, so that every pitch divides the partitions' pitch.
+set m7_width 0.544
+set m7_spacing 0.192
+set m7_per_column 12
+set m8_width 2.0
+set m8_spacing 1.0
+set m8_per_row 12
+set m9_width 2.0
+set m9_spacing 1.0
+set m9_per_column 12
+set bump_rows_per_row 3
+set bump_length 16.0
+set partition_mw 32.9
+set top_mw 41.8
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -39,8 +55,10 @@ set bank_clock_offset 40
 set port_buffer BUFx2_ASAP7_75t_R
 
 # Repair
+# Against the tables on extracted wires the repair read hold 0.1 to 0.5 ps worse than sign-off at the
+# worst ends, so 2 ps of hold margin covers it.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 2
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing and fill
