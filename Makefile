@@ -116,7 +116,8 @@ ci: model-test cases-check signoff-ci gates-part equiv-part-placed early floorpl
 # Each judges what the layout and sign-off runs left in build/ and builds nothing, so a missing input fails.
 # A level's layout is its final.def, else its place.def; PART_CHECK_LAYOUT and TOP_CHECK_LAYOUT may name
 # another DEF, such as an ECO's.
-.PHONY: check-scan-part check-scan-top check-vt check-hold-share check-ir check-floorplan-final check-flat own-checks
+.PHONY: check-scan-part check-scan-top check-x-part check-x-top check-vt check-hold-share check-ir \
+	check-floorplan-final check-flat own-checks
 
 CHECKS_DIR := build/checks
 PART_CHECK_LAYOUT ?= build/layout/mpic_part
@@ -124,6 +125,22 @@ TOP_CHECK_LAYOUT ?= build/layout/mpic_top
 PART_SIGNOFF_OUT ?= build/signoff/mpic_part
 TOP_SIGNOFF_OUT ?= build/signoff/mpic_top
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Four-state reset check of the routed netlists. PART_X_NETLIST and TOP_X_NETLIST may name others.
+RESET_X_DIR := $(CHECKS_DIR)/reset_x
+PART_X_NETLIST ?= $(LAYOUT_DIR)/mpic_part/final.v
+TOP_X_NETLIST ?= $(LAYOUT_DIR)/mpic_top/final.v
+
+define RESET_X_RUN
+@python3 scripts/reset_x.py --level $(1) --netlist $(2) $(4) --model tb/models/fakeregfile_128x64.v \
+    --out $(RESET_X_DIR)/$(1) --simulate "$(call reset_x_simulate,$(RESET_X_DIR)/$(1)/sources.f,$(3))"
+endef
+
+check-x-part:
+	$(call RESET_X_RUN,mpic_part,$(PART_X_NETLIST),reset_x_part)
+
+check-x-top:
+	$(call RESET_X_RUN,mpic_top,$(TOP_X_NETLIST),reset_x_top,--part-netlist $(PART_X_NETLIST))
 
 check-vt:
 	@python3 scripts/cell_shares.py --measure vt --limit 35 \
@@ -170,7 +187,8 @@ check-flat:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-OWN_CHECKS := check-scan-part check-scan-top check-vt check-hold-share check-ir check-floorplan-final check-flat
+OWN_CHECKS := check-scan-part check-scan-top check-x-part check-x-top check-vt check-hold-share check-ir \
+	check-floorplan-final check-flat
 
 own-checks:
 	@failed=0; \
