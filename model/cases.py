@@ -742,13 +742,130 @@ def owned_points(rng, count, start, n_run, lanes):
     return points
 
 
+# Tf on the rounding edge between the entries -1 and -2. The subtraction rounds an entry of -1 away,
+# and -2 moves every symbol of its point by one LSB, so that a single extra symbol with a negative
+# error in a window shows at the outputs.
+TF_EDGE = -3 << 16
+
+# symbols of error -8 that take Tf from 0 to TF_EDGE, since an update from 0 adds 32 * S
+CHARGE_SYMBOLS = TF_EDGE // (32 * -8)
+
+
+def entry_places(cycle, n_run, pol):
+    """For the 16 entries of one polarization: whether a cycle lies in the entry's guard, and the block
+    of that guard or of the window that holds the cycle."""
+    offset = cycle - n_run - 8 * (16 * pol + np.arange(16))
+    guard = offset % 256 < 16
+    return guard, offset // 256 + ~guard
+
+
+def guard_trap_traffic(rng, count, start, n_run, charge, lanes):
+    """Points and errors (the same for I and Q) that set every entry to TF_EDGE and hold it there.
+
+    Windows before block `charge` carry error 0, so Tf stays 0. In its window of block `charge` each
+    entry gets CHARGE_SYMBOLS symbols of error -8, earliest window end first, which moves Tf from 0 to
+    exactly TF_EDGE whatever the count. Later windows carry groups of eight symbols of one lane with the
+    errors 0, 0, 0, 0, 0, -1, -1, -1, for which the update adds exactly 0 at TF_EDGE. A group that
+    acc_en cuts short can only move Tf towards 0. Every guard cycle puts error -8 on the points of
+    the entries in their guard, in every partition.
+    """
+    width = 8 * lanes
+    points = np.zeros((count, 2, width), np.int64)
+    errors = np.zeros((count, 2, width), np.int64)
+    need = np.full((2, 16), CHARGE_SYMBOLS)
+    for i in range(count):
+        cycle = start + i
+        phase = (cycle - n_run) % 256
+        if i == 0 or phase % 8 == 0:
+            group = rng.integers(0, 16, (2, width))
+        for pol in range(2):
+            guard, block = entry_places(cycle, n_run, pol)
+
+            # charge
+            lane = 0
+            for point in np.flatnonzero(~guard & (block == charge)):
+                take = min(need[pol, point], width - lane)
+                points[i, pol, lane:lane + take] = point
+                errors[i, pol, lane:lane + take] = -8
+                need[pol, point] -= take
+                lane += take
+
+            # guard, then an error of 0 where Tf is still 0, then the balanced groups
+            rest = np.arange(lane, width)
+            if guard.any():
+                trapped = np.flatnonzero(guard)
+                points[i, pol, rest] = trapped[(rest + cycle) % len(trapped)]
+                errors[i, pol, rest] = -8
+            elif (block <= charge).any():
+                points[i, pol, rest] = rng.choice(np.flatnonzero(block <= charge), len(rest))
+            else:
+                points[i, pol, rest] = group[pol, rest]
+                errors[i, pol, rest] = -int(phase % 8 >= 5)
+    if need.any():
+        raise RuntimeError(f"tracking: {int(need.sum())} charge symbols found no place in their windows")
+    return points, errors
+
+
+def lattice_symbols(points, errors):
+    return LEVELS[points >> 2] + errors, LEVELS[points & 3] + errors
+
+
+def guard_traps(run, start):
+    """Entries held on TF_EDGE while every guard carries error -8, then a block with accumulation off."""
+    rng = run.rng
+    run.sym_reset(start, 40, ", entries and Tf back to 0")
+    n_run = start + 44
+    run.wait_sym_reset_over()
+    ready = 10 * run.wait_config()
+    run.note(ready, "configuration reloaded: loop off, accumulation on, leak 14")
+
+    # charge, then traps in the guards of the next two blocks
+    charge = -(-(ready + 8 - 16 - n_run) // 256) + 1
+    first = n_run + 256 * (charge - 1) + 16
+    stop = n_run + 256 * (charge + 3)
+    points, errors = guard_trap_traffic(rng, stop - first, first, n_run, charge, run.lanes)
+    sym_i, sym_q = lattice_symbols(points, errors)
+    run.traffic(first, stop, sym_i, sym_q, 1)
+    run.note(first, f"every cycle valid; error -8 on every guard; block {charge} windows set every Tf to"
+                    f" {TF_EDGE} (entry -1), error 0 before them")
+    trap = n_run + 256 * (charge + 1)
+    run.note(trap, f"block {charge + 1}: every window balanced so that Tf holds, error -8 in every guard of"
+                   " every partition; one guard symbol counted moves its entry to -2")
+
+    # accumulation off once the Y guards of the first trap block are over
+    run.write(ADDR_CTRL, 0b001, -(-(trap + 256 + 8) // 10))
+    run.read(ADDR_CTRL)
+    run.wait_config()
+    if not (run.model.est.tf == TF_EDGE).all():
+        raise RuntimeError("tracking: an entry left TF_EDGE while the guards carried error -8")
+    while run.model.part.acc_en:
+        run.run_to(run.now + 1)
+    off = run.now + 8
+    count = 320
+    if off + count + 270 > run.cycles:
+        raise RuntimeError("tracking: the guard traps run past the end of the run")
+    points = rng.integers(0, 16, (count, 2, run.width))
+    sym_i, sym_q = lattice_symbols(points, np.full(points.shape, -8))
+    run.traffic(off, off + count, sym_i, sym_q, 1)
+    run.traffic(off + count, run.cycles, 0, 0, 0)
+    run.note(off, "accumulation off: error -8 on every symbol of every point for 320 cycles")
+    run.note(off + count, "input idle to the end")
+    for line in range(run.apb_now() + 2, run.apb_lines - 12, 30):
+        run.read_snapshot(line)
+    run.run_to(run.cycles)
+    part = run.model.part
+    if not ((part.table_i == -1).all() and (part.table_q == -1).all()):
+        raise RuntimeError("tracking: a table entry left -1 in the guard traps")
+
+
 def run_tracking(seed):
-    run = CaseRun("tracking", 3900, seed)
+    run = CaseRun("tracking", 5640, seed)
     rng = run.rng
     n_run = start_run(run)
     run.write(ADDR_CTRL, 0b011, run.settle())
     begin = 10 * run.wait_config() + 10
-    count = run.cycles - begin
+    end = 3900
+    count = end - begin
 
     # interference and traffic
     step = n_run + 9 * 256
@@ -757,7 +874,7 @@ def run_tracking(seed):
     offsets[step - begin:] = -table
     points = owned_points(rng, count, begin, n_run, run.lanes)
     sym_i, sym_q = symbols(rng, points, np.zeros(count), offsets, 0.8)
-    run.traffic(begin, run.cycles, sym_i, sym_q, 1)
+    run.traffic(begin, end, sym_i, sym_q, 1)
     run.watchers.append(accumulation_watch(begin))
     run.note(begin, "every cycle valid, loop off; offsets of 4 to 6.5 LSB on every point; each point carried"
                     " by the lanes of one partition, the owner moving on at the point's slot start")
@@ -774,10 +891,13 @@ def run_tracking(seed):
         run.read_snapshot(line)
     run.write(ADDR_CTRL, 0b011, restart)
     run.wait_config()
-    for line in range(run.apb_now() + 2, run.apb_lines - 12, 30):
+    for line in range(run.apb_now() + 2, end // 10 - 12, 30):
         run.read_snapshot(line)
+
+    guard_traps(run, end)
     return run, ("Interference that changes: one partition carries each point at a time, and every offset steps"
-                 " while accumulation is off.")
+                 " while accumulation is off. Then every entry on a rounding edge, with error -8 in every guard"
+                 " and while accumulation is off.")
 
 
 RUNS = {

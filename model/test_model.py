@@ -2,10 +2,14 @@
 
 import math
 import unittest
+from unittest import mock
 
 import numpy as np
 
-from cases import CaseRun, offset_table, start_run, symbols, uniform_points
+import mpic_model
+from cases import (
+    TF_EDGE, CaseRun, guard_trap_traffic, lattice_symbols, offset_table, start_run, symbols, uniform_points,
+)
 from mpic_model import (
     ADDR_CTRL, ADDR_EST, ADDR_ID, ADDR_LOOP, ADDR_STATUS, ADDR_VALID_COUNT, CONFIG_RESET, LATENCY,
     QUARTER_SINE, Mpic, apb_line_count, leaky_update, simulate, table_entry,
@@ -184,6 +188,33 @@ class AccumulatorTest(unittest.TestCase):
             simulate(model, rst_n, np.zeros(cycles, np.uint8), zeros, zeros, apb, watch)
             self.assertEqual(written, [])
             self.assertTrue(model.part.table_known.all())
+
+    def guard_trap_run(self):
+        run = CaseRun("test", 1400, 9, 6)
+        n_run = start_run(run)
+        begin = settle_config(run, [(ADDR_CTRL, CTRL_LOOP_OFF)])
+        charge = -(-(begin - 16 - n_run) // 256) + 1
+        first = n_run + 256 * (charge - 1) + 16
+        points, errors = guard_trap_traffic(run.rng, run.cycles - first, first, n_run, charge, run.lanes)
+        sym_i, sym_q = lattice_symbols(points, errors)
+        run.traffic(first, run.cycles, sym_i, sym_q, 1)
+        run.run_to(run.cycles)
+        return run
+
+    def test_entries_hold_on_the_rounding_edge_while_the_guards_carry_large_errors(self):
+        run = self.guard_trap_run()
+        np.testing.assert_array_equal(run.model.est.tf, TF_EDGE)
+        self.assertTrue((run.model.part.table_i == -1).all() and (run.model.part.table_q == -1).all())
+
+    def test_half_a_guard_counted_moves_its_entry_off_the_rounding_edge(self):
+        # entry 23 counts the second half of its guard, phases 192 to 199
+        mask = mpic_model.ADD_MASK.copy()
+        mask[192:200, 23] = True
+        with mock.patch.object(mpic_model, "ADD_MASK", mask):
+            run = self.guard_trap_run()
+        table = run.model.part.table_i
+        self.assertTrue((table[:, 23] == -2).all())
+        self.assertTrue((np.delete(table, 23, axis=1) == -1).all())
 
 
 class TimingTest(unittest.TestCase):
