@@ -340,7 +340,7 @@ $(EQ_DIR)/mpic_part_placed/result.txt: $(PART_PLACED_NETLIST) tools/eqcheck_job.
 # Scan shift simulation
 # Each level's bench runs from the repository's root with the flops' clock-to-output delays. The kit's
 # timing checks are off, because they judge D in shift too, where SE leaves it unselected.
-SCAN_DIR := build/checks/scan
+SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBS := $(foreach vt,RVT LVT SLVT, \
 	$(SCAN_NLDM)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
