@@ -120,6 +120,7 @@ ci: model-test cases-check signoff-ci gates-part equiv-part-placed early floorpl
 	check-floorplan-final check-flat own-checks
 
 CHECKS_DIR := build/checks
+MPIC_REVISION ?= base
 PART_CHECK_LAYOUT ?= build/layout/mpic_part
 TOP_CHECK_LAYOUT ?= build/layout/mpic_top
 PART_SIGNOFF_OUT ?= build/signoff/mpic_part
@@ -160,7 +161,8 @@ check-floorplan-final:
 	@mkdir -p $(CHECKS_DIR)/floorplan
 	@passed=0; failed=0; \
 	for level in mpic_part mpic_top; do \
-	    def=$(LAYOUT_DIR)/$$level/final.def; log=$(CHECKS_DIR)/floorplan/$$level.log; \
+	    def=$$( [ $$level = mpic_part ] && echo $(PART_CHECK_LAYOUT) || echo $(TOP_CHECK_LAYOUT) )/final.def; \
+	    log=$(CHECKS_DIR)/floorplan/$$level.log; \
 	    if [ ! -f $$def ]; then echo "FAIL  $$level final layout: no $$def"; failed=$$((failed + 1)); continue; fi; \
 	    python3 scripts/strip_fill.py $$def $(CHECKS_DIR)/floorplan/$$level.def > $$log 2>&1 \
 	        && CHECK_DEF=$(CHECKS_DIR)/floorplan/$$level.def VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
@@ -172,13 +174,14 @@ check-floorplan-final:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# One timer session for each mode and corner: setup at SS and hold at FF
+# One timer session for each mode and corner: setup and hold at SS, hold at FF
 check-flat:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@passed=0; failed=0; \
 	for scene in func:SS func:FF shift:SS shift:FF; do \
 	    mode=$${scene%:*}; corner=$${scene#*:}; log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=$(TOP_SIGNOFF_OUT) FLAT_PART_OUT=$(PART_SIGNOFF_OUT) \
+	        MPIC_REVISION=$(MPIC_REVISION) \
 	        FLAT_SDC=$(TOP_SDC) sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	    grep -E '^(pass|FAIL)  ' $$log; \
 	    passed=$$((passed + $$(grep -c '^pass  ' $$log))); failed=$$((failed + $$(grep -c '^FAIL  ' $$log))); \
@@ -198,31 +201,137 @@ own-checks:
 	echo "$$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
 # Whole sign-off
-# Every level is rebuilt to GDS first. Each run and the own checks go on after a failure, so one
-# call shows every open item, and the target fails at the end if any of them failed.
-.PHONY: signoff
-signoff: gds-part views-part-final gds-top
+# Every level of both revisions is rebuilt to GDS first. Each run and the own checks go on after a failure,
+# so one call shows every open item, and the target fails at the end if any of them failed. SIGNOFF_ARGS
+# passes options such as --record to every run.
+.PHONY: signoff signoff-base signoff-eco own-checks-eco
+SIGNOFF_ARGS ?=
+
+signoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-eco
 	@status=0; \
-	signoff run signoff/mpic_part.toml -j $(THREADS) || status=1; \
-	signoff run signoff/mpic_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: gds-part views-part-final gds-top
+	@status=0; \
+	signoff run signoff/mpic_part.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mpic_top.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # Hand-off views
-# GDS, LEF, Liberty and SPEF at each corner, netlist and constraints of both routed levels, each
-# corner in a session of its own.
+# GDS, netlist, LEF, Liberty and SPEF at each corner and the SDC of each mode, of both routed levels of both
+# revisions, each corner in a session of its own.
 HANDOFF_DIR := build/handoff
-HANDOFF_CORNERS := SS TT FF
 
-.PHONY: handoff handoff-part handoff-top
-handoff: handoff-part handoff-top
+define HANDOFF_LEVEL
+@mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
+$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=SS MPIC_REVISION=$(1) VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_SS)
+$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=TT MPIC_REVISION=$(1) VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_TT)
+$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=FF MPIC_REVISION=$(1) VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_FF)
+$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=SS MPIC_REVISION=$(1) MPIC_MODE=func SDC_ONLY=1 VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_func)
+$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=SS MPIC_REVISION=$(1) MPIC_MODE=shift SDC_ONLY=1 VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_shift)
+@cp $(LAYOUT_DIR)/$(3)/final.gds $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds
+endef
 
-handoff-part: $(LAYOUT_DIR)/mpic_part/final.gds
-	$(foreach corner,$(HANDOFF_CORNERS),$(call PNR_RUN,mpic_part,flow/handoff.tcl,LEVEL=mpic_part CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR)/mpic_part,handoff_$(corner))
-	)
-	cp $(LAYOUT_DIR)/mpic_part/final.gds $(HANDOFF_DIR)/mpic_part/mpic_part.gds
+.PHONY: handoff
+handoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-eco
+	$(call HANDOFF_LEVEL,base,mpic_part,mpic_part,$(VIEWS_DIR))
+	$(call HANDOFF_LEVEL,base,mpic_top,mpic_top,$(VIEWS_DIR))
+	$(call HANDOFF_LEVEL,production,mpic_part,mpic_part_eco,$(ECO_VIEWS_DIR))
+	$(call HANDOFF_LEVEL,production,mpic_top,mpic_top_eco,$(ECO_VIEWS_DIR))
 
-handoff-top: views-part-final $(LAYOUT_DIR)/mpic_top/final.gds
-	$(foreach corner,$(HANDOFF_CORNERS),$(call PNR_RUN,mpic_top,flow/handoff.tcl,LEVEL=mpic_top CORNER=$(corner) CELL_VTS="RVT LVT SLVT" HANDOFF_DIR=$(HANDOFF_DIR)/mpic_top,handoff_$(corner))
-	)
-	cp $(LAYOUT_DIR)/mpic_top/final.gds $(HANDOFF_DIR)/mpic_top/mpic_top.gds
+# Production revision
+# Each ECO reads its level's routed base and writes into a folder of its own, so the base stays as make
+# builds it. The partition's ECO serves all eight copies, and the top's ECO reads its production views.
+# Every step is keyed by content as the base's are.
+.PHONY: eco-part gds-part-eco views-part-eco eco-top gds-top-eco check-eco-share
+
+PART_ECO_LAYOUT := $(LAYOUT_DIR)/mpic_part_eco
+TOP_ECO_LAYOUT := $(LAYOUT_DIR)/mpic_top_eco
+ECO_VIEWS_DIR := build/views_eco
+PART_ECO_VIEWS := $(ECO_VIEWS_DIR)/routed.stamp
+
+layout_netlist.mpic_part_eco = $(PART_NETLIST)
+layout_sdc.mpic_part_eco = $(PART_SDC)
+layout_netlist.mpic_top_eco = $(TOP_NETLIST)
+layout_sdc.mpic_top_eco = $(TOP_SDC)
+
+define ECO_GDS
+@echo "GDS of $(1), production"
+@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+    --output $(@D)/klayout.lyt --lef-files $(2) --reference-dir $(@D)
+@GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(@D)/final.def \
+    -rd in_files="$(3)" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt \
+    -rd out_file=$(@:.gds=_new.gds) -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
+    || { tail -20 $(@D)/gds.log; rm -f $(@:.gds=_new.gds); exit 1; }
+@mv $(@:.gds=_new.gds) $@
+endef
+
+# Partition
+$(eval $(call CONTENT_KEY,$(PART_ECO_LAYOUT)/final.def,$(PART_LAYOUT)/final.def flow/part/eco.tcl $(PART_STAGE_INPUTS)))
+$(PART_ECO_LAYOUT)/final.def: $(PART_ECO_LAYOUT)/final.def.key
+	$(call PNR_RUN,mpic_part_eco,flow/part/eco.tcl,MPIC_REVISION=production BASE_LAYOUT_DIR=$(PART_LAYOUT),eco)
+
+$(eval $(call CONTENT_KEY,$(PART_ECO_LAYOUT)/final.gds,$(PART_ECO_LAYOUT)/final.def))
+$(PART_ECO_LAYOUT)/final.gds: $(PART_ECO_LAYOUT)/final.gds.key
+	$(call ECO_GDS,mpic_part,$(PART_LEFS),$(PART_CELL_GDS))
+
+# Views for the top, one session for each corner as for the base
+PART_ECO_VIEW_SETTINGS = ABSTRACT_STAGE=final VIEWS_DIR=$(ECO_VIEWS_DIR) MPIC_REVISION=production
+
+$(eval $(call CONTENT_KEY,$(PART_ECO_VIEWS),$(PART_ECO_LAYOUT)/final.gds flow/part/abstract.tcl tools/hooks/before_views.tcl))
+$(PART_ECO_VIEWS): $(PART_ECO_VIEWS).key
+	$(call PNR_RUN,mpic_part_eco,flow/part/abstract.tcl,CORNER=SS $(PART_ECO_VIEW_SETTINGS),abstract_final_SS)
+	$(call PNR_RUN,mpic_part_eco,flow/part/abstract.tcl,CORNER=TT $(PART_ECO_VIEW_SETTINGS),abstract_final_TT)
+	$(call PNR_RUN,mpic_part_eco,flow/part/abstract.tcl,CORNER=FF $(PART_ECO_VIEW_SETTINGS),abstract_final_FF)
+	@cp $(PART_ECO_LAYOUT)/final.gds $(ECO_VIEWS_DIR)/mpic_part.gds
+	@cp $< $@
+
+eco-part: $(PART_ECO_LAYOUT)/final.def
+
+gds-part-eco: $(PART_ECO_LAYOUT)/final.gds
+
+views-part-eco: $(PART_ECO_VIEWS)
+
+# Top
+$(eval $(call CONTENT_KEY,$(TOP_ECO_LAYOUT)/final.def,$(TOP_LAYOUT)/final.def $(PART_ECO_VIEWS) flow/top/eco.tcl \
+	tools/hooks/eco_top.tcl $(TOP_STAGE_INPUTS)))
+$(TOP_ECO_LAYOUT)/final.def: $(TOP_ECO_LAYOUT)/final.def.key
+	$(call PNR_RUN,mpic_top_eco,flow/top/eco.tcl,MPIC_REVISION=production BASE_LAYOUT_DIR=$(TOP_LAYOUT) VIEWS_DIR=$(ECO_VIEWS_DIR),eco)
+
+$(eval $(call CONTENT_KEY,$(TOP_ECO_LAYOUT)/final.gds,$(TOP_ECO_LAYOUT)/final.def $(PART_ECO_VIEWS)))
+$(TOP_ECO_LAYOUT)/final.gds: $(TOP_ECO_LAYOUT)/final.gds.key
+	$(call ECO_GDS,mpic_top,$(PART_LEFS) $(ECO_VIEWS_DIR)/mpic_part.lef,$(PART_CELL_GDS) $(ECO_VIEWS_DIR)/mpic_part.gds)
+
+eco-top: $(TOP_ECO_LAYOUT)/final.def
+
+gds-top-eco: $(TOP_ECO_LAYOUT)/final.gds
+
+# Cells changed by each ECO against its base, and the places of the macros
+check-eco-share:
+	@python3 scripts/eco_share.py --limit mpic_part=5 \
+	    --level mpic_part $(PART_LAYOUT)/final.def $(PART_ECO_LAYOUT)/final.def \
+	    --level mpic_top $(TOP_LAYOUT)/final.def $(TOP_ECO_LAYOUT)/final.def
+
+# Own checks of the production revision, on the ECO's layouts, netlists and sign-off runs
+ECO_CHECK_SETTINGS = MPIC_REVISION=production PART_CHECK_LAYOUT=$(PART_ECO_LAYOUT) TOP_CHECK_LAYOUT=$(TOP_ECO_LAYOUT) \
+	PART_SIGNOFF_OUT=build/signoff/mpic_part_eco TOP_SIGNOFF_OUT=build/signoff/mpic_top_eco \
+	PART_X_NETLIST=$(PART_ECO_LAYOUT)/final.v TOP_X_NETLIST=$(TOP_ECO_LAYOUT)/final.v \
+	PART_SCAN_NETLIST=$(PART_ECO_LAYOUT)/final.v TOP_SCAN_NETLIST=$(TOP_ECO_LAYOUT)/final.v \
+	CHECKS_DIR=build/checks_eco
+
+own-checks-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory check-eco-share || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS) || status=1; \
+	exit $$status
+
+# Whole sign-off of the production revision
+signoff-eco: gds-part-eco views-part-eco gds-top-eco
+	@status=0; \
+	signoff run signoff/mpic_part_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mpic_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status

@@ -31,6 +31,14 @@ foreach line $lines {
 close $sdc
 
 set ::clock_tree_built 1
+
+# Constraints of one mode, as the timer reads them on the built tree, in a session of their own
+if {[info exists ::env(SDC_ONLY)]} {
+    read_sdc $::env(DESIGN_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc $handoff_dir/${level}_$::env(MPIC_MODE).sdc
+    exit
+}
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 run_hook before_views
@@ -47,5 +55,4 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $handoff_dir
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$level.lef
     write_verilog $handoff_dir/$level.v
-    write_sdc $handoff_dir/$level.sdc
 }

@@ -1,0 +1,33 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 0.75
+
+[timing]
+max_slew_ns = 0.110
+
+[[timing.clock]]
+name = "clk_sym"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk_sym"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+
+# Outline at RTL freeze: the core sized for 56% utilization beside the six SRAMs and their halos
+[[goal]]
+figure = "die_area_um2"
+max = 9870
