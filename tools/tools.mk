@@ -7,6 +7,10 @@ EQUIV := eqcheck
 KLAYOUT := klayout
 THREADS := 4
 
+# Synthesis and layout give results that depend on their thread count, so they run at a fixed one,
+# whatever THREADS gives the checks and sign-off.
+FLOW_THREADS := 4
+
 FORCE:
 
 # A tool that is missing or does not answer fails the run.
@@ -83,7 +87,7 @@ $(SYNTH_DIR)/%/inputs.sha256: FORCE
 $(SYNTH_DIR)/%/netlist.v: $(SYNTH_DIR)/%/inputs.sha256
 	@echo "synthesis of $*"
 	@rm -rf $(@D)/stages $@
-	@SYNTH_TOP="$(synth_top.$*)" SYNTH_OUT="$(@D)" SYNTH_THREADS=$(THREADS) \
+	@SYNTH_TOP="$(synth_top.$*)" SYNTH_OUT="$(@D)" SYNTH_THREADS=$(FLOW_THREADS) \
 	SYNTH_LIBS="$(call asap7_libs,$(synth_vt.$*))" SYNTH_MACRO_LIBS="$(synth_macros.$*)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_SOURCES="$(RTL)" SYNTH_BLACKBOXES="$(synth_boxes.$*)" SYNTH_PARAMETERS="$(synth_parameters.$*)" \
@@ -111,8 +115,8 @@ define PNR_RUN
 @mkdir -p $(LAYOUT_DIR)/$(1)
 @echo "layout step $(2) $(3)"
 @DESIGN_NETLIST=$(layout_netlist.$(1)) DESIGN_SDC=$(layout_sdc.$(1)) LAYOUT_DIR=$(LAYOUT_DIR)/$(1) \
-    VIEWS_DIR=$(VIEWS_DIR) FLOW_HOOKS=tools/hooks THREADS=$(THREADS) $(3) \
-    $(PNR) -threads $(THREADS) -exit $(2) > $(LAYOUT_DIR)/$(1)/$(4).log 2>&1 \
+    VIEWS_DIR=$(VIEWS_DIR) FLOW_HOOKS=tools/hooks THREADS=$(FLOW_THREADS) $(3) \
+    $(PNR) -threads $(FLOW_THREADS) -exit $(2) > $(LAYOUT_DIR)/$(1)/$(4).log 2>&1 \
     || { tail -20 $(LAYOUT_DIR)/$(1)/$(4).log; exit 1; }
 endef
 
