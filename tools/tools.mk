@@ -244,7 +244,8 @@ $(eval $(call CONTENT_KEY,$(TOP_LAYOUT)/cts.odb,$(TOP_PLACED_DEF) flow/top/cts.t
 $(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/cts.odb.key
 	$(call PNR_RUN,mpic_top,flow/top/cts.tcl,,cts)
 
-$(eval $(call CONTENT_KEY,$(TOP_LAYOUT)/final.def,$(TOP_LAYOUT)/cts.odb flow/top/route.tcl tools/hooks/after_route_top.tcl \
+$(eval $(call CONTENT_KEY,$(TOP_LAYOUT)/final.def,$(TOP_LAYOUT)/cts.odb flow/top/route.tcl tools/hooks/route_top.tcl \
+	tools/hooks/after_route_top.tcl \
 	$(TOP_STAGE_INPUTS)))
 $(TOP_LAYOUT)/final.def: $(TOP_LAYOUT)/final.def.key
 	$(call PNR_RUN,mpic_top,flow/top/route.tcl,,route)
