@@ -2,10 +2,11 @@ Chinchilla-MPIC design review
 =============================
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second
-time later from the same two documents. Each row below is a case that broke the plan as it stood, the fix that the
-plan or the specification now carries, and the test or run that covers it. Rows R1 to R9 come from the first
-review and S1 to S4 from the second. The last column names what exists now, and says so where it does not exist
-yet.
+time later from the same two documents. The top's supply grid and bumps were changed after the first routed top,
+and the new grid was reviewed in the same way from the requirements and the specification. Each row below is a
+case that broke the plan as it stood, the fix that the plan or the specification now carries, and the test or run
+that covers it. Rows R1 to R9 come from the first review and S1 to S4 from the second. G1 is the sign-off result
+that led to the new grid, and G2 onward come from the review of it. The last column names what exists now, and says so where it does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,52 @@ yet.
        logic and clock power from the sustained workload.
      - The top's sign-off configuration gives each copy 32.9 mW, and its first run reported 305 mW in all, 263
        of them in the partitions. The drop came to 4.00% on VDD, which stays open.
+   * - G1
+     - With the top's bumps in a 43.2 um checkerboard for each rail and its M7 straps at 10.8 um, up to 4.5 um
+       off each partition's centre line, the 47 mA that the analysis draws at a partition's centre crossed up
+       to 4.5 um of the partition's 0.288 um M6 pins and about 20 um of mesh, and the drop came to 4.00%
+       against 2.25%.
+     - high
+     - The M7, M8 and M9 pitches divide the partitions' pitch, with a VDD and VSS pair on every partition's
+       centre lines, and M8 and M9 straps are 2 um wide. One regular bump array lands on M9 as the nets' pins.
+       The specification derives both from the load.
+     - The floorplan's IR estimate and the top's sign-off IR check; ``check-ir``.
+   * - G2
+     - The first new array put VDD and VSS bumps 21.5 um apart, which no flip-chip or microbump array builds
+       (microbumps stand 36 to 55 um apart), and the drop met 2.25% only because of it. At a 55 um pitch the
+       same grid reads about 2.9%.
+     - high
+     - Microbumps in a checkerboard 47.9 um apart across the rails, 32 a rail, with denser M8 and M9
+       straps. The integration notes give the array.
+     - The floorplan's IR estimate (1.83% on VDD, 1.72% on VSS) and the top's sign-off IR check.
+   * - G3
+     - The analysis draws a copy's 47 mA on the centre line, 4.3 mA through each of the 11 joins there, where
+       a spread load puts 0.22 mA through each of 209. At coarse bump pitches a spread load can also drop more
+       than the point load.
+     - medium
+     - The specification states what the analysis leaves out. A mesh estimate of both load models stands beside
+       the sign-off figure. The kit gives no current limits, so current density is not judged.
+     - The mesh estimate in the specification's grid section.
+   * - G4
+     - The spine is sized at 65% of its M4 and M6 tracks with about 10 to spare, and the top's own M5 and M6
+       straps and their vias take tracks there too.
+     - medium
+     - No change: the top's global routes have no overflow, and detailed routing leaves no marker.
+     - The top's route step (global route without overflow, no router marker).
+   * - G5
+     - M7's pitch of 10.912 um and its 0.192 um gap between VDD and VSS put every second strap off M7's 64 nm
+       track grid, so the pattern differed between copies.
+     - low
+     - 0.224 um gaps and an 11.904 um pitch, 186 tracks, with the pair centred on a track.
+     - The floorplan, whose M7 straps all lie on tracks.
+   * - G6
+     - The south row is mirrored, so it sees the two rails' bumps the other way round from the north row.
+     - low
+     - No change to the array; the specification says so, and the analysis and the estimate cover both rails.
+     - The top's sign-off IR check, which reports each rail.
+   * - G7
+     - The top's own power was averaged over 61,800 um2 including the lanes and channels, which hold almost no
+       cells, so its density was understated by nearly half.
+     - low
+     - The specification gives 1.2 W/mm2 over the spine and margins.
+     - The specification's load table.

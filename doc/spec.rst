@@ -460,45 +460,50 @@ partition's own power from its workload, so they are estimates.
 load                              figure
 ================================= ================================================================================
 one partition                     32.9 mW (14.9 mW logic and clock, 18 mW in six SRAMs), 9,867 um2, 3.3 W/mm2
-top's own cells                   41.8 mW over the 61,800 um2 of spine, channels and margins, 0.7 W/mm2
+top's own cells                   41.8 mW, 1.2 W/mm2 over the spine and the east and west margins (35,500 um2),
+                                  where nearly all of them stand
 whole die at 0.7 V                305 mW, 436 mA in each rail
 ================================= ================================================================================
 
-Each rail has 150 bumps. Rows of VDD and rows of VSS bumps take turns every 21.27 um, and along a row a bump lands
-on every second M9 strap of its net, 21.82 um apart, so each bump serves 928 um2. Over a partition that is
-4.4 mA a bump, and 0.9 mA over the spine. The row pitch is a third of the distance between the two rows of
-partitions and the bump pitch a sixth of the partitions' pitch, so a VDD row and a VSS row stand 10.64 um either
-side of every partition's centre line, and every copy sees the same bumps. A bump's landing is 16 um of its M9
-strap, and that landing is the net's block pin.
+The bumps are microbumps in a checkerboard of VDD and VSS, 65.47 um by 63.82 um for each rail, half the
+partitions' pitch in each direction, so 32 bumps feed each rail and the nearest bump of the other rail is 47.9 um
+away. Each bump serves 4,180 um2, which is 19.9 mA over a partition and 13.6 mA on average. The array is tied to
+the partitions: each partition's centre has one bump of each rail 23.9 um away, VDD toward one corner and VSS
+toward the opposite one, and the south row, being mirrored, sees the two rails the other way round. A bump lands
+on 16 um of the M9 strap of its net, and that landing is the net's block pin. Chip integration must feed every
+landing.
 
 ================ ========== ========= ====================== ============================================
 layer            width      pitch     direction              job
 ================ ========== ========= ====================== ============================================
-M9               2.0 um     10.91 um  vertical, VDD and VSS  bump landings, 18% of M9 for each rail
-M8               2.0 um     10.64 um  horizontal             mesh with M9, 19% of M8 for each rail
-M7               0.544 um   10.91 um  vertical               down to the partitions' M6 pins and the top's
-                                                             M6 straps, 10% of M7 for both rails
+M9               2.0 um     8.184 um  vertical, VDD and VSS  bump landings, 24% of M9 for each rail
+M8               2.0 um     7.977 um  horizontal             mesh with M9, 25% of M8 for each rail
+M7               0.544 um   11.904 um vertical               down to the partitions' M6 pins and the top's
+                                                             M6 straps, 9% of M7 for both rails
 ================ ========== ========= ====================== ============================================
 
-The pitch is the distance from one VDD strap to the next, with the VSS strap of the pair 1 um (0.192 um on M7)
-beside it. Each pitch divides the partitions' pitch (130.94 um across, 127.63 um between the rows), so the grid
-over every copy is the same, with a VDD and VSS pair of M7, M8 and M9 straps on its centre lines. Over a partition
-eleven M7 straps of each rail cross its nineteen M6 pins of that rail, 209 joins a rail for each copy. M7 keeps
-most of its tracks for the signals that cross the partitions, so its straps are the narrowest. Because M8 and M9
-are as resistive as M7 in the kit (0.4 ohm a square), the straps are 2 um wide, the widest that M8 allows, which
-gives each rail about 2.2 ohm a square across the mesh in each direction.
+The pitch is the distance from one VDD strap to the next, with the VSS strap of the pair 1 um (0.224 um on M7)
+beside it. Each pitch divides the partitions' pitch (130.944 um across, 127.632 um between the rows) in whole
+nanometres, so every
+copy has the same grid over it, with a VDD and VSS pair of M7, M8 and M9 straps on its centre lines. The M7
+pairs sit on M7's 64 nm track grid and block 21 of every 186 tracks, which leaves the rest to the signals that
+cross the partitions. Over a partition eleven M7 straps of each rail cross its nineteen M6 pins of that rail,
+209 joins a rail for each copy. The kit gives M8 and M9 no resistance of their own, and we take them as M7 (0.4
+ohm a square), as sign-off does. M8 and M9 straps are therefore 2 um wide, the widest that the deck allows,
+which gives each rail about 1.6 ohm a square across the mesh in each direction.
 
 The drop limit is shared between the levels as 0.75% in the partition and 2.25% at the top. The top's analysis
 draws each partition's whole current at the partition's supply terminal, which joins its M6 pins on the
 partition's centre line, so the 47 mA of a copy enter the top's grid along that line and not spread over the
-copy's area. This concentrates the load where the M7, M8 and M9 pairs and the two nearest bump rows stand, and it
-leaves out the partition's own drop, which its own analysis gives from its M6 pins as if they were ideal, and any
-change of the current in time. The two levels' drops are added per rail by the project's own IR check.
+copy's area. This concentrates the load where the M7, M8 and M9 pairs and the two nearest bumps stand. It leaves
+out the partition's own drop, which its own analysis gives from its M6 pins as if they were ideal, and any
+change of the current in time. The project's own IR check adds the two levels' drops per rail.
 
-The grid was sized with an estimate of the top's analysis on the floorplan, in OpenROAD as sign-off runs it
-(``make ir-estimate-top``). On the first grid, whose bumps stood in a 43.2 um checkerboard and whose M7 straps
-missed the partitions' centre lines by up to 4.5 um, the estimate read 3.93% on VDD where sign-off read 4.00%.
-On this grid the floorplan estimate reads 0.82% on VDD and 0.84% on VSS.
+The grid was sized with an estimate of the top's analysis in OpenROAD, as sign-off runs it, on the floorplan
+(``make ir-estimate-top``). On the first grid, whose bumps stood in a 43.2 um checkerboard for each rail and whose
+M7 straps missed the partitions' centre lines by up to 4.5 um, the estimate read 3.93% on VDD where sign-off
+read 4.00%. A grid with bumps every 21 um read 0.82%, but no bump array is built that fine. On this grid the
+floorplan estimate reads 1.83% on VDD and 1.72% on VSS.
 
 Clocking
 --------
@@ -531,7 +536,9 @@ run (``+test=``)           what it shows
 ``offsets_min``            small positive and negative offsets at leak 14 (R3)
 ``offsets_max``            the same at leak 17
 ``half``                   about half the cycles valid, entries converge to the offsets (R4)
-``concentrate``            every symbol on one point, entries settle without overshoot (S1)
+``concentrate``            every symbol on one point, entries settle without overshoot (S1); then
+                           ``cancel_en`` is written to 0 through CTRL for 300 cycles and back to 1,
+                           and every output lane shows the uncorrected symbol while it is 0
 ``phase_step``             a step of the channel phase, every rotator's correction moves at ``n + 14``,
                            then a carrier frequency offset of 0.006 rad per cycle at ``kp = 3`` and
                            ``ki = 10``, which the loop tracks, so ``phi`` turns through every quadrant and
@@ -546,7 +553,12 @@ run (``+test=``)           what it shows
                            partition's sums must reach every entry; offsets of 4 to 6.5 LSB that change
                            sign while ``acc_en`` is 0 for four blocks, in which the entries hold, and
                            then learning again; decisions flip in every lane while ``FLIP_COUNT`` is
-                           read; random start state
+                           read; random start state. After a symbol reset, every entry is held on the
+                           rounding step of ``Tf`` between the entries -1 and -2 for one block and then
+                           four LSB below it, so that a sum one lower on the step or one higher below
+                           it moves the entry; large errors (-8 on the step, +6 below it) in every
+                           guard and in every symbol while ``acc_en`` is 0 move an entry for a single
+                           symbol counted there
 ========================== ============================================================================
 
 ``line_gbd`` is the number of valid output symbols of one polarization divided by the time from the first to

@@ -389,18 +389,20 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # Bumps
-# One regular array for the whole die. Rows of VDD and VSS bumps take turns every half row pitch, a row
-# of each standing the same distance either side of every partition's centre line, and each row has a
-# bump on every second M9 strap of its net. A bump lands on its M9 strap, and that landing is the
-# net's block pin, where the supply is taken to enter.
-set m9_centre(VDD) [expr {$centre_x - $m9_spacing / 2 - $m9_width / 2}]
-set m9_centre(VSS) [expr {$centre_x + $m9_spacing / 2 + $m9_width / 2}]
-set bump_row_pitch [expr {$row_pitch / $bump_rows_per_row}]
-set bump_column_pitch [expr {2 * $m9_pitch}]
+# One regular array for the whole die, a checkerboard of VDD and VSS bumps. Each partition's centre has a
+# bump of each rail about 22 um away, VDD toward one corner and VSS toward the opposite one, on the M9
+# strap of its net bump_strap_steps straps from the centre pair, and the array repeats at half the
+# partitions' pitch. A bump lands on 16 um of its M9 strap, and that landing is the net's block pin, where
+# the supply is taken to enter.
+set bump_pitch_x [expr {$column_pitch / $bumps_per_column}]
+set bump_pitch_y [expr {$row_pitch / $bumps_per_row}]
+set bump_dx [expr {$m9_spacing / 2 + $m9_width / 2 + $bump_strap_steps * $m9_pitch}]
+set bump_dy [expr {$bump_pitch_y / 4}]
 set tech [ord::get_db_tech]
 set core_box [$block getCoreArea]
+set die_box [$block getDieArea]
 set bump_count [dict create VDD 0 VSS 0]
-foreach net_name {VDD VSS} side {1 -1} {
+foreach net_name {VDD VSS} side {-1 1} {
     set net [$block findNet $net_name]
     set port [$block findBTerm $net_name]
     if {$port eq "NULL"} {
@@ -412,25 +414,38 @@ foreach net_name {VDD VSS} side {1 -1} {
     }
     $port setIoType INOUT
     $port setSigType [$net getSigType]
-    set first_y [expr {$centre_y + $side * $bump_row_pitch / 4}]
-    set first_y [expr {$first_y - $bump_row_pitch * floor(($first_y - $core_margin) / $bump_row_pitch)}]
-    set first_x [expr {$m9_centre($net_name) - $bump_column_pitch * floor(($m9_centre($net_name) - $core_margin) / $bump_column_pitch)}]
-    for {set y $first_y} {$y + $bump_length / 2 < [$core_box yMax] / double($dbu)} {set y [expr {$y + $bump_row_pitch}]} {
-        if {$y - $bump_length / 2 < $core_margin} {
+    set straps {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDX] < [$box getDY]} {
+                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set x0 [expr {$centre_x + $side * $bump_dx}]
+    set y0 [expr {$centre_y - $side * $bump_dy}]
+    set x0 [expr {$x0 - $bump_pitch_x * floor($x0 / $bump_pitch_x)}]
+    set y0 [expr {$y0 - $bump_pitch_y * floor($y0 / $bump_pitch_y)}]
+    for {set y $y0} {$y + $bump_length / 2 <= [$die_box yMax] / double($dbu)} {set y [expr {$y + $bump_pitch_y}]} {
+        if {$y - $bump_length / 2 < 0} {
             continue
         }
-        for {set x $first_x} {$x + $m9_width / 2 < [$core_box xMax] / double($dbu)} {set x [expr {$x + $bump_column_pitch}]} {
+        for {set x $x0} {$x + $m9_width / 2 <= [$die_box xMax] / double($dbu)} {set x [expr {$x + $bump_pitch_x}]} {
+            # The landing takes the exact edges of the strap nearest its place.
+            set strap [lindex [lsort -real -index 0 [lmap strap $straps {
+                list [expr {abs([lindex $strap 0] - $x * $dbu)}] {*}[lrange $strap 1 2]
+            }]] 0]
             set pin [odb::dbBPin_create $port]
-            odb::dbBox_create $pin [$tech findLayer M9] \
-                [expr {round(($x - $m9_width / 2) * $dbu)}] [expr {round(($y - $bump_length / 2) * $dbu)}] \
-                [expr {round(($x + $m9_width / 2) * $dbu)}] [expr {round(($y + $bump_length / 2) * $dbu)}]
+            odb::dbBox_create $pin [$tech findLayer M9] [lindex $strap 1] [expr {round(($y - $bump_length / 2) * $dbu)}] \
+                [lindex $strap 2] [expr {round(($y + $bump_length / 2) * $dbu)}]
             $pin setPlacementStatus FIRM
             dict incr bump_count $net_name
         }
     }
 }
-puts [format "Bumps: %d VDD and %d VSS, %.3f um apart along a row and %.3f um between rows of one net" \
-    [dict get $bump_count VDD] [dict get $bump_count VSS] $bump_column_pitch $bump_row_pitch]
+puts [format "Bumps: %d VDD and %d VSS, %.3f by %.3f um for each rail, the nearest of the other rail %.1f um away" \
+    [dict get $bump_count VDD] [dict get $bump_count VSS] $bump_pitch_x $bump_pitch_y \
+    [expr {hypot(2 * $bump_dx, 2 * $bump_dy)}]]
 
 # Routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers

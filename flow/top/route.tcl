@@ -25,6 +25,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 run_hook after_sdc
+run_hook route_top
 
 # Shift paths, as in the tree step
 unset_case_analysis [get_ports scan_en]

@@ -19,17 +19,20 @@ set pin_layer_vertical M5
 set pin_step 0.432
 
 # Power grid and bumps
-# Strap counts are per partition column or per row, so that every pitch divides the partitions' pitch.
+# Strap and bump counts are per partition column or per row of partitions, so that every pitch divides
+# the partitions' pitch in whole nanometres. M8 and M9 straps are 2 um, the widest that the deck allows.
 set m7_width 0.544
-set m7_spacing 0.192
-set m7_per_column 12
+set m7_spacing 0.224
+set m7_per_column 11
 set m8_width 2.0
 set m8_spacing 1.0
-set m8_per_row 12
+set m8_per_row 16
 set m9_width 2.0
 set m9_spacing 1.0
-set m9_per_column 12
-set bump_rows_per_row 3
+set m9_per_column 16
+set bumps_per_column 2
+set bumps_per_row 2
+set bump_strap_steps 2
 set bump_length 16.0
 set partition_mw 32.9
 set top_mw 41.8
