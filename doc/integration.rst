@@ -53,25 +53,45 @@ Power
 -----
 
 The block has one supply, VDD and VSS. The partitions carry their grid on M1, M2, M5 and M6 and the top adds
-M7, M8 and M9, fed from bumps over the block. The sign-off IR-drop limit of 3% is split into 0.75% inside the
+M7, M8 and M9. The supply enters at 32 VDD and 32 VSS microbumps in a checkerboard, 65.472 by 63.816 um for each
+rail and 47.9 um apart across the rails, which the layout gives as the nets' pins: 2 by 16 um landings on the M9
+straps. The chip must feed every landing. The sign-off IR-drop limit of 3% is split into 0.75% inside the
 partition and 2.25% at the top. The SRAM power in every analysis is the assumed 3 mW each at 1.0 GHz, so every
-power and drop figure is an estimate.
+power and drop figure is an estimate, and so is every timing figure through an SRAM, whose model has a typical
+view only.
+
+Revisions
+---------
+
+Both revisions come from the same frozen RTL and the same constraints. The base revision goes to the test chip
+with 5 ps of hold uncertainty and a 150 ps transition limit. The production revision adds the aging guard band,
+10 ps and 110 ps, and is made by a scripted ECO on the routed base databases of both levels (the folder
+``eco/`` describes it). Clock trees, macros, pins, outlines and the top floorplan are the same in both, so the
+chip's floorplan, clocks and bumps do not change between them. The constraints select the revision with
+``MPIC_REVISION`` (``base`` or ``production``).
 
 Views
 -----
 
-``make`` builds the views from the committed sources into ``build/``. The README says which of them the current revision reaches.
+``make handoff`` writes the hand-off views of both levels of both revisions from the routed databases into
+``build/handoff/REVISION/LEVEL/``, with each corner's Liberty and SPEF written in a session of its own. The
+README gives the commit and the sign-off run that each revision comes from.
 
-=========================== ===================================================================
-view                        path
-=========================== ===================================================================
-netlist after synthesis     ``build/synth/LEVEL/netlist.v``
-placed layout and netlist   ``build/layout/LEVEL/place.def``, ``place.v``
-routed layout               ``build/layout/LEVEL/final.def``, ``final.gds``
-partition abstract          ``build/views/mpic_part.lef``, ``mpic_part.gds``
-partition timing views      ``build/views/mpic_part_SS.lib``, ``_TT.lib``, ``_FF.lib``
-constraints                 ``constraints/LEVEL.sdc``
-=========================== ===================================================================
+=========================== ===================================================================================
+view                        file
+=========================== ===================================================================================
+layout                      ``LEVEL.gds``; the top's holds the partition's GDS in its eight copies
+netlist                     ``LEVEL.v``, the routed netlist with the scan chains stitched
+abstract                    ``LEVEL.lef``
+timing models               ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+parasitics                  ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef`` (one set of RC rules serves
+                            all corners in the kit, so they differ only in name)
+constraints                 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, as the timer reads them on the built tree
+=========================== ===================================================================================
 
-The partition's timing views are written one corner per session from constraints without a driving cell on the
-clock port, so the top reads its clock-to-output at each corner as the partition has it.
+The timing models are written from constraints without a driving cell on the clock port, so a parent reads the
+clock-to-output at each corner as the block has it. They rest on the SRAM's typical-only model and on the
+assumed SRAM power, so their arcs through the SRAMs are estimates. ``make`` also leaves the working views in
+``build/``: the netlists after synthesis (``build/synth/LEVEL/netlist.v``), the routed layouts
+(``build/layout/LEVEL/`` for the base, ``build/layout/LEVEL_eco/`` for production) and the partition views that
+the top is built on (``build/views/`` and ``build/views_eco/``).
