@@ -478,17 +478,17 @@ layer            width      pitch     direction              job
 ================ ========== ========= ====================== ============================================
 M9               2.0 um     8.184 um  vertical, VDD and VSS  bump landings, 24% of M9 for each rail
 M8               2.0 um     7.977 um  horizontal             mesh with M9, 25% of M8 for each rail
-M7               0.544 um   11.904 um vertical               down to the partitions' M6 pins and the top's
-                                                             M6 straps, 9% of M7 for both rails
+M7               0.544 um   5.952 um  vertical               down to the partitions' M6 pins and the top's
+                                                             M6 straps, 18% of M7 for both rails
 ================ ========== ========= ====================== ============================================
 
 The pitch is the distance from one VDD strap to the next, with the VSS strap of the pair 1 um (0.224 um on M7)
 beside it. Each pitch divides the partitions' pitch (130.944 um across, 127.632 um between the rows) in whole
 nanometres, so every
 copy has the same grid over it, with a VDD and VSS pair of M7, M8 and M9 straps on its centre lines. The M7
-pairs sit on M7's 64 nm track grid and block 21 of every 186 tracks, which leaves the rest to the signals that
-cross the partitions. Over a partition eleven M7 straps of each rail cross its nineteen M6 pins of that rail,
-209 joins a rail for each copy. The kit gives M8 and M9 no resistance of their own, and we take them as M7 (0.4
+pairs sit on M7's 64 nm track grid and block 21 of every 93 tracks, which leaves the rest to the signals that
+cross the partitions. Over a partition twenty M7 straps of each rail cross its nineteen M6 pins of that rail,
+380 joins a rail for each copy, and no pin end stands more than 5.8 um past its last strap. The kit gives M8 and M9 no resistance of their own, and we take them as M7 (0.4
 ohm a square), as sign-off does. M8 and M9 straps are therefore 2 um wide, the widest that the deck allows,
 which gives each rail about 1.6 ohm a square across the mesh in each direction.
 
@@ -503,7 +503,25 @@ The grid was sized with an estimate of the top's analysis in OpenROAD, as sign-o
 (``make ir-estimate-top``). On the first grid, whose bumps stood in a 43.2 um checkerboard for each rail and whose
 M7 straps missed the partitions' centre lines by up to 4.5 um, the estimate read 3.93% on VDD where sign-off
 read 4.00%. A grid with bumps every 21 um read 0.82%, but no bump array is built that fine. On this grid the
-floorplan estimate reads 1.83% on VDD and 1.72% on VSS.
+floorplan estimate reads 1.69% on VDD and 1.60% on VSS.
+
+Because the analysis cannot spread a partition's load, a resistive model of the M6 to M9 mesh
+(``scripts/ir_mesh.py``) compares the two load models on this grid, with the top's cells drawing their power.
+On this grid with half the M7 straps it read 9% (VDD) and 17% (VSS) above sign-off's figures for the routed top,
+so its figures are high.
+
+============================================================ ============ ============
+load in each partition                                       VDD          VSS
+============================================================ ============ ============
+whole current at the terminal, as sign-off draws it          1.96%        2.02%
+spread evenly over the partition's area                      1.35%        1.67%
+spread, with the SRAMs' 18 mW in the outer 26 um band        1.50%        1.81%
+============================================================ ============ ============
+
+A load spread over the area therefore drops less than the analysis' point load. Its worst place is the end of
+a pin beyond the last M7 strap, where the SRAMs stand. With every second M7 pair left out (11.904 um), the
+spread load with the SRAM band read 2.01% and 2.31%, which is why M7 has twice the straps that the point load
+needs.
 
 Clocking
 --------

@@ -23,7 +23,7 @@ set pin_step 0.432
 # the partitions' pitch in whole nanometres. M8 and M9 straps are 2 um, the widest that the deck allows.
 set m7_width 0.544
 set m7_spacing 0.224
-set m7_per_column 11
+set m7_per_column 22
 set m8_width 2.0
 set m8_spacing 1.0
 set m8_per_row 16
