@@ -17,7 +17,8 @@ top-place-1, final  top       placement       +60.9      0         -4.1      38 
 part-route-1        part      GDS, sign-off   +85.6      0         +13.9     0          0 / 0   4,682
 top-route-1, first  top       GDS, sign-off   +105.4     0         +15.0     0          0 / 0   6,603
 top-route-1, second top       GDS, timing     +95.8      0         +16.2     0          0 / -   6,555
+top-route-2         top       GDS, timing     +17.3      0         +11.1     0          0 / -   5,959
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run
---record``. The bench's mutant and coverage results are in ``mutants-1.rst``.
+--record``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``.
