@@ -88,7 +88,7 @@ item                                second build                 microbump grid 
 setup, func SS                      +95.8 ps                     +17.3 ps                     0 or better
 hold, func FF / SS                  +16.2 ps / not judged        +11.1 ps / +24.3 ps          0 or better
 hold cells (own check)              12.91%                       3.54%                        under 8%
-IR drop VDD / VSS                   4.00% / 3.19% (first build)  1.91% / 1.83%               2.25%
+IR drop VDD / VSS                   4.00% / 3.19% (first build)  1.91% / 1.83%                2.25%
 port skew                           44.3 ps (flow)               39.1 ps                      50 ps
 clock latency, skew, pin slew       593 ps (flow)                482 ps, 76 ps, 24.2 ps
 power                               305.9 mW                     302.4 mW
