@@ -354,13 +354,13 @@ def coefficient_watch(label, begin, end):
     return watch
 
 
-def accumulation_watch(begin):
-    """Notes every change of acc_en at the partitions' input registers from a cycle on."""
+def config_watch(name, begin):
+    """Notes every change of a configuration bit at the partitions' input registers from a cycle on."""
     def watch(run, cycle):
-        enabled = run.model.part.acc_en
-        if cycle > begin and watch.last != enabled:
-            run.note(cycle, f"acc_en {enabled} at the partitions' input registers")
-        watch.last = enabled
+        value = getattr(run.model.part, name)
+        if cycle > begin and watch.last != value:
+            run.note(cycle, f"{name} {value} at the partitions' input registers")
+        watch.last = value
     watch.last = None
     return watch
 
@@ -504,10 +504,28 @@ def run_concentrate(seed):
     offsets = offset_table({(0, 15): (2.5, -1), (1, 0): (-3, 0.5)})
     sym_i, sym_q = symbols(rng, points, np.zeros(count - begin), offsets, 0.6)
     run.traffic(begin, count, sym_i, sym_q, 1)
-    run.note(begin, "every X symbol on point 15 and every Y symbol on point 0, n = 15,360 per window")
-    for line in range(begin // 10 + 30, run.apb_lines - 16, 40):
+    run.watchers.append(config_watch("cancel_en", begin))
+    run.note(begin, "every X symbol on point 15 and every Y symbol on point 0,"
+                    f" n = {8 * run.lanes * 240:,} per window")
+
+    # cancellation off for a stretch once the entries have settled, then on again
+    off_line, on_line = 100, 130
+    for line in range(begin // 10 + 30, off_line - 10, 40):
         run.read_snapshot(line)
-    return run, "Every symbol on one point per polarization; the entries settle without overshoot."
+    run.write(ADDR_CTRL, 0b010, off_line)
+    run.read(ADDR_CTRL)
+    run.wait_config()
+    part = run.model.part
+    if not (part.table_i[:, 15] >= 8).all() or not (part.table_i[:, 16] <= -8).all():
+        raise RuntimeError("concentrate: the entries have not settled when cancellation goes off")
+    run.read_snapshot(run.apb_now() + 6)
+    run.write(ADDR_CTRL, 0b011, on_line)
+    run.read(ADDR_CTRL)
+    run.wait_config()
+    for line in range(run.apb_now() + 6, run.apb_lines - 16, 40):
+        run.read_snapshot(line)
+    return run, ("Every symbol on one point per polarization; the entries settle without overshoot, and"
+                 " cancellation is switched off for a stretch and on again.")
 
 
 def run_phase_step(seed):
@@ -750,6 +768,19 @@ TF_EDGE = -3 << 16
 # symbols of error -8 that take Tf from 0 to TF_EDGE, since an update from 0 adds 32 * S
 CHARGE_SYMBOLS = TF_EDGE // (32 * -8)
 
+# Tf just below that edge, entry -2. One unit more of S adds 32 to Tf and takes the entry back to -1,
+# so that a small error of the other sign shows as well.
+TF_BELOW = TF_EDGE - 4
+
+# At TF_EDGE an update adds exactly 4 * (8 * S + 3 * n), so these five symbols take Tf to TF_BELOW.
+STEP_DOWN_ERRORS = (0, 0, 0, -1, -1)
+
+# Large errors for the guards and for accumulation off, on TF_EDGE and below it. Below it the error is +6
+# and not +7, because a symbol on level 24 with +7 saturates at 31 after the correction of entry -2, so
+# that a move to -1 would not show on it.
+ERROR_EDGE = -8
+ERROR_BELOW = 6
+
 
 def entry_places(cycle, n_run, pol):
     """For the 16 entries of one polarization: whether a cycle lies in the entry's guard, and the block
@@ -760,19 +791,23 @@ def entry_places(cycle, n_run, pol):
 
 
 def guard_trap_traffic(rng, count, start, n_run, charge, lanes):
-    """Points and errors (the same for I and Q) that set every entry to TF_EDGE and hold it there.
+    """Points and errors (the same for I and Q) that set every entry to TF_EDGE, hold it there for one
+    block, and then move it to TF_BELOW and hold it there.
 
     Windows before block `charge` carry error 0, so Tf stays 0. In its window of block `charge` each
     entry gets CHARGE_SYMBOLS symbols of error -8, earliest window end first, which moves Tf from 0 to
     exactly TF_EDGE whatever the count. Later windows carry groups of eight symbols of one lane with the
-    errors 0, 0, 0, 0, 0, -1, -1, -1, for which the update adds exactly 0 at TF_EDGE. A group that
-    acc_en cuts short can only move Tf towards 0. Every guard cycle puts error -8 on the points of
-    the entries in their guard, in every partition.
+    errors 0, 0, 0, 0, 0, -1, -1, -1, which add 0 to 8 * S + 3 * n, so the update adds exactly 0 at
+    TF_EDGE and, for fewer than 2,048 symbols, at TF_BELOW. In block `charge + 2` each entry also gets
+    STEP_DOWN_ERRORS on five lanes of a cycle in another entry's guard, which takes it to TF_BELOW.
+    Guard cycles put ERROR_EDGE on the points of the entries in their guard, in every partition,
+    where the next window is that of block `charge + 1`, and ERROR_BELOW after that.
     """
     width = 8 * lanes
     points = np.zeros((count, 2, width), np.int64)
     errors = np.zeros((count, 2, width), np.int64)
     need = np.full((2, 16), CHARGE_SYMBOLS)
+    step_down = np.ones((2, 16), bool)
     for i in range(count):
         cycle = start + i
         phase = (cycle - n_run) % 256
@@ -790,12 +825,22 @@ def guard_trap_traffic(rng, count, start, n_run, charge, lanes):
                 need[pol, point] -= take
                 lane += take
 
+            # step down, one entry in each guard cycle
+            waiting = np.flatnonzero(~guard & (block == charge + 2) & step_down[pol])
+            if guard.any() and len(waiting):
+                take = len(STEP_DOWN_ERRORS)
+                points[i, pol, lane:lane + take] = waiting[0]
+                errors[i, pol, lane:lane + take] = STEP_DOWN_ERRORS
+                step_down[pol, waiting[0]] = False
+                lane += take
+
             # guard, then an error of 0 where Tf is still 0, then the balanced groups
             rest = np.arange(lane, width)
             if guard.any():
                 trapped = np.flatnonzero(guard)
-                points[i, pol, rest] = trapped[(rest + cycle) % len(trapped)]
-                errors[i, pol, rest] = -8
+                chosen = trapped[(rest + cycle) % len(trapped)]
+                points[i, pol, rest] = chosen
+                errors[i, pol, rest] = np.where(block[chosen] <= charge, ERROR_EDGE, ERROR_BELOW)
             elif (block <= charge).any():
                 points[i, pol, rest] = rng.choice(np.flatnonzero(block <= charge), len(rest))
             else:
@@ -803,6 +848,8 @@ def guard_trap_traffic(rng, count, start, n_run, charge, lanes):
                 errors[i, pol, rest] = -int(phase % 8 >= 5)
     if need.any():
         raise RuntimeError(f"tracking: {int(need.sum())} charge symbols found no place in their windows")
+    if step_down.any():
+        raise RuntimeError(f"tracking: {int(step_down.sum())} entries found no guard cycle for their step down")
     return points, errors
 
 
@@ -811,7 +858,8 @@ def lattice_symbols(points, errors):
 
 
 def guard_traps(run, start):
-    """Entries held on TF_EDGE while every guard carries error -8, then a block with accumulation off."""
+    """Entries held on TF_EDGE and then just below it, with large errors in every guard, and then a block
+    with accumulation off."""
     rng = run.rng
     run.sym_reset(start, 40, ", entries and Tf back to 0")
     n_run = start + 44
@@ -819,25 +867,34 @@ def guard_traps(run, start):
     ready = 10 * run.wait_config()
     run.note(ready, "configuration reloaded: loop off, accumulation on, leak 14")
 
-    # charge, then traps in the guards of the next two blocks
+    # charge, one block on the edge, one block stepping below it and one block below it
     charge = -(-(ready + 8 - 16 - n_run) // 256) + 1
     first = n_run + 256 * (charge - 1) + 16
-    stop = n_run + 256 * (charge + 3)
-    points, errors = guard_trap_traffic(rng, stop - first, first, n_run, charge, run.lanes)
+    quiet = n_run + 256 * (charge + 4)
+    points, errors = guard_trap_traffic(rng, quiet - first, first, n_run, charge, run.lanes)
     sym_i, sym_q = lattice_symbols(points, errors)
-    run.traffic(first, stop, sym_i, sym_q, 1)
-    run.note(first, f"every cycle valid; error -8 on every guard; block {charge} windows set every Tf to"
-                    f" {TF_EDGE} (entry -1), error 0 before them")
-    trap = n_run + 256 * (charge + 1)
-    run.note(trap, f"block {charge + 1}: every window balanced so that Tf holds, error -8 in every guard of"
-                   " every partition; one guard symbol counted moves its entry to -2")
+    run.traffic(first, quiet, sym_i, sym_q, 1)
+    run.note(first, f"every cycle valid, error 0 before the block {charge} windows, which set every Tf to"
+                    f" {TF_EDGE} (entry -1) with error -8; error -8 in the guards that follow them")
+    edge = n_run + 256 * (charge + 1)
+    run.note(edge, f"block {charge + 1} windows close, balanced so that Tf holds on {TF_EDGE}; one guard symbol"
+                   " counted, or one unit less in a sum, moves its entry to -2. Error +6 in every guard from here")
+    below = edge + 256
+    run.note(below, f"block {charge + 2} windows close, five more symbols in each take Tf to {TF_BELOW} (entry -2)")
+    run.note(below + 256, f"block {charge + 3} windows close, balanced so that Tf holds on {TF_BELOW}; one guard"
+                          " symbol counted, or one unit more in a sum, moves its entry to -1")
 
-    # accumulation off once the Y guards of the first trap block are over
-    run.write(ADDR_CTRL, 0b001, -(-(trap + 256 + 8) // 10))
+    run.run_to(below + 12)
+    if not (run.model.est.tf == TF_EDGE).all():
+        raise RuntimeError("tracking: an entry left TF_EDGE in the block that holds it there")
+    run.run_to(quiet)
+    if not (run.model.est.tf == TF_BELOW).all():
+        raise RuntimeError("tracking: an entry missed TF_BELOW in the blocks that take it there and hold it")
+
+    # Accumulation goes off during idle input, so that every group counted is whole.
+    run.write(ADDR_CTRL, 0b001, -(-(quiet + 8) // 10))
     run.read(ADDR_CTRL)
     run.wait_config()
-    if not (run.model.est.tf == TF_EDGE).all():
-        raise RuntimeError("tracking: an entry left TF_EDGE while the guards carried error -8")
     while run.model.part.acc_en:
         run.run_to(run.now + 1)
     off = run.now + 8
@@ -845,21 +902,24 @@ def guard_traps(run, start):
     if off + count + 270 > run.cycles:
         raise RuntimeError("tracking: the guard traps run past the end of the run")
     points = rng.integers(0, 16, (count, 2, run.width))
-    sym_i, sym_q = lattice_symbols(points, np.full(points.shape, -8))
+    sym_i, sym_q = lattice_symbols(points, np.full(points.shape, ERROR_BELOW))
     run.traffic(off, off + count, sym_i, sym_q, 1)
     run.traffic(off + count, run.cycles, 0, 0, 0)
-    run.note(off, "accumulation off: error -8 on every symbol of every point for 320 cycles")
+    run.note(quiet, "input idle while accumulation goes off")
+    run.note(off, "accumulation off: error +6 on every symbol of every point for 320 cycles")
     run.note(off + count, "input idle to the end")
     for line in range(run.apb_now() + 2, run.apb_lines - 12, 30):
         run.read_snapshot(line)
     run.run_to(run.cycles)
     part = run.model.part
-    if not ((part.table_i == -1).all() and (part.table_q == -1).all()):
-        raise RuntimeError("tracking: a table entry left -1 in the guard traps")
+    if not (run.model.est.tf == TF_BELOW).all():
+        raise RuntimeError("tracking: an entry left TF_BELOW in the guard traps")
+    if not ((part.table_i == -2).all() and (part.table_q == -2).all()):
+        raise RuntimeError("tracking: a table entry left -2 in the guard traps")
 
 
 def run_tracking(seed):
-    run = CaseRun("tracking", 5640, seed)
+    run = CaseRun("tracking", 6140, seed)
     rng = run.rng
     n_run = start_run(run)
     run.write(ADDR_CTRL, 0b011, run.settle())
@@ -875,7 +935,7 @@ def run_tracking(seed):
     points = owned_points(rng, count, begin, n_run, run.lanes)
     sym_i, sym_q = symbols(rng, points, np.zeros(count), offsets, 0.8)
     run.traffic(begin, end, sym_i, sym_q, 1)
-    run.watchers.append(accumulation_watch(begin))
+    run.watchers.append(config_watch("acc_en", begin))
     run.note(begin, "every cycle valid, loop off; offsets of 4 to 6.5 LSB on every point; each point carried"
                     " by the lanes of one partition, the owner moving on at the point's slot start")
     run.note(step, "every offset changes sign (start of block 9)")
@@ -896,8 +956,8 @@ def run_tracking(seed):
 
     guard_traps(run, end)
     return run, ("Interference that changes: one partition carries each point at a time, and every offset steps"
-                 " while accumulation is off. Then every entry on a rounding edge, with error -8 in every guard"
-                 " and while accumulation is off.")
+                 " while accumulation is off. Then every entry on a rounding edge and then just below it, with"
+                 " large errors in every guard and while accumulation is off.")
 
 
 RUNS = {

@@ -8,7 +8,8 @@ import numpy as np
 
 import mpic_model
 from cases import (
-    TF_EDGE, CaseRun, guard_trap_traffic, lattice_symbols, offset_table, start_run, symbols, uniform_points,
+    TF_BELOW, TF_EDGE, CaseRun, guard_trap_traffic, lattice_symbols, offset_table, start_run, symbols,
+    uniform_points,
 )
 from mpic_model import (
     ADDR_CTRL, ADDR_EST, ADDR_ID, ADDR_LOOP, ADDR_STATUS, ADDR_VALID_COUNT, CONFIG_RESET, LATENCY,
@@ -190,7 +191,9 @@ class AccumulatorTest(unittest.TestCase):
             self.assertTrue(model.part.table_known.all())
 
     def guard_trap_run(self):
-        run = CaseRun("test", 1400, 9, 6)
+        """A run with the guard traps; returns it with the cycles at which every entry is on TF_EDGE and on
+        TF_BELOW."""
+        run = CaseRun("test", 1700, 9, 6)
         n_run = start_run(run)
         begin = settle_config(run, [(ADDR_CTRL, CTRL_LOOP_OFF)])
         charge = -(-(begin - 16 - n_run) // 256) + 1
@@ -198,23 +201,59 @@ class AccumulatorTest(unittest.TestCase):
         points, errors = guard_trap_traffic(run.rng, run.cycles - first, first, n_run, charge, run.lanes)
         sym_i, sym_q = lattice_symbols(points, errors)
         run.traffic(first, run.cycles, sym_i, sym_q, 1)
-        run.run_to(run.cycles)
-        return run
+        return run, n_run + 256 * (charge + 2) + 12, n_run + 256 * (charge + 4)
 
-    def test_entries_hold_on_the_rounding_edge_while_the_guards_carry_large_errors(self):
-        run = self.guard_trap_run()
+    def test_entries_hold_on_the_rounding_edge_and_below_it_while_the_guards_carry_large_errors(self):
+        run, on_edge, below = self.guard_trap_run()
+        run.run_to(on_edge)
         np.testing.assert_array_equal(run.model.est.tf, TF_EDGE)
         self.assertTrue((run.model.part.table_i == -1).all() and (run.model.part.table_q == -1).all())
+        run.run_to(below)
+        np.testing.assert_array_equal(run.model.est.tf, TF_BELOW)
+        self.assertTrue((run.model.part.table_i == -2).all() and (run.model.part.table_q == -2).all())
 
     def test_half_a_guard_counted_moves_its_entry_off_the_rounding_edge(self):
         # entry 23 counts the second half of its guard, phases 192 to 199
         mask = mpic_model.ADD_MASK.copy()
         mask[192:200, 23] = True
         with mock.patch.object(mpic_model, "ADD_MASK", mask):
-            run = self.guard_trap_run()
+            run, on_edge, _ = self.guard_trap_run()
+            run.run_to(on_edge)
         table = run.model.part.table_i
         self.assertTrue((table[:, 23] == -2).all())
         self.assertTrue((np.delete(table, 23, axis=1) == -1).all())
+
+    def shifted_sum(self, entry, component, shift, tf):
+        """Adds shift to one merged sum of an entry in the first update that starts from tf."""
+        edge = mpic_model.TableEstimator.edge
+        done = []
+
+        def shifted(estimator, reset, data_known, phase, acc_data, cfg):
+            enable, t, sums, known = estimator.merge
+            if enable and t == entry and not done and estimator.tf[t, component] == tf:
+                sums = list(sums)
+                sums[component] += shift
+                estimator.merge = (enable, t, tuple(sums), known)
+                done.append(t)
+            edge(estimator, reset, data_known, phase, acc_data, cfg)
+
+        return mock.patch.object(mpic_model.TableEstimator, "edge", shifted)
+
+    def test_a_sum_one_lower_moves_its_entry_off_the_rounding_edge(self):
+        with self.shifted_sum(9, 1, -1, TF_EDGE):
+            run, on_edge, _ = self.guard_trap_run()
+            run.run_to(on_edge)
+        part = run.model.part
+        self.assertTrue((part.table_q[:, 9] == -2).all())
+        self.assertTrue((np.delete(part.table_q, 9, axis=1) == -1).all() and (part.table_i == -1).all())
+
+    def test_a_sum_one_higher_moves_its_entry_back_over_the_rounding_edge(self):
+        with self.shifted_sum(20, 0, 1, TF_BELOW):
+            run, _, below = self.guard_trap_run()
+            run.run_to(below)
+        part = run.model.part
+        self.assertTrue((part.table_i[:, 20] == -1).all())
+        self.assertTrue((np.delete(part.table_i, 20, axis=1) == -2).all() and (part.table_q == -2).all())
 
 
 class TimingTest(unittest.TestCase):

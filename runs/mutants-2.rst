@@ -114,3 +114,111 @@ Not checked
 The bench ran on RTL only, so gate-level simulation was not run, and the four-state simulator ran only
 ``workload``. The write-enable survivor is equivalent only while ``scan_en`` is 0. In scan shift it would write
 bank A, which the function never reads back.
+
+Traps of both signs and cancellation off
+----------------------------------------
+
+The other draws left two classes that no run could catch. ``cancel_en`` stuck at 1 survived because no run wrote
+it to 0. The inverted bits in the Q total of an accumulator, in a partial sum of ``mpic_point_sums`` and in the
+estimator move a sum by a few units of either sign, and many of them mostly upwards: an idle accumulator with an
+inverted Q bit sends ``2^k`` in place of 0, and a cycle sum of 0 with an inverted bit adds ``2^k``. On the edge at
+-196,608 a higher sum only raises ``Tf``, the entry stays at -1, and the raised ``Tf`` also keeps a later lower
+sum from crossing the edge.
+
+We changed the tests again and not the design:
+
+* ``concentrate`` writes CTRL to 0x2 once its entries have settled at (10, -4) and (-12, 2), so ``cancel_en`` is 0
+  at the partitions from cycle 1,024 to 1,324, and then writes 0x3. Every output lane of that stretch shows the
+  uncorrected symbol.
+* ``tracking`` holds its entries on the edge for one block only. In the next block every window also carries
+  five symbols with errors 0, 0, 0, -1 and -1. On the edge an update adds exactly ``4 * (8S + 3n)``, so they
+  take ``Tf`` to -196,612 (entry -2). The groups hold it there for another block, because ``(4n + 2^13) >>> 14``
+  is 0 for fewer than 2,048 symbols. One unit more in a sum adds 32 and takes the entry back to -1.
+* Guards and the symbols after ``acc_en`` falls carry +6 once the entries are below the edge. A symbol on level 24
+  with +7 saturates at 31 after the correction of -2, which hid entry 31 in a first try. The input is
+  idle while ``acc_en`` falls, so that no group is cut short, and the generator checks that every ``Tf`` is
+  -196,608 after the block on the edge and -196,612 before and after accumulation goes off. ``tracking`` grows
+  from 5,640 to 6,140 cycles.
+
+Two model tests shift one merged sum by one unit, once, and see the entry cross the edge in each direction.
+
+We checked it on a scratch copy of the model as before, replaying ``tracking`` from cycle 3,900 (and
+``concentrate`` from cycle 0) against the case files, with each mutant in each of the 8 partitions and 32
+entries, for the I and the Q sum:
+
+============================================================= ============== ============== ===============
+mutant in the model                                           before         after          first mismatch
+============================================================= ============== ============== ===============
+a sum one higher in every window                              0 of 512       512 of 512     4,990 to 5,238
+a sum one lower in every window                               512 of 512     512 of 512     4,480 to 4,848
+bit 0, 1, 2 or 3 of a cycle sum inverted                      0 of 2,048     2,048 of 2,048 4,990 to 5,238
+the same in the partial sum of lanes 0 to 3                   0 of 2,048     2,048 of 2,048 4,990 to 5,238
+bit 0 to 5 of the merged ``S_I`` or ``S_Q`` inverted          0 of 12        12 of 12       4,990
+bit 0, 1, 2 or 3 of one copy's accumulator inverted at Q      632 of 2,048   1,996 of 2,048 4,742 to 6,062
+the same in all eight copies, as a partition mutant           22 of 256      252 of 256     4,934 to 5,991
+the five guard and ``acc_en`` forms of the table above        1,280 of 1,280 1,280 of 1,280 4,512 to 5,831
+``cancel_en`` stuck at 1 in one copy or in all eight          0 of 9         9 of 9         1,027
+============================================================= ============== ============== ===============
+
+The accumulator register is the one class left open. Its error walks by ``2^k`` at every add, with a sign
+taken from bit ``k`` of the running total, so in a window full of symbols it can end below zero and cancel the
+offset of the earlier windows. 52 places survive for bits 0 to 2 (none for bit 3), and entries 13 and 27 for
+bit 0 in all eight copies. A trial with two more blocks below the edge still left 20 places for each sum,
+against 26, so we kept the run short.
+
+Both levels were run again with ``--only bench,coverage,mutants`` on the default draw, and with ``--only
+mutants`` on the draws that showed the gaps. Every run passes, coverage stays at 100% of lines and branches at
+both levels, and the counts are:
+
+========== ========= ============================ ============================ ================================
+level      draw      all modules (of 30)          control logic (of 20)        caught now
+========== ========= ============================ ============================ ================================
+top        default   29 (29 before)               19 (19)
+top        seed 2    28 (27)                      19 (19)                      25, ``point_sums`` quad bit 1
+partition  default   30 (30)                      19 (19)
+partition  seed 2    30 (29)                      17 (17)                      10, ``cancel_en`` stuck at 1
+partition  seed 3    28 (27)                      20 (20)                      30, ``total_q[2]`` of entry 5
+========== ========= ============================ ============================ ================================
+
+.. code-block:: text
+
+   10,all,caught,test=concentrate,rtl/mpic_part.v:46: cancel_en stuck at 1
+   25,all,caught,"test=tracking,...",rtl/mpic_point_sums.v:30: bit 1 of '{pair0[4], pair0} + {pair1[4], pair1}'
+      inverted, in the logic of g_part[3].u_part.point_sums.polarization[0].entry[2].sum_q
+   30,all,caught,"test=tracking,...",rtl/mpic_point_acc.v:67: point_acc.entry[5].total_q[2] inverted
+
+The default draws keep their survivors of the section above. The others are:
+
+========== ========================================== ===============================================================
+draw       mutant                                     why it survives
+========== ========================================== ===============================================================
+top 2      ``rows[0]`` bit 5 inverted in the sum      it moves the update's total by 32, which changes ``Tf`` only
+           half of ``level1`` (I part)                within 32 of a rounding step of the shift by 14. The traps
+                                                      keep ``D`` at 0 or ``4n``, far inside a step. Not
+                                                      equivalent, and no run covers it
+top 2      reset value of ``write_address[6]``        the register loads from the block phase at the first edge
+           in ``g_part[0]``                           after reset, while both write enables are still 0
+top 2      reset of ``write_b`` lost in ``g_part[3]`` ``write_b`` loads ``block_phase[0]``, which is reset itself, and
+                                                      a write in the first reset edge goes to address 0 of bank B,
+                                                      which the first block writes again before reading it
+part 2     ``~block_phase[0]`` stuck at 1 in the      the write register of bank A also loads in odd cycles, after
+           gate of bank A's write register            the macro has taken its word (power only)
+part 2     ``count != 0`` stuck at 1 in the add of    the same as survivor 92 of the default draw
+           entry 6
+part 2     ``write_b`` stuck at 1                     bank B is also written one edge before its own write to the
+                                                      same address. The macro model answers the read of that
+                                                      address at the same edge with the old word, and bank A's
+                                                      extra reads are never selected
+part 3     ``read_enable`` of one bank A macro stuck  the extra reads fall in the edges at which ``D0`` takes bank
+           at 1                                       B's word, and the next read of bank A replaces them
+part 3     reset of table entry 26 lost               the estimator writes entry 26 at ``n_run + 227``, before the
+                                                      first symbol after the reset is looked up at ``n_run + 262``
+========== ========================================== ===============================================================
+
+The twelve runs take 4.8 s in Verilator (``tracking`` about 0.65 s, from about 0.57 s), and the case files grow
+from 23.1 MB to 23.4 MB.
+
+The ``write_b`` survivor of the second partition draw rests on the macro model's read-before-write at one
+address. A macro that returns the new word there would make it visible, and the bench does not check that case.
+Gate-level simulation was not run, and the model check is of model forms only: the estimator's carry-save tree
+and the low-bit accumulator registers stay partly uncovered, as said above.
