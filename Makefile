@@ -181,7 +181,7 @@ check-flat:
 	for scene in func:SS func:FF shift:SS shift:FF; do \
 	    mode=$${scene%:*}; corner=$${scene#*:}; log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=$(TOP_SIGNOFF_OUT) FLAT_PART_OUT=$(PART_SIGNOFF_OUT) \
-	        MPIC_REVISION=$(MPIC_REVISION) \
+	        MPIC_REVISION=$(MPIC_REVISION) FLAT_DIR=$(CHECKS_DIR)/flat \
 	        FLAT_SDC=$(TOP_SDC) sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	    grep -E '^(pass|FAIL)  ' $$log; \
 	    passed=$$((passed + $$(grep -c '^pass  ' $$log))); failed=$$((failed + $$(grep -c '^FAIL  ' $$log))); \
