@@ -44,8 +44,8 @@ if {$missing} {
 
 # Libraries
 # The kit's clock gates make one CLK to GCLK fall arc conditional on ENA or SE. With SE held at 1 in shift,
-# the timer then finds no hold check at flops behind a gate, and the partition's worst hold path in shift
-# is not timed at all. We read a copy of each sequential library without that condition.
+# the timer then drops the hold check at flops behind a gate, the end of the partition's worst hold path
+# among them. We read a copy of each sequential library without that condition.
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set edited $::env(FLAT_DIR)/liberty
 file mkdir $edited
