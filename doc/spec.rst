@@ -35,6 +35,28 @@ top symbol output bus      ``16 * N`` per polarization  768
 delay-line word            ``24 * LANES`` of 192 bits   144
 ========================== ============================ ==========
 
+As placed, the design holds about 345,500 cells, far more than the requirements' estimate of 220,000, although
+``LANES`` is at its minimum. The synthesized logic is close to the estimate (8 x 24,712 + 15,847 = 213,500); the
+rest is what the layout adds. Each partition copy counts 35,528 placed cells and the top 61,312, fill and decap
+left out, on the routed layouts of the clean rebuild (``scripts/cell_origin.py``):
+
+=============================== ================ ================
+cells                           ``mpic_part``    ``mpic_top``
+=============================== ================ ================
+from synthesis                  24,712           15,847
+taps                            2,470            10,408
+tie cells                       513              50
+clock tree                      339              595
+hold repair                     1,898            3,587
+repeaters on long nets          34               27,091
+port buffers                    203              1,117
+other timing repair             5,359            2,617
+=============================== ================ ================
+
+At the top most of the added cells are repeaters on the symbol buses, 1,152 input bits over up to 400 um from
+the input bank to the far partitions and 1,536 output bits along the lanes to the east margin, and the taps of
+a core that is mostly spine, lanes and channels. Nothing is added or left out to move the count.
+
 Data formats
 ------------
 
