@@ -217,8 +217,9 @@ proc check_chains {count} {
             for {set k 0} {$k < [llength $nets]} {incr k} {
                 foreach iterm [[lindex $nets $k] getITerms] {
                     set inst [$iterm getInst]
-                    # Repair can rebuffer a chain link with inverter pairs, so both kinds are followed.
-                    set buffer [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+                    # Repair can rebuffer a chain link with inverter pairs and pad it for hold with delay
+                    # cells, so all three kinds are followed.
+                    set buffer [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
                     if {$buffer && [[$iterm getMTerm] getName] eq "A"} {
                         lappend nets [[$inst findITerm Y] getNet]
                     }
