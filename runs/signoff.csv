@@ -12,3 +12,30 @@ mpic_part,setup_slack_ns,0.085589
 mpic_part,synth_cells,25022
 mpic_part,timed_endpoints,20782
 mpic_part,wire_length_um,165389
+mpic_part_eco,bench_line_gbd,48
+mpic_part_eco,cell_area_um2,4681.92
+mpic_part_eco,core_area_um2,9430.34
+mpic_part_eco,die_area_um2,9867.43
+mpic_part_eco,excepted_endpoints,0
+mpic_part_eco,exceptions,1
+mpic_part_eco,hold_slack_ns,0.008906
+mpic_part_eco,period_ns,1
+mpic_part_eco,power_mw,66.141
+mpic_part_eco,setup_slack_ns,0.085589
+mpic_part_eco,synth_cells,25022
+mpic_part_eco,timed_endpoints,20782
+mpic_part_eco,wire_length_um,165389
+mpic_top,bench_line_gbd,48
+mpic_top,cell_area_um2,5999.01
+mpic_top,core_area_um2,139024
+mpic_top,die_area_um2,140752
+mpic_top,excepted_endpoints,802
+mpic_top,exceptions,7
+mpic_top,hold_slack_ns,0.011133
+mpic_top,max_delays_ns,7
+mpic_top,period_ns,1
+mpic_top,power_mw,302.692
+mpic_top,setup_slack_ns,0.008752
+mpic_top,synth_cells,15882
+mpic_top,timed_endpoints,31999
+mpic_top,wire_length_um,903001
