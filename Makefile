@@ -203,7 +203,7 @@ own-checks:
 # Whole sign-off
 # Every level of both revisions is rebuilt to GDS first. Each run and the own checks go on after a failure,
 # so one call shows every open item, and the target fails at the end if any of them failed. SIGNOFF_ARGS
-# passes options such as --record to every run.
+# passes options such as --record or --release to every run, and SIGNOFF_ARGS_NAME to the run of NAME only.
 .PHONY: signoff signoff-base signoff-eco own-checks-eco
 SIGNOFF_ARGS ?=
 
@@ -215,8 +215,8 @@ signoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-e
 
 signoff-base: gds-part views-part-final gds-top
 	@status=0; \
-	signoff run signoff/mpic_part.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/mpic_top.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mpic_part.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic_part) || status=1; \
+	signoff run signoff/mpic_top.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic_top) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -331,7 +331,7 @@ own-checks-eco:
 # Whole sign-off of the production revision
 signoff-eco: gds-part-eco views-part-eco gds-top-eco
 	@status=0; \
-	signoff run signoff/mpic_part_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/mpic_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mpic_part_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic_part_eco) || status=1; \
+	signoff run signoff/mpic_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic_top_eco) || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
