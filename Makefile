@@ -242,6 +242,21 @@ handoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-e
 	$(call HANDOFF_LEVEL,production,mpic_part,mpic_part_eco,$(ECO_VIEWS_DIR))
 	$(call HANDOFF_LEVEL,production,mpic_top,mpic_top_eco,$(ECO_VIEWS_DIR))
 
+# Rebuild digests
+# runs/routed.sha256 holds the digests of the signed-off routed DEF and netlist of both levels and revisions,
+# and a rebuild from a clean checkout must give them again. The GDS files carry the time at which they were
+# written, so they are left out.
+ROUTED_FILES := $(foreach level,mpic_part mpic_top mpic_part_eco mpic_top_eco,\
+	$(LAYOUT_DIR)/$(level)/final.def $(LAYOUT_DIR)/$(level)/final.v)
+
+.PHONY: routed-digests check-rebuild
+routed-digests: gds-part gds-top gds-part-eco gds-top-eco
+	{ echo '# written by make routed-digests, checked by make check-rebuild'; sha256sum $(ROUTED_FILES); } \
+	    > runs/routed.sha256
+
+check-rebuild: gds-part gds-top gds-part-eco gds-top-eco
+	grep -v '^#' runs/routed.sha256 | sha256sum --check --strict -
+
 # Production revision
 # Each ECO reads its level's routed base and writes into a folder of its own, so the base stays as make
 # builds it. The partition's ECO serves all eight copies, and the top's ECO reads its production views.
