@@ -242,6 +242,23 @@ handoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-e
 	$(call HANDOFF_LEVEL,production,mpic_part,mpic_part_eco,$(ECO_VIEWS_DIR))
 	$(call HANDOFF_LEVEL,production,mpic_top,mpic_top_eco,$(ECO_VIEWS_DIR))
 
+# Pictures
+# OpenROAD draws each routed base level from its DEF, 800 pixels wide.
+PICTURE_DIR := build/pictures
+
+$(PICTURE_DIR)/mpic_part.png: gds-part
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/mpic_part/final.def PICTURE_PNG=$@ \
+	    openroad -no_splash -exit flow/common/picture.tcl > $(PICTURE_DIR)/mpic_part.log 2>&1
+
+$(PICTURE_DIR)/mpic_top.png: gds-top views-part-final
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/mpic_top/final.def PICTURE_LEFS=$(VIEWS_DIR)/mpic_part.lef \
+	    PICTURE_PNG=$@ openroad -no_splash -exit flow/common/picture.tcl > $(PICTURE_DIR)/mpic_top.log 2>&1
+
+.PHONY: pictures
+pictures: $(PICTURE_DIR)/mpic_part.png $(PICTURE_DIR)/mpic_top.png
+
 # Rebuild digests
 # runs/routed.sha256 holds the digests of the signed-off routed DEF and netlist of both levels and revisions,
 # and a rebuild from a clean checkout must give them again. The GDS files carry the time at which they were
