@@ -116,7 +116,12 @@ foreach net [$block getNets] {
 # just under zero leaves the ends that already meet hold as they are, so delay cells go only where hold fails.
 remove_fillers
 global_route -start_incremental
+
+# Sign-off judges the slew of the test_mode tree, which the mode's case analysis hides from this timer, so
+# the transition repair runs without it.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 5
+set_case_analysis [dict get {func 0 shift 1} $mpic_mode] [get_ports test_mode]
 
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin -0.1
