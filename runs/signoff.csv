@@ -39,3 +39,17 @@ mpic_top,setup_slack_ns,0.008752
 mpic_top,synth_cells,15882
 mpic_top,timed_endpoints,31999
 mpic_top,wire_length_um,903001
+mpic_top_eco,bench_line_gbd,48
+mpic_top_eco,cell_area_um2,5999.12
+mpic_top_eco,core_area_um2,139024
+mpic_top_eco,die_area_um2,140752
+mpic_top_eco,excepted_endpoints,802
+mpic_top_eco,exceptions,7
+mpic_top_eco,hold_slack_ns,0.006133
+mpic_top_eco,max_delays_ns,7
+mpic_top_eco,period_ns,1
+mpic_top_eco,power_mw,302.692
+mpic_top_eco,setup_slack_ns,0.008752
+mpic_top_eco,synth_cells,15882
+mpic_top_eco,timed_endpoints,31999
+mpic_top_eco,wire_length_um,903000

@@ -61,7 +61,7 @@ grid                                                                 floorplan  
 first: M7 10.8 um, M8 and M9 1.6 um at 21.6 um, bumps 43.2 um        3.93%            4.00% / 3.19%
 rows of bumps 21.3 um apart, M8 and M9 2 um at 10.6 and 10.9 um      0.82% / 0.84%    not run
 microbumps 47.9 um apart, M8 and M9 2 um at 8 um, M7 11.904 um       1.83% / 1.72%    1.91% / 1.83%
-the same with M7 at 5.952 um                                         1.69% / 1.60%    in the whole run
+the same with M7 at 5.952 um                                         1.69% / 1.60%    1.76% / 1.71%
 ==================================================================== ================ =====================
 
 A review of the second grid found its bumps 21.5 um apart across the rails, which no bump array is built at
@@ -105,4 +105,6 @@ Not checked here
 
 The run left out the deck, LVS, gate simulation, crossings, the bench and the equivalence checks, which the
 whole run of ``make signoff`` judges. The layout with M7 at 5.952 um was routed without a router marker, with
-setup +44.7 ps and hold +11.3 ps in the flow's reading, but has not had a sign-off run of its own.
+setup +44.7 ps and hold +11.3 ps in the flow's reading. Its whole sign-off run, from a clean checkout, is in
+the record *Sign-off from a clean checkout*: SIGNOFF PASS, IR 1.76% and 1.71%, setup +8.8 ps and hold
++11.1 ps.
