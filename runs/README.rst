@@ -18,7 +18,19 @@ part-route-1        part      GDS, sign-off   +85.6      0         +13.9     0  
 top-route-1, first  top       GDS, sign-off   +105.4     0         +15.0     0          0 / 0   6,603
 top-route-1, second top       GDS, timing     +95.8      0         +16.2     0          0 / -   6,555
 top-route-2         top       GDS, timing     +17.3      0         +11.1     0          0 / -   5,959
+signoff-1           part      GDS, sign-off   +85.6      0         +13.9     0          0 / 0   4,682
+signoff-1           top       GDS, sign-off   +8.8       0         +11.1     0          0 / 0   5,999
+signoff-1           part ECO  GDS, sign-off   +85.6      0         +8.9      0          0 / 0   4,682
+signoff-1           top ECO   GDS, stopped    -          -         -         0          0 / -   5,999
+eco-1               part ECO  GDS, flow       +40.6      0         +4.5      0          0 / -   4,682
+eco-1               top ECO   GDS, flow       +44.7      0         +6.3      0          0 / -   5,999
+signoff-2           part      GDS, release    +85.6      0         +13.9     0          0 / 0   4,682
+signoff-2           top       GDS, release    +8.8       0         +11.1     0          0 / 0   5,999
+signoff-2           part ECO  GDS, release    +85.6      0         +8.9      0          0 / 0   4,682
+signoff-2           top ECO   GDS, partial    +8.8       0         +6.1      0          0 / -   5,999
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
-``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run
---record``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``.
+``signoff.csv`` holds the figures of the whole sign-off run that recorded each configuration, written by
+``signoff run --record``: the base revision and ``mpic_part_eco`` from *Sign-off from a clean checkout*, and
+``mpic_top_eco`` from *Release run from a clean checkout*. ``routed.sha256`` holds the digests of the signed-off
+routed DEF and netlist of every level and revision, written by ``make routed-digests``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``.
