@@ -27,7 +27,7 @@ eco-1               top ECO   GDS, flow       +44.7      0         +6.3      0  
 signoff-2           part      GDS, release    +85.6      0         +13.9     0          0 / 0   4,682
 signoff-2           top       GDS, release    +8.8       0         +11.1     0          0 / 0   5,999
 signoff-2           part ECO  GDS, release    +85.6      0         +8.9      0          0 / 0   4,682
-signoff-2           top ECO   GDS, partial    +8.8       0         +6.1      0          0 / -   5,999
+signoff-2           top ECO   GDS, release    +8.8       0         +6.1      0          0 / 0   5,999
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``signoff.csv`` holds the figures of the whole sign-off run that recorded each configuration, written by

@@ -89,7 +89,7 @@ hold, FF                      +13.9 ps           +8.9 ps            +11.1 ps    
 hold, SS                      +36.2 ps           +31.2 ps           +31.3 ps           +26.3 ps
 hold cells, share of area     3.27%              3.27%              3.87%              3.87%
 worst data transition, SS     113.0 ps           95.8 ps            112.1 ps           89.4 ps
-verdict                       SIGNOFF PASS       SIGNOFF PASS       SIGNOFF PASS       not yet
+verdict                       SIGNOFF PASS       SIGNOFF PASS       SIGNOFF PASS       SIGNOFF PASS
 ============================= ================== ================== ================== ==================
 
 The worst paths and nets that remain, in the flow's reading:

@@ -49,10 +49,10 @@ with the figures just written:
 .. code-block:: text
 
    SIGNOFF PARTIAL mpic_top_eco (not signed off): 16 passed; not applicable: record; not run: lock, coverage, ...
-   (no verdict yet: the run had not ended at this commit)
+   SIGNOFF PASS mpic_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-Every run's report has ``"release": true``. The ``record`` check of the first three found every recorded figure
-again exactly, for example:
+Every run's report has ``"release": true``. The ``record`` check of each found every recorded figure again
+exactly, for example:
 
 .. code-block:: text
 
@@ -74,7 +74,7 @@ power                         66.1 mW      302.7 mW     66.1 mW           302.7 
 port skew                     8.6 ps       41.2 ps      8.6 ps            41.2 ps
 utilization                   68.3%        61.3%        68.3%             61.3%
 placed cells, taps left out   33,058       50,904       33,059            50,905
-mutants caught, all, control  100%, 95%    96.7%, 95%   100%, 95%         not yet
+mutants caught, all, control  100%, 95%    96.7%, 95%   100%, 95%         96.7%, 95%
 ============================= ============ ============ ================= ================
 
 Rebuild
@@ -122,7 +122,7 @@ The call ran from 11:50 to 14:02, 132 minutes at ``THREADS=8``. Synthesis and la
 took about six minutes of it, and the rest was sign-off: ``mpic_part`` about 12 minutes, ``mpic_top`` 76,
 the base own checks 19, ``mpic_part_eco`` 14, and the production own checks that could run 5. The top's
 second ECO took one minute, the recording run of ``mpic_top_eco`` 72 minutes (its IR check ended 65
-minutes in) and its release run had not ended at this commit. The second clean build of the four databases took five minutes.
+minutes in) and its release run 102 minutes, beside the production own checks and a CI run. The second clean build of the four databases took five minutes.
 
 Not checked
 -----------
