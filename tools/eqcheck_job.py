@@ -79,6 +79,8 @@ def main():
     ]
     if len(args.clocks) > 1:
         lines.append("control_rule: off")
+        print(f"clocks {', '.join(args.clocks)}, so the control rule is off and neither glitches on clocks "
+              "and resets nor crossings between the clocks are checked")
     if constants:
         lines.append(f"constants: {{{constants}}}")
     if args.ignore_cells:

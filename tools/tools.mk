@@ -68,6 +68,17 @@ synth_boxes.mpic_top := mpic_part
 synth_resets.mpic_top := rst_sym_n apb_presetn
 synth_parameters.mpic_top = $(TOP_PARAMETERS)
 
+# The production top with the table read-back is synthesized from the patched copy of the RTL.
+synth_top.mpic_top_readback := mpic_top
+synth_vt.mpic_top_readback := LVT RVT
+synth_sdc.mpic_top_readback = $(TOP_SDC)
+synth_macros.mpic_top_readback :=
+synth_boxes.mpic_top_readback := mpic_part
+synth_resets.mpic_top_readback := rst_sym_n apb_presetn
+synth_parameters.mpic_top_readback = $(TOP_PARAMETERS)
+synth_rtl.mpic_top_readback = $(addprefix $(READBACK_DIR)/,$(RTL))
+
+synth_rtl = $(or $(synth_rtl.$(1)),$(RTL))
 synth_libs = $(call asap7_libs,$(synth_vt.$(1))) $(synth_macros.$(1))
 synth_settings = $(synth_top.$*) | $(synth_boxes.$*) | $(synth_resets.$*) | $(synth_parameters.$*) | \
 	$(call synth_libs,$*) | $(SYNTH_DONT_USE)
@@ -79,9 +90,9 @@ synth_settings = $(synth_top.$*) | $(synth_boxes.$*) | $(synth_resets.$*) | $(sy
 $(SYNTH_DIR)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@test -f "$(synth_sdc.$*)" || { echo "missing constraints for $*: '$(synth_sdc.$*)'" >&2; exit 1; }
-	@test -n "$(RTL)" || { echo "no RTL in rtl/" >&2; exit 1; }
+	@test -n "$(call synth_rtl,$*)" || { echo "no RTL for $*" >&2; exit 1; }
 	@{ $(SYNTH) --version; echo "$(synth_settings)"; \
-	   sha256sum tools/synth.tcl $(synth_sdc.$*) $(RTL); } > $@.new
+	   sha256sum tools/synth.tcl $(synth_sdc.$*) $(call synth_rtl,$*); } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(SYNTH_DIR)/%/netlist.v: $(SYNTH_DIR)/%/inputs.sha256
@@ -90,7 +101,7 @@ $(SYNTH_DIR)/%/netlist.v: $(SYNTH_DIR)/%/inputs.sha256
 	@SYNTH_TOP="$(synth_top.$*)" SYNTH_OUT="$(@D)" SYNTH_THREADS=$(FLOW_THREADS) \
 	SYNTH_LIBS="$(call asap7_libs,$(synth_vt.$*))" SYNTH_MACRO_LIBS="$(synth_macros.$*)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_SOURCES="$(RTL)" SYNTH_BLACKBOXES="$(synth_boxes.$*)" SYNTH_PARAMETERS="$(synth_parameters.$*)" \
+	SYNTH_SOURCES="$(call synth_rtl,$*)" SYNTH_BLACKBOXES="$(synth_boxes.$*)" SYNTH_PARAMETERS="$(synth_parameters.$*)" \
 	SYNTH_RESETS="$(synth_resets.$*)" SYNTH_SDC="$(synth_sdc.$*)" SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
@@ -130,6 +141,18 @@ $(1).key: $(2) FORCE
 	@sha256sum $(2) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
+
+# ECO delta of the table read-back, synthesized alone
+DELTA_NETLIST := $(SYNTH_DIR)/mpic_readback_delta/netlist.v
+
+$(eval $(call CONTENT_KEY,$(DELTA_NETLIST),eco/readback_delta.v eco/readback_delta.sdc tools/synth_delta.tcl))
+$(DELTA_NETLIST): $(DELTA_NETLIST).key
+	@echo "synthesis of the read-back delta"
+	@rm -rf $(@D)/stages $@
+	@SYNTH_TOP=mpic_readback_delta SYNTH_OUT=$(@D) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_LIBS="$(call asap7_libs,LVT RVT)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SOURCES=eco/readback_delta.v SYNTH_SDC=eco/readback_delta.sdc \
+	$(SYNTH) tools/synth_delta.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 floorplan-part: $(PART_NETLIST)
 	$(call PNR_RUN,mpic_part,flow/part/floorplan.tcl,,floorplan)
@@ -317,6 +340,15 @@ endef
 # job runs in the real folder behind build/ with its inputs one folder below.
 EQ_DIR := build/eq
 
+# Checker run of a written job
+# Only exit 0 passes. A difference ends as 1 and a search that gives no answer as 2, and both fail.
+define EQUIV_CHECK
+@cd $$(realpath $(1)) && start=$$(date +%s) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
+    echo "$$(grep -ho 'Verdict: [A-Z -]*(exit [0-9]*)' eqcheck.out), $$(( $$(date +%s) - start )) s" | tee result.new; \
+    test $$status -eq 0 && mv result.new result.txt
+endef
+
+# Partition against the RTL of the checkout
 define EQUIV_RUN
 @echo "equivalence of $(3)"
 @rm -rf $(1) && mkdir -p $(1)/in
@@ -327,9 +359,31 @@ define EQUIV_RUN
 @python3 tools/eqcheck_job.py --top $(2) --netlist $(3) --stages $(SYNTH_DIR)/$(2)/stages --folder $(1) \
     --libs $(call synth_libs,$(2)) --clocks clk_sym --constant scan_en=0 \
     --remove-port scan_out $(4) --threads $(THREADS)
-@cd $$(realpath $(1)) && start=$$(date +%s) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
-    echo "$$(grep -ho 'Verdict: [A-Z -]*(exit [0-9]*)' eqcheck.out), $$(( $$(date +%s) - start )) s" | tee result.new; \
-    test $$status -eq 0 && mv result.new result.txt
+$(call EQUIV_CHECK,$(1))
+endef
+
+# Top against a given RTL, with the partitions as black boxes
+# Arguments: the folder, the netlist, the RTL files, the stages of their synthesis and further options of
+# the job. The reference writes the box file that both designs read. A routed netlist holds tap and fill
+# cells, which have no function. The top has two clocks, so the job turns the checker's control rule off,
+# and the proof then covers neither glitches on clocks and resets nor the crossings between clk_sym and
+# apb_pclk. Those are judged by the crossing check of sign-off.
+EQUIV_TOP_CLOCKS := clk_sym apb_pclk
+EQUIV_LAYOUT_CELLS := TAPCELL* FILLER*
+EQUIV_TOP_BUDGET := 1200
+
+define EQUIV_RUN_TOP
+@echo "equivalence of $(2)"
+@rm -rf $(1) && mkdir -p $(1)/in
+@$(SYNTH) ref --top mpic_top $(addprefix --lib ,$(call synth_libs,mpic_top)) \
+    $(addprefix --blackbox ,$(synth_boxes.mpic_top)) $(addprefix -G ,$(synth_parameters.mpic_top)) \
+    --remove-port scan_out --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(3) \
+    > $(1)/reference.log 2>&1 || { cat $(1)/reference.log; exit 1; }
+@python3 tools/eqcheck_job.py --top mpic_top --netlist $(2) $(if $(4),--stages $(4)) --folder $(1) \
+    --libs $(call synth_libs,mpic_top) --clocks $(EQUIV_TOP_CLOCKS) --constant scan_en=0 \
+    --remove-port scan_out --ignore-cells $(foreach cell,$(EQUIV_LAYOUT_CELLS),'$(cell)') $(5) \
+    --budget $(EQUIV_TOP_BUDGET) --threads $(THREADS)
+$(call EQUIV_CHECK,$(1))
 endef
 
 $(EQ_DIR)/mpic_part/result.txt: $(PART_NETLIST) tools/eqcheck_job.py
@@ -362,7 +416,7 @@ TOP_SCAN_NETLIST ?= $(call scan_netlist,mpic_top)
 
 define SCAN_RUN
 @python3 scripts/scan_shift.py --level $(1) --netlist $(2) \
-    --chains $(LAYOUT_DIR)/$(1)/reports/scan_chains.rpt $(3) --model tb/models/fakeregfile_128x64.v \
+    --chains $(or $(SCAN_CHAINS_$(1)),$(LAYOUT_DIR)/$(1)/reports/scan_chains.rpt) $(3) --model tb/models/fakeregfile_128x64.v \
     $(addprefix --liberty ,$(SCAN_LIBS)) --out $(SCAN_DIR)/$(1) \
     --simulate "$(SIM) sim -f $(SCAN_DIR)/$(1)/sources.f --top scan_shift_bench --seed 1 \
         --threads $(THREADS) --build-threads $(THREADS) -sdf_mtm max +notimingchecks"
