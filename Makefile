@@ -201,16 +201,32 @@ own-checks:
 	echo "$$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
 # Whole sign-off
-# Every level of both revisions is rebuilt to GDS first. Each run and the own checks go on after a failure,
-# so one call shows every open item, and the target fails at the end if any of them failed. SIGNOFF_ARGS
-# passes options such as --record or --release to every run, and SIGNOFF_ARGS_NAME to the run of NAME only.
+# Every level of both revisions is rebuilt to GDS first. The four configurations of release 1.1 then run
+# side by side, each with its own share of the machine's 15 cores and its own log, and the own checks of
+# both revisions follow. Each run and check goes on after a failure, so one call shows every open item,
+# and the target fails at the end if any of them failed. SIGNOFF_ARGS passes options such as --record or
+# --release to every run, and SIGNOFF_ARGS_NAME to the run of NAME only. The production top without the
+# read-back is the start of the read-back's ECO and is judged by make signoff-eco alone.
 .PHONY: signoff signoff-base signoff-eco own-checks-eco
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_CONFIGS := mpic_part mpic_top mpic_part_eco mpic_top_readback
+SIGNOFF_THREADS_mpic_part := 3
+SIGNOFF_THREADS_mpic_top := 4
+SIGNOFF_THREADS_mpic_part_eco := 3
+SIGNOFF_THREADS_mpic_top_readback := 4
 
-signoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-eco
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+signoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-readback
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; pids=""; \
+	$(foreach name,$(SIGNOFF_CONFIGS), \
+	    echo "sign-off $(name) started, log $(SIGNOFF_LOGS)/$(name).log"; \
+	    signoff run signoff/$(name).toml -j $(SIGNOFF_THREADS_$(name)) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(name)) \
+	        > $(SIGNOFF_LOGS)/$(name).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach name,$(SIGNOFF_CONFIGS),echo "$(name): $$(tail -n 1 $(SIGNOFF_LOGS)/$(name).log)";) \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-readback || status=1; \
 	exit $$status
 
 signoff-base: gds-part views-part-final gds-top
@@ -366,4 +382,102 @@ signoff-eco: gds-part-eco views-part-eco gds-top-eco
 	signoff run signoff/mpic_part_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic_part_eco) || status=1; \
 	signoff run signoff/mpic_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic_top_eco) || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status
+
+# Production top with the table read-back
+# The read-back is a late functional change of the production top. Its RTL, bench and model change is
+# eco/readback.patch, applied to a copy in build/readback, whose synthesis is the equivalence reference.
+# The layout change is a delta netlist written into the routed production top, then repaired on its
+# extracted wires. The base revision and the production partition stay as they are.
+.PHONY: readback-copy synth-top-readback insert-top-readback eco-top-readback gds-top-readback \
+	check-readback-share own-checks-readback signoff-readback
+
+READBACK_DIR := build/readback
+READBACK_STAMP := $(READBACK_DIR)/design.json
+READBACK_NETLIST := $(SYNTH_DIR)/mpic_top_readback/netlist.v
+TOP_READBACK_LAYOUT := $(LAYOUT_DIR)/mpic_top_readback
+READBACK_SOURCES := design.json $(RTL) $(sort $(wildcard tb/*.sv tb/*.rst tb/models/*.v model/*.py model/*.rst))
+
+$(eval $(call CONTENT_KEY,$(READBACK_STAMP),eco/readback.patch scripts/patched_copy.py $(READBACK_SOURCES)))
+$(READBACK_STAMP): $(READBACK_STAMP).key
+	@echo "patched copy for the read-back"
+	@python3 scripts/patched_copy.py --patch eco/readback.patch --out $(READBACK_DIR) > build/readback.log 2>&1 \
+	    || { tail -20 build/readback.log; exit 1; }
+
+readback-copy: $(READBACK_STAMP)
+
+# The synthesis key reads the patched RTL, so the copy comes first.
+$(SYNTH_DIR)/mpic_top_readback/inputs.sha256: $(READBACK_STAMP)
+
+synth-top-readback: $(READBACK_NETLIST)
+
+layout_netlist.mpic_top_readback = $(READBACK_NETLIST)
+layout_sdc.mpic_top_readback = $(TOP_SDC)
+
+# Delta into the routed production top, with the base's scan chains as the order to extend
+READBACK_INSERT_SETTINGS = MPIC_REVISION=production START_LAYOUT_DIR=$(TOP_ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	DELTA_NETLIST=$(DELTA_NETLIST) TOP_CHAINS=$(TOP_LAYOUT)/reports/scan_chains.rpt \
+	PART_CHAINS=$(PART_LAYOUT)/reports/scan_chains.rpt
+
+$(eval $(call CONTENT_KEY,$(TOP_READBACK_LAYOUT)/inserted.def,$(TOP_ECO_LAYOUT)/final.def $(PART_ECO_VIEWS) \
+	$(DELTA_NETLIST) $(TOP_LAYOUT)/reports/scan_chains.rpt $(PART_LAYOUT)/reports/scan_chains.rpt flow/top/readback.tcl \
+	flow/top/readback_delta.tcl tools/hooks/eco_top.tcl $(TOP_STAGE_INPUTS)))
+$(TOP_READBACK_LAYOUT)/inserted.def: $(TOP_READBACK_LAYOUT)/inserted.def.key
+	$(call PNR_RUN,mpic_top_readback,flow/top/readback.tcl,$(READBACK_INSERT_SETTINGS),insert)
+
+# Repairs on the extracted wires of the inserted change
+$(eval $(call CONTENT_KEY,$(TOP_READBACK_LAYOUT)/final.def,$(TOP_READBACK_LAYOUT)/inserted.def \
+	flow/top/readback_repair.tcl tools/hooks/eco_top.tcl $(TOP_STAGE_INPUTS)))
+$(TOP_READBACK_LAYOUT)/final.def: $(TOP_READBACK_LAYOUT)/final.def.key
+	$(call PNR_RUN,mpic_top_readback,flow/top/readback_repair.tcl,MPIC_REVISION=production VIEWS_DIR=$(ECO_VIEWS_DIR),repair)
+
+$(eval $(call CONTENT_KEY,$(TOP_READBACK_LAYOUT)/final.gds,$(TOP_READBACK_LAYOUT)/final.def $(PART_ECO_VIEWS)))
+$(TOP_READBACK_LAYOUT)/final.gds: $(TOP_READBACK_LAYOUT)/final.gds.key
+	$(call ECO_GDS,mpic_top,$(PART_LEFS) $(ECO_VIEWS_DIR)/mpic_part.lef,$(PART_CELL_GDS) $(ECO_VIEWS_DIR)/mpic_part.gds)
+
+# Equivalence reference for sign-off: the production top's synthesized netlist with the same delta written in
+READBACK_REFERENCE := $(SYNTH_DIR)/mpic_top_readback/reference.v
+
+$(eval $(call CONTENT_KEY,$(READBACK_REFERENCE),$(TOP_NETLIST) $(DELTA_NETLIST) $(PART_ECO_VIEWS) \
+	flow/top/readback_reference.tcl flow/top/readback_delta.tcl))
+$(READBACK_REFERENCE): $(READBACK_REFERENCE).key
+	$(call PNR_RUN,mpic_top_readback,flow/top/readback_reference.tcl,DESIGN_NETLIST=$(TOP_NETLIST) \
+	    VIEWS_DIR=$(ECO_VIEWS_DIR) DELTA_NETLIST=$(DELTA_NETLIST) REFERENCE_NETLIST=$@,reference)
+
+insert-top-readback: $(TOP_READBACK_LAYOUT)/inserted.def
+
+eco-top-readback: $(TOP_READBACK_LAYOUT)/final.def
+
+gds-top-readback: $(TOP_READBACK_LAYOUT)/final.gds $(READBACK_NETLIST) $(READBACK_REFERENCE)
+
+# Equivalence of the routed read-back top with the patched RTL, the partitions compared at their pins
+.PHONY: equiv-top-readback
+equiv-top-readback: $(EQ_DIR)/mpic_top_readback/result.txt
+
+$(EQ_DIR)/mpic_top_readback/result.txt: $(TOP_READBACK_LAYOUT)/final.def $(READBACK_NETLIST) tools/eqcheck_job.py
+	$(call EQUIV_RUN_TOP,$(@D),$(TOP_READBACK_LAYOUT)/final.v,$(call synth_rtl,mpic_top_readback),$(SYNTH_DIR)/mpic_top_readback/stages)
+
+# Cells added, resized or moved by the read-back and the repairs, against the production top
+check-readback-share:
+	@python3 scripts/eco_share.py --limit mpic_top=2 \
+	    --level mpic_top $(TOP_ECO_LAYOUT)/final.def $(TOP_READBACK_LAYOUT)/final.def
+
+# Own checks of the production revision with the read-back
+READBACK_CHECK_SETTINGS = MPIC_REVISION=production PART_CHECK_LAYOUT=$(PART_ECO_LAYOUT) \
+	TOP_CHECK_LAYOUT=$(TOP_READBACK_LAYOUT) PART_SIGNOFF_OUT=build/signoff/mpic_part_eco \
+	TOP_SIGNOFF_OUT=build/signoff/mpic_top_readback PART_X_NETLIST=$(PART_ECO_LAYOUT)/final.v \
+	TOP_X_NETLIST=$(TOP_READBACK_LAYOUT)/final.v PART_SCAN_NETLIST=$(PART_ECO_LAYOUT)/final.v \
+	TOP_SCAN_NETLIST=$(TOP_READBACK_LAYOUT)/final.v SCAN_CHAINS_mpic_top=$(TOP_READBACK_LAYOUT)/reports/scan_chains.rpt \
+	CHECKS_DIR=build/checks_readback
+
+own-checks-readback:
+	@status=0; \
+	$(MAKE) --no-print-directory check-readback-share || status=1; \
+	$(MAKE) --no-print-directory own-checks $(READBACK_CHECK_SETTINGS) || status=1; \
+	exit $$status
+
+signoff-readback: gds-part-eco views-part-eco gds-top-readback
+	@status=0; \
+	signoff run signoff/mpic_top_readback.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic_top_readback) || status=1; \
+	$(MAKE) --no-print-directory own-checks-readback || status=1; \
 	exit $$status

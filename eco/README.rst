@@ -8,8 +8,9 @@ made by an ECO script on each level's routed base database, so the base keeps re
 scripts.
 
 The constraints already hold both revisions. ``MPIC_REVISION`` (``base`` by default, or ``production``) selects
-the hold uncertainty and the transition limit in both levels' SDC, and nothing else differs. No RTL or test patch
-is needed, so this folder holds no patch.
+the hold uncertainty and the transition limit in both levels' SDC, and nothing else differs. The guard band
+needs no RTL or test patch. Release 1.1 adds one late functional change to the production top, the table
+read-back, whose patch and delta are in this folder (section Table read-back).
 
 The ECO
 -------
@@ -66,3 +67,66 @@ kept, because the ECO adds and moves cells.
 fails the partition when more than 5% of its standard cells are added, resized or moved, and either level when
 a macro's master, status, place or orientation differs. Taps, fill and decap cells are not counted, and a cell
 that was resized and moved counts once. The top's share is printed without a limit.
+
+Table read-back
+===============
+
+Release 1.1 lets software read the interference table through two registers of the production top, TBL_SEL
+and TBL_ENTRY (*Chinchilla-MPIC interface*, section Table read-back registers, and *Chinchilla-MPIC
+specification*, section Table read-back). The base revision of both levels and the production partition do not
+change. The change is made as a late change is made before tapeout:
+
+* ``readback.patch`` changes the RTL (``mpic_apb_regs`` and ``mpic_top``), the reference model, its case
+  generator and tests, and the bench. ``scripts/patched_copy.py`` applies it to a copy in ``build/readback``,
+  writes the copy's case files with the patched model and points the copy's design file at them. The checkout's
+  own RTL, bench and cases stay those of release 1.0.
+* ``readback_delta.v`` is the change as the routed top needs it, a delta module whose inputs are nets of the
+  routed production top and whose outputs take over the drivers that the change rewires (``pend``'s D pin, the
+  read data bits 0 to 20 and 24, and PSLVERR). Flops are read at their QN pins, so no inverter is needed to reach
+  them, and the delta's flops carry the register names of the patched RTL. It is synthesized alone
+  (``readback_delta.sdc``) into 287 cells, 81 of them flops.
+* ``flow/top/readback.tcl`` writes the delta into the routed production top, and ``flow/top/readback_repair.tcl``
+  repairs what moved on the extracted wires.
+
+The delta is matched to the routed netlist by name. Each delta input is joined to the QN net of the register of
+that name, or to the end of an input port's buffer chain, where the register file reads the port. Each output
+takes over the input of the first buffer of the port's chain, so its gate sits beside the read multiplexer. The
+equivalence checks prove the result against the patched RTL, not against the delta.
+
+The ECO steps, in ``build/layout/mpic_top_readback/``:
+
+#. The delta's cells are created with their nets. Each one starts at the mean place of the cells that it
+   connects to.
+#. Each new flop joins an existing leaf of its domain: the configuration and snapshot registers the leaves of
+   their existing bits, the capture register those of the pair 0 broadcast register that feeds it. A leaf takes
+   at most six new sinks and stays within the tree's largest sink count (28). Each flop moves to the middle of
+   its leaf's sinks, and the new gates are placed again between the flops and the routed logic.
+#. The 49 ``clk_sym`` flops join the top's own part of chains 0 to 15, three to each chain and a fourth to the
+   shortest, after the nearest flop of the chain. The 32 ``apb_pclk`` flops join chain 16. The new order is
+   written to ``reports/scan_chains.rpt``.
+#. The new cells are legalized with every routed cell locked, and every net whose pins changed, the touched
+   clock leaves included, is routed again (``inserted.odb``).
+#. On the extracted wires of that database, transition, hold and setup are repaired as in the production
+   ECO, legalized with the rest locked and routed incrementally (``final.odb``).
+
+``reports/readback_leaves_before.rpt`` and ``readback_leaves_after.rpt`` give the latency, skew and clock-pin
+slew of every touched leaf at SS and FF, and the setup and hold slack of every register on them.
+
+======================== =========================================================================
+make target              result
+======================== =========================================================================
+``readback-copy``        the patched copy in ``build/readback/``
+``synth-top-readback``   its synthesis, the reference of the equivalence checks
+``insert-top-readback``  the delta in the routed production top, ``inserted.odb``
+``eco-top-readback``     the repaired database, ``final.odb``, ``final.def``, ``final.v``
+``gds-top-readback``     its GDS
+``equiv-top-readback``   the routed netlist against the patched RTL
+``check-readback-share`` the share of top cells added, resized or moved, 2% at most
+``signoff-readback``     whole sign-off of the production top with the read-back, and its own checks
+======================== =========================================================================
+
+``signoff/mpic_top_readback.toml`` judges the result with the top's production limits. Its ``[frozen]`` table
+starts from the production top of release 1.0 and keeps the ports, pins, pin order, outline and clock tree, the
+81 new flops excepted. Logic is not kept, because the change is functional, and placement is not kept, because
+the change adds and moves cells. The goal ``readback_share_pct`` holds the added, resized and moved cells to 2%
+of the placed standard cells.

@@ -1,0 +1,161 @@
+include = "signoff/mpic_top_readback.limits.toml"
+design = "build/readback/design.json"
+patience = 2
+
+[vars]
+start_layout = "build/layout/mpic_top_eco"
+readback_layout = "build/layout/mpic_top_readback"
+part_views = "build/views_eco"
+
+# The design is the patched copy of the RTL, bench and model that make writes from eco/readback.patch.
+# files.synth is the production top's synthesized netlist with the read-back's delta written in, as the
+# layout has it. A synthesis of the whole patched top maps the unchanged logic afresh, and the equivalence
+# check then leaves the phase loop's error sum undecided, while the rtl check and the flow's equivalence
+# check compare the layout with the patched RTL itself.
+[files]
+synth = "build/synth/mpic_top_readback/reference.v"
+def = "$readback_layout/final.def"
+gds = "$readback_layout/final.gds"
+
+# Production revision with the table read-back
+# A functional ECO on the routed production top adds the read-back's gates and flops and repairs what
+# moved, on the production partition's views. The logic changes by design, and the clock tree gains the
+# new flops as sinks on existing leaves, so they are excepted. Placement is not kept, because the
+# ECO adds and moves cells, so the partitions' places and the share of changed cells are also held by
+# scripts/eco_share.py (make check-readback-share).
+# The start is the production top's DEF, because sign-off reads an older database schema than the
+# router writes.
+[frozen]
+start = "$start_layout/final.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_apb_regs.capture_*",
+          "u_apb_regs.cfg_q[13]*", "u_apb_regs.cfg_q[14]*", "u_apb_regs.cfg_q[15]*", "u_apb_regs.cfg_q[16]*", "u_apb_regs.cfg_q[17]*",
+          "u_apb_regs.cfg_data[13]*", "u_apb_regs.cfg_data[14]*", "u_apb_regs.cfg_data[15]*", "u_apb_regs.cfg_data[16]*", "u_apb_regs.cfg_data[17]*",
+          "u_apb_regs.cfg_sym[13]*", "u_apb_regs.cfg_sym[14]*", "u_apb_regs.cfg_sym[15]*", "u_apb_regs.cfg_sym[16]*", "u_apb_regs.cfg_sym[17]*",
+          "u_apb_regs.snap_data[144]*", "u_apb_regs.snap_data[145]*", "u_apb_regs.snap_data[146]*", "u_apb_regs.snap_data[147]*", "u_apb_regs.snap_data[148]*", "u_apb_regs.snap_data[149]*",
+          "u_apb_regs.snap_data[150]*", "u_apb_regs.snap_data[151]*", "u_apb_regs.snap_data[152]*", "u_apb_regs.snap_data[153]*", "u_apb_regs.snap_data[154]*", "u_apb_regs.snap_data[155]*",
+          "u_apb_regs.snap_data[156]*", "u_apb_regs.snap_data[157]*", "u_apb_regs.snap_data[158]*", "u_apb_regs.snap_data[159]*", "u_apb_regs.snap_data[160]*", "u_apb_regs.snap_data[161]*",
+          "u_apb_regs.snap_data[162]*", "u_apb_regs.snap_data[163]*", "u_apb_regs.snap_data[164]*", "u_apb_regs.snap_data[165]*",
+          "u_apb_regs.snap_q[144]*", "u_apb_regs.snap_q[145]*", "u_apb_regs.snap_q[146]*", "u_apb_regs.snap_q[147]*", "u_apb_regs.snap_q[148]*", "u_apb_regs.snap_q[149]*",
+          "u_apb_regs.snap_q[150]*", "u_apb_regs.snap_q[151]*", "u_apb_regs.snap_q[152]*", "u_apb_regs.snap_q[153]*", "u_apb_regs.snap_q[154]*", "u_apb_regs.snap_q[155]*",
+          "u_apb_regs.snap_q[156]*", "u_apb_regs.snap_q[157]*", "u_apb_regs.snap_q[158]*", "u_apb_regs.snap_q[159]*", "u_apb_regs.snap_q[160]*", "u_apb_regs.snap_q[161]*",
+          "u_apb_regs.snap_q[162]*", "u_apb_regs.snap_q[163]*", "u_apb_regs.snap_q[164]*", "u_apb_regs.snap_q[165]*"]
+reason = "the read-back is a late change of the production top, which keeps its ports, pins, outline and clock tree; its 81 new flops are the clock tree's only new sinks, and logic is not kept, because the change is functional"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mpic_top.sdc"]
+vars = { MPIC_MODE = "func", MPIC_REVISION = "production" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpic_top.sdc"]
+vars = { MPIC_MODE = "shift", MPIC_REVISION = "production" }
+
+# Macros
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "mpic_part"
+lef = "$part_views/mpic_part.lef"
+gds = "$part_views/mpic_part.gds"
+lib = { slow = "$part_views/mpic_part_SS.lib", typical = "$part_views/mpic_part_TT.lib", fast = "$part_views/mpic_part_FF.lib" }
+
+# Resets
+# Test mode passes both reset pins around their synchronizers, so these entries hold in function only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_sym_n"]
+modes = ["func"]
+reason = "symbol reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+# Configuration, APB to symbol clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_req*"]
+reason = "the configuration request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_data*"]
+reason = "configuration word, held from the toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_seen*"]
+reason = "the configuration acknowledge toggle"
+
+# Snapshot and run flag, symbol clock to APB
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.snap_req*"]
+reason = "the snapshot request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snap_data*"]
+reason = "snapshot, held from the toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.snap_seen*"]
+reason = "the snapshot acknowledge toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sym_in.run_q*"]
+reason = "run flag, a level that the APB side reads as the symbol reset"
+
+# Scan and structure
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the top's own chains after the floorplan"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "APB3 ready is tied high because every access completes without wait states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]",
+         "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[12]", "apb_pwdata[13]",
+         "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+         "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB address is word-aligned and the write data bits outside the register fields are ignored"
+
+# Coverage
+[[coverage.exclude]]
+module = "mpic_reset_sync"
+text = ["assign rst_n_out = test_mode ? rst_n_in : second;"]
+reason = "test_mode is tied to 0 in function, so the pin bypass is selected only in scan test, which the scan shift check of the top simulates"
+
+[[coverage.exclude]]
+module = "mpic_sincos"
+text = ["default: quarter_wave = 7'd0;"]
+reason = "the quarter-wave index is angle[5:0] or 64 minus it, so it stays within 0..64, and each of those values has its own case item"
+
+# Power and IR drop
+# Each partition copy adds its own sign-off power on the workload, taken apart: 14.9 mW of logic and clock,
+# and its six SRAMs at 3 mW each. That run's 66.1 mW counts the SRAMs twice, once by their Liberty and once
+# by the 3 mW, so only the 3 mW is kept. The figure is an estimate.
+# The supply enters at the bumps, which the layout gives as the block pins of VDD and VSS on M9.
+[power]
+macro_mw.mpic_part = 32.9
+
+# Cells added, resized or moved at the top, the change included, as a share of the placed standard cells
+[[goal]]
+figure = "readback_share_pct"
+value = "100.0 * (cells_added + cells_resized + cells_moved) / placed_cells"
+max = 2.0
