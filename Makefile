@@ -238,7 +238,7 @@ signoff-base: gds-part views-part-final gds-top
 
 # Hand-off views
 # GDS, netlist, LEF, Liberty and SPEF at each corner and the SDC of each mode, of both routed levels of both
-# revisions, each corner in a session of its own.
+# revisions, each corner in a session of its own. The production top is the one with the table read-back.
 HANDOFF_DIR := build/handoff
 
 define HANDOFF_LEVEL
@@ -252,14 +252,15 @@ $(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=SS MPIC_REVISION=$(1) MPI
 endef
 
 .PHONY: handoff
-handoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-eco
+handoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-readback
 	$(call HANDOFF_LEVEL,base,mpic_part,mpic_part,$(VIEWS_DIR))
 	$(call HANDOFF_LEVEL,base,mpic_top,mpic_top,$(VIEWS_DIR))
 	$(call HANDOFF_LEVEL,production,mpic_part,mpic_part_eco,$(ECO_VIEWS_DIR))
-	$(call HANDOFF_LEVEL,production,mpic_top,mpic_top_eco,$(ECO_VIEWS_DIR))
+	$(call HANDOFF_LEVEL,production,mpic_top,mpic_top_readback,$(ECO_VIEWS_DIR))
 
 # Pictures
-# OpenROAD draws each routed base level from its DEF, 800 pixels wide.
+# OpenROAD draws each routed base level and the production top with the read-back from its DEF, 800 pixels
+# wide.
 PICTURE_DIR := build/pictures
 
 $(PICTURE_DIR)/mpic_part.png: gds-part
@@ -272,22 +273,27 @@ $(PICTURE_DIR)/mpic_top.png: gds-top views-part-final
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/mpic_top/final.def PICTURE_LEFS=$(VIEWS_DIR)/mpic_part.lef \
 	    PICTURE_PNG=$@ openroad -no_splash -exit flow/common/picture.tcl > $(PICTURE_DIR)/mpic_top.log 2>&1
 
+$(PICTURE_DIR)/mpic_top_readback.png: gds-top-readback views-part-eco
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_READBACK_LAYOUT)/final.def PICTURE_LEFS=$(ECO_VIEWS_DIR)/mpic_part.lef \
+	    PICTURE_PNG=$@ openroad -no_splash -exit flow/common/picture.tcl > $(PICTURE_DIR)/mpic_top_readback.log 2>&1
+
 .PHONY: pictures
-pictures: $(PICTURE_DIR)/mpic_part.png $(PICTURE_DIR)/mpic_top.png
+pictures: $(PICTURE_DIR)/mpic_part.png $(PICTURE_DIR)/mpic_top.png $(PICTURE_DIR)/mpic_top_readback.png
 
 # Rebuild digests
 # runs/routed.sha256 holds the digests of the signed-off routed DEF and netlist of both levels and revisions,
 # and a rebuild from a clean checkout must give them again. The GDS files carry the time at which they were
 # written, so they are left out.
-ROUTED_FILES := $(foreach level,mpic_part mpic_top mpic_part_eco mpic_top_eco,\
+ROUTED_FILES := $(foreach level,mpic_part mpic_top mpic_part_eco mpic_top_eco mpic_top_readback,\
 	$(LAYOUT_DIR)/$(level)/final.def $(LAYOUT_DIR)/$(level)/final.v)
 
 .PHONY: routed-digests check-rebuild
-routed-digests: gds-part gds-top gds-part-eco gds-top-eco
+routed-digests: gds-part gds-top gds-part-eco gds-top-eco gds-top-readback
 	{ echo '# written by make routed-digests, checked by make check-rebuild'; sha256sum $(ROUTED_FILES); } \
 	    > runs/routed.sha256
 
-check-rebuild: gds-part gds-top gds-part-eco gds-top-eco
+check-rebuild: gds-part gds-top gds-part-eco gds-top-eco gds-top-readback
 	grep -v '^#' runs/routed.sha256 | sha256sum --check --strict -
 
 # Production revision

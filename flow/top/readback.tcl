@@ -178,7 +178,7 @@ proc place_by_neighbours {cells fixed} {
         }
     }
 }
-place_by_neighbours $new_cells {}
+place_by_neighbours $new_cells $port_buffers
 
 # Clock leaves
 # Each group of new flops joins the leaves that already clock its neighbours in the register file: the
@@ -291,7 +291,8 @@ dict for {inst net} $flop_leaf {
     set box [$inst getBBox]
     $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
 }
-place_by_neighbours [lmap inst $new_cells {expr {$inst in $new_flops ? [continue] : $inst}}] $new_flops
+place_by_neighbours [lmap inst $new_cells {expr {$inst in $new_flops ? [continue] : $inst}}] \
+    [concat $new_flops $port_buffers]
 
 # Latency, skew and clock-pin slew at the touched leaves
 # With both corners loaded, the late arrival and largest slew are those of SS and the early arrival and

@@ -32,9 +32,24 @@ proc flop_qn {name} {
 }
 
 # A port is joined at the end of its buffer chain, where the rest of the logic reads it near the
-# register file.
+# register file. An input that nothing read before the change gets a port buffer of its own beside its pin,
+# as every other input has.
+set port_buffers {}
+
 proc port_net {name} {
     set net [[$::block findBTerm $name] getNet]
+    if {[llength [$net getITerms]] == 0} {
+        set label readback_port_[regsub -all {\W} $name _]
+        set buffer [odb::dbInst_create $::block [$::db findMaster $::port_buffer] $label]
+        [$buffer findITerm A] connect $net
+        set out [odb::dbNet_create $::block $label]
+        [$buffer findITerm Y] connect $out
+        set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend ::port_buffers $buffer
+        return $out
+    }
     while {1} {
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         if {[llength $loads] != 1} {
@@ -228,5 +243,6 @@ foreach cell $delta_cells {
         $iterm connect $net
     }
 }
-puts "Delta placed into the top: [llength $new_cells] cells, [llength $new_flops] flops, [dict size $delta_nets] nets"
+puts "Delta placed into the top: [llength $new_cells] cells, [llength $new_flops] flops, [dict size $delta_nets] nets,\
+    [llength $port_buffers] port buffers"
 

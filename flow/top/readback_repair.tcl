@@ -108,20 +108,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Inserted cells and connections
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isFiller]} {
-        dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-}
-set start_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set start_nets [$net getName] [net_pins $net]
-    }
-}
-
 set touched_leaves [dict create]
 set file [open $out_dir/reports/readback_leaves.txt]
 foreach name [split [string trim [read $file]] \n] {
@@ -172,22 +158,6 @@ proc leaf_report {stage} {
     puts "Leaf report $stage: $::out_dir/reports/readback_leaves_$stage.rpt"
 }
 
-# Repair by class: transition, hold with delay cells, then setup
-# As in the production ECO, transition is repaired to 5% under the limit without the test_mode case
-# analysis, which hides the test_mode tree, and delay cells go only where hold fails.
-remove_fillers
-global_route -start_incremental
-
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 5
-set_case_analysis [dict get {func 0 shift 1} $mpic_mode] [get_ports test_mode]
-
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin -0.1
-set_dont_use $hold_cells
-
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp
-
 # Legalize new and resized cells
 # Every unchanged cell is locked meanwhile, so the legalizer makes room without shifting the rest.
 proc legalize_new {} {
@@ -206,8 +176,6 @@ proc legalize_new {} {
     }
     check_placement -verbose
 }
-legalize_new
-
 # Wires of touched nets
 # A net is rerouted when its pins changed or one of its cells was added, resized or moved.
 proc reroute_touched {} {
@@ -247,20 +215,69 @@ proc reroute_touched {} {
     }
     puts "Nets rerouted: $touched"
 }
-reroute_touched
 
-# Incremental global and detailed route
-global_route -end_incremental
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer \
-    -output_drc $out_dir/reports/readback_repair_drc.rpt
-set file [open $out_dir/reports/readback_repair_drc.rpt]
-puts "Router markers: [regexp -all -line {^violation type:} [read $file]]"
-close $file
+# Repair rounds on extracted wires
+# Each round repairs by class (transition, hold with delay cells, then setup), legalizes what changed with
+# the rest locked, routes the touched nets and extracts again. Transition is repaired without the test_mode
+# case analysis, which hides the test_mode tree. The delta's small gates drive nets that are routed only
+# after the repair, so two nets came out at 117 ps after a single round with the production ECO's 5% of
+# margin, and a round follows while any item is open, three at most.
+for {set round 1} {$round <= 3} {incr round} {
+    # Cells and connections at the round's start
+    set start_cells [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isFiller]} {
+            dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+    }
+    set start_nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set start_nets [$net getName] [net_pins $net]
+        }
+    }
 
-# Fill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+    remove_fillers
+    global_route -start_incremental
+
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 5
+    set_case_analysis [dict get {func 0 shift 1} $mpic_mode] [get_ports test_mode]
+
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin -0.1
+    set_dont_use $hold_cells
+
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+
+    legalize_new
+    reroute_touched
+
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer \
+        -output_drc $out_dir/reports/readback_repair_${round}_drc.rpt
+    set file [open $out_dir/reports/readback_repair_${round}_drc.rpt]
+    puts "Router markers after round $round: [regexp -all -line {^violation type:} [read $file]]"
+    close $file
+
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/repair.spef
+    read_spef $out_dir/repair.spef
+    report_violations round_$round
+    set open_items [sta::max_slew_violation_count]
+    foreach {check scene} {max SS min SS min FF} {
+        if {[worst_slack -$check -scene $scene] < 0} {
+            incr open_items
+        }
+    }
+    if {$open_items == 0} {
+        break
+    }
+}
 
 # Supply grid
 # The platform gives M8 and M9 no resistance, so they get the values of the extraction rules before
@@ -276,9 +293,7 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
 # Read-back timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
 report_violations final
 leaf_report after
 report_design_area
