@@ -6,7 +6,9 @@ time later from the same two documents. The top's supply grid and bumps were cha
 and the new grid was reviewed in the same way from the requirements and the specification. Each row below is a
 case that broke the plan as it stood, the fix that the plan or the specification now carries, and the test or run
 that covers it. Rows R1 to R9 come from the first review and S1 to S4 from the second. G1 is the sign-off result
-that led to the new grid, and G2 onward come from the review of it. The last column names what exists now, and says so where it does not exist yet.
+that led to the new grid, and G2 onward come from the review of it. D1 to D5 come from the review of the
+production revision's table read-back of release 1.1, made in the same way from the requirements and the
+specification with its new section. The last column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +174,51 @@ that led to the new grid, and G2 onward come from the review of it. The last col
      - low
      - The specification gives 1.2 W/mm2 over the spine and margins.
      - The specification's load table.
+   * - D1
+     - Read against the top's estimate of 12,000 cells, a 2% cap on the top's ECO allows 240 cells, while the
+       read-back alone is about 80 flops and 120 to 150 other cells, before any hold cell or any cell that
+       legalization moves at the crowded spine centre.
+     - medium
+     - The cap is 2% of the top's placed standard cells without taps, fill and decap. That was about 50,900
+       cells in release 1.0, so the read-back's ECO may add, resize or move about 1,000.
+     - The own check of the ECO's share of added, resized and moved top cells (``scripts/eco_share.py``,
+       ``make check-readback-share``) against 2% of the top's placed standard cells, and sign-off's goal
+       ``readback_share_pct``. The read-back's ECO changed 0.74% (369 added, 8 resized, 2 moved of 50,905),
+       run record *Table read-back*.
+   * - D2
+     - Entry ``t``'s write leaves the broadcast register two slots after ``t``'s own slot, so entries 30 and 31
+       land in the next block. A capture qualified by the block timer's slot would never fire for them, and a
+       model that takes the entry's own slot differs from the RTL by one block for those two entries.
+     - medium
+     - The capture is qualified by the table write strobe and index alone. The specification gives its edge,
+       ``n_t(b) + 18``, and the block whose update each snapshot shows.
+     - The patched bench, comparing TBL_ENTRY with the model in every snapshot of ``workload`` and in the
+       reset runs, for every entry, 30 and 31 included, and the model tests of the capture edge. Sign-off's
+       bench on the patched copy passes its twelve runs (run record *Table read-back*).
+   * - D3
+     - Software that probes the revision with a TBL_ENTRY read while ``rst_sym_n`` is asserted gets PSLVERR from
+       the production revision as from the base, and takes the chip for the base.
+     - medium
+     - The probe is a read of TBL_SEL, which the production revision answers at any time and the base with
+       PSLVERR. The interface says that TBL_ENTRY is no probe.
+     - Bench reads of TBL_SEL during a symbol reset in ``sym_reset`` and ``min_resets``, and the response
+       table in *Chinchilla-MPIC interface*.
+   * - D4
+     - A clock gate below a leaf would clock the capture flops one gate delay after the broadcast register that
+       feeds them directly. That loses about a clock-to-Q of hold margin at FF, and each bit needs a delay cell at
+       10 ps. New sinks on existing leaves also make those leaves later for the registers already on them.
+     - low
+     - The capture register loads through an enable multiplexer on an existing leaf with spare load, no clock
+       gate is added, and every register on a touched leaf is timed again.
+     - Sign-off's hold at FF with 10 ps of uncertainty, and the ECO's run record with the latency and skew at the
+       touched clock leaves. Not run yet.
+   * - D5
+     - With chains 0 to 15 balanced to one flop, the 49 added ``clk_sym`` flops make the longest chain at least 3
+       flops longer, which a rule that no chain grows does not allow.
+     - low
+     - Each of chains 0 to 15 may grow by up to 4 flops and stays balanced. The ECO gives each three and the
+       shortest a fourth, so the chains' spread does not grow. Their full lengths already differ by up to 11
+       flops (2,820 to 2,831), because three of the partition's 16 chains are one flop longer and count eight
+       times. The 32 ``apb_pclk`` flops join chain 16.
+     - The scan shift simulation through every chain of the ECO netlist (``make own-checks-readback``), with
+       chains 0 to 15 three or four flops longer and chain 16 at 212 flops.

@@ -63,12 +63,20 @@ view only.
 Revisions
 ---------
 
-Both revisions come from the same frozen RTL and the same constraints. The base revision goes to the test chip
-with 5 ps of hold uncertainty and a 150 ps transition limit. The production revision adds the aging guard band,
-10 ps and 110 ps, and is made by a scripted ECO on the routed base databases of both levels (the folder
+In release 1.0 both revisions come from the same frozen RTL and the same constraints. The base revision goes to the
+test chip with 5 ps of hold uncertainty and a 150 ps transition limit. The production revision adds the aging guard
+band, 10 ps and 110 ps, and is made by a scripted ECO on the routed base databases of both levels (the folder
 ``eco/`` describes it). Clock trees, macros, pins, outlines and the top floorplan are the same in both, so the
 chip's floorplan, clocks and bumps do not change between them. The constraints select the revision with
 ``MPIC_REVISION`` (``base`` or ``production``).
+
+Release 1.1 changes the production top only. It adds a read-back of the interference table with two APB
+registers, TBL_SEL at 0x014 and TBL_ENTRY at 0x034, which *Chinchilla-MPIC interface* specifies in section APB
+registers, together with the read of TBL_SEL that tells the revisions apart. The base answers both addresses with
+PSLVERR, and ID reads the same in both. The change is a patch to a copy of the RTL and testbench, written into
+the routed production top of release 1.0 by an ECO script. The base revision of both levels and the production
+partition are those of release 1.0. The top's pins, outline, floorplan and clock tree above its leaves do not
+change, so the chip's floorplan, clocks and bumps stay as they are.
 
 Views
 -----
@@ -95,3 +103,138 @@ assumed SRAM power, so their arcs through the SRAMs are estimates. ``make`` also
 ``build/``: the netlists after synthesis (``build/synth/LEVEL/netlist.v``), the routed layouts
 (``build/layout/LEVEL/`` for the base, ``build/layout/LEVEL_eco/`` for production) and the partition views that
 the top is built on (``build/views/`` and ``build/views_eco/``).
+
+In release 1.1 the views come from two commits:
+
+=============================================== ========= =================================================
+views                                           release   commit
+=============================================== ========= =================================================
+base revision, both levels                      1.0       ae2c736, unchanged in release 1.1
+production partition                            1.0       ae2c736, unchanged in release 1.1
+production top with the table read-back         1.1       RELEASE_1_1_COMMIT
+=============================================== ========= =================================================
+
+Hold at the partition boundary
+------------------------------
+
+The top's sign-off times each of the eight partition copies by the partition's Liberty view of the corner. Flat
+timing (``make check-flat``) times the same routed netlists with the sign-off parasitics of both levels, so every
+register of every copy is in place. In the production revision at FF in func mode, flat timing reads hold of
++0.8 ps and the top's sign-off +6.1 ps. The 5.3 ps between them does not come from the partition's view. Neither
+worst path crosses a partition pin, and the gap comes from the register that the two runs take as the reference
+of the port budgets.
+
+Hold at FF in func mode, in ps:
+
+=========================================== ================================================ ====== ======== ==========
+start                                       end                                              flat   top      flat, with
+                                                                                             check  sign-off sign-off's
+                                                                                                             reference
+=========================================== ================================================ ====== ======== ==========
+port ``sym_in_x[348]``                      ``u_sym_in.g_slice[4].x_q[60]$_DFF_P_/D``        +0.80  +10.28   +10.28
+``u_sym_in.g_slice[4].x_q[38]$_DFF_P_``     ``u_sym_in.g_slice[5].y_q[45]$_DFF_P_/SI``       +6.13  +6.13    +6.13
+worst of the design                                                                          +0.80  +6.13    +6.13
+=========================================== ================================================ ====== ======== ==========
+
+The first path runs from a symbol input port into the input bank, and the second is a scan hop inside the input
+bank, which all three runs read alike. Shift mode reads the same two figures (+0.8 and +6.1 ps) and was not
+traced separately.
+
+Port reference
+~~~~~~~~~~~~~~
+
+Every port budget of the top is set against the register whose clock arrival lies nearest the mean over the
+design's registers (``at_mean_arrival clk_sym`` in the top's constraints). In the top's sign-off a partition is a
+macro, so the mean covers the top's own registers. Flat timing evaluates the same constraints on the flat design,
+where the registers of the partitions join the mean and pull it 8.30 ps earlier. The reference then moves to a
+register inside a partition, whose early arrival is 9.48 ps before that of the sign-off reference (8.30 ps from
+the mean and 1.18 ps from its wider spread between early and late arrival). Every min path from an input port
+therefore launches 9.48 ps earlier in flat timing, and ``sym_in_x[348]`` falls from +10.28 to +0.80 ps, below the
+path that both runs share.
+
+============================== ======================================== ============================================================
+at FF                          top sign-off                             flat check
+============================== ======================================== ============================================================
+registers in the mean          6,226 of the top                         6,226 of the top and 38,984 in the partitions
+mean clock arrival             315.61 ps                                307.31 ps (305.98 ps for the partitions' registers alone)
+reference pin                  ``u_table_est.i_low[6]$_DFF_P_/CLK``     ``g_part[0].u_part/delay_line.data_b[70]$_DFF_P_/CLK``
+early and late arrival there   294.70 and 336.51 ps                     285.22 and 329.39 ps
+============================== ======================================== ============================================================
+
+With the constraints as the top's sign-off resolved them, flat timing reads hold of +6.13 ps at FF and +26.30 ps
+at SS and setup of +8.75 ps at SS, each equal to the top's sign-off. The reference therefore accounts for the
+whole 5.3 ps at FF, and nothing is left unexplained. It also accounts for the 6.4 ps at SS, where the flat check
+reads +19.9 ps. Output ports move the other way by the same 9.48 ps and stay far from their limit
+(``sym_out_y[706]`` reads +64.40 ps in the flat check and +54.92 ps with the sign-off reference).
+
+Paths across the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one reference in both runs, the worst hold paths across a partition pin read within 2 ps of flat timing. The
+view is optimistic by 0.5 to 1.9 ps where a partition launches and pessimistic by 0.6 to 0.7 ps where it captures.
+The table gives the worst path through each kind of pin at FF, with the start or end inside the partition named
+from the partition's top.
+
+=============================== ======================================= ==================================================== ====== ====== =====
+partition pin                   start                                   end                                                  flat   view   view
+                                                                                                                                           minus
+                                                                                                                                           flat
+=============================== ======================================= ==================================================== ====== ====== =====
+``g_part[7]`` ``sym_out_x[1]``  ``back[0].lane.lane_out[1]$_DFF_P_``    ``u_sym_out.g_slice[7].x_q[1]$_DFF_P_/D``            +26.04 +27.89 +1.85
+``g_part[3]`` ``sym_out_y[37]`` ``back[8].lane.lane_out[5]$_DFF_P_``    ``u_sym_out.g_slice[3].y_q[37]$_DFF_P_/D``           +26.56 +27.08 +0.52
+``g_part[6]`` ``acc_data[3]``   ``point_acc.acc_data[3]$_SDFF_PP0_``    ``u_table_est.word_q[75]$_DFF_P_/D``                 +31.38 +32.37 +0.99
+``g_part[0]`` ``sym_in_y[66]``  ``u_sym_in.g_slice[0].y_q[66]$_DFF_P_`` ``front[11].lane.symbol[6]$_DFF_P_/D``               +40.23 +39.67 -0.56
+``g_part[0]`` ``scan_in[10]``   port ``scan_in[10]``                    ``point_acc.entry[1].total_count[10]$_SDFF_PP0_/SI`` +22.32 +21.60 -0.72
+=============================== ======================================= ==================================================== ====== ====== =====
+
+The last path starts at a port, so the flat check reads it at +12.84 ps, 9.48 ps lower, as above. The difference
+of each path splits as follows, in ps, where a positive share makes the view read more slack than flat timing:
+
+=============================== ========== ================ ========== ========== ======
+partition pin                   extraction of it, on the    clock pin  pin tables total
+                                           clock path       load
+=============================== ========== ================ ========== ========== ======
+``g_part[7]`` ``sym_out_x[1]``  +1.62      +0.60            +0.36      -0.13      +1.85
+``g_part[3]`` ``sym_out_y[37]`` +0.33      +0.34            +0.37      -0.18      +0.52
+``g_part[6]`` ``acc_data[3]``   +0.77      +0.30            +0.36      -0.14      +0.99
+``g_part[0]`` ``sym_in_y[66]``  -0.26      -0.34            -0.51      +0.21      -0.56
+``g_part[0]`` ``scan_in[10]``   -0.36      -0.36            -0.51      +0.15      -0.72
+=============================== ========== ================ ========== ========== ======
+
+Extraction
+    The views are characterized on the router's own extraction of the partition, 27.7 pF over all its nets,
+    while flat timing and the partition's sign-off read sign-off's extraction, 25.3 pF. We measured the share by
+    reading the router's extraction into every copy of the flat design in place of sign-off's. On the same
+    extraction the view's arcs match flat timing within 0.1 ps from the top's leaf clock buffer to the first top
+    cell (143.44 against 143.52 ps for ``acc_data[3]``, the largest difference), so the clock latency in the view
+    adds nothing beyond the share of the extraction that falls on the partition's clock tree.
+
+Clock pin load
+    The view gives ``clk_sym`` as a lumped 6.43 fF. In flat timing the top's leaf clock buffer sees the port's
+    net as 3.55 fF spread over 616 ohm of wire, so it switches 0.36 to 0.51 ps sooner. With the view, a
+    partition therefore launches late and captures late. A Liberty view has no place for that resistance.
+
+Pin tables
+    The remainder comes from the view's tables in clock slew, data slew and load, and from the slew that the view
+    hands to the first top cell.
+
+The other candidates contribute nothing. The FF view was written in a session with the FF libraries alone. Its hold
+tables carry the partition's 5% of OCV each way, and the top derates only its delay arcs, as flat timing derates
+the same cells. For example, the hold arc of ``sym_in_y[66]`` reads 68.45 ps at the top, the table's value at the
+clock and data slews there. Both runs part the clock paths on the top's tree and credit the same reconvergence
+pessimism on each path from a register (18.76 to 19.60 ps). The view's clock tree path arcs (71 to 134 ps) are
+not added to any slack.
+
+Release 1.2
+~~~~~~~~~~~
+
+The partition views of releases 1.0 and 1.1 stay as they are, since the signed-off tops are built on them. For
+release 1.2 we would change three things:
+
+* Flat timing takes the port budgets against the reference pin that the top's sign-off chose, for example by
+  reading the constraints as that run resolved them. It then reads the ports as the top's sign-off does
+  (+6.1 ps of hold at FF) and keeps its own reading of the partition pins.
+* The views are characterized on the partition's sign-off extraction instead of the router's own. This removes
+  the extraction share, up to 1.6 ps of optimism at the partition outputs.
+* The lumped clock pin stays with any Liberty view, so its 0.4 to 0.5 ps is left to flat timing, in which the
+  partition outputs have 26 ps of hold in hand.

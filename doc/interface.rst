@@ -112,6 +112,43 @@ Reset values are in parentheses. STATUS bits:
   written values.
 * ``snap_valid`` is 1 once a snapshot has arrived since the APB reset.
 
+Table read-back registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The map above is the whole map of the base revision, and release 1.0's production revision has the same one. In
+release 1.1 the production revision adds a read-back of the interference table through two registers at
+addresses that the base leaves unmapped. Every other register is the same in both revisions, and ID does not
+change.
+
+========= ============== ====== ==================================================================
+address   name           access fields
+========= ============== ====== ==================================================================
+0x014     TBL_SEL        RW     [4:0] ``tbl_sel`` (0), entry index ``16 * pol + point``
+0x034     TBL_ENTRY      RO     [7:0] ``entry_i``, [15:8] ``entry_q``, [20:16] ``entry_index``,
+                                [24] ``fresh``, all from the snapshot
+========= ============== ====== ==================================================================
+
+TBL_SEL is a configuration register like CTRL, LOOP and EST. A write lands in the APB register and reads back at
+once, and the configuration transfer carries it to the symbol domain, where it becomes the applied index. A read of
+TBL_SEL answers with the APB register's value at any time, during a symbol reset as well.
+
+TBL_ENTRY is a snapshot register like VALID_COUNT to FREQ, and comes from the same block-start edge as they do. It
+shows a capture register at the top that holds the selected entry as the top last broadcast it to the partitions'
+table copies. ``entry_i`` and ``entry_q`` have the format of ``tbl_wr_i`` and ``tbl_wr_q`` (8-bit two's complement
+in quarter-LSB), ``entry_index`` is the index of the entry that they belong to, and ``fresh`` is 1 when that entry
+was broadcast after the applied index took effect. Like the other snapshot registers, TBL_ENTRY reads 0 until a
+snapshot has landed since the APB reset. The edges of the capture and of the snapshot are given in *Chinchilla-MPIC
+specification*, section Table read-back.
+
+To read an entry, software writes its index to TBL_SEL, waits until STATUS reads ``cfg_pending`` 0, and then reads
+TBL_ENTRY until ``fresh`` is 1 and ``entry_index`` equals TBL_SEL. For every entry, a snapshot that passes is
+taken less than two blocks (512 ``clk_sym`` cycles) after the index is applied, and lands a few APB cycles later. It shows the entry as the estimator updated it in the block before the snapshot, except for entries 30 and
+31, whose update is broadcast early in the next block, so the snapshot shows their update of one block earlier.
+
+Software tells the revisions apart by a read of TBL_SEL. The production revision answers it without error at any
+time outside an APB reset, and the base answers PSLVERR. A read of TBL_ENTRY is no probe, because both revisions
+answer it with PSLVERR during a symbol reset.
+
 Responses
 ~~~~~~~~~
 
@@ -126,6 +163,21 @@ write of CTRL, LOOP or EST, ``sym_reset`` 1                    PSLVERR, nothing 
 write of ID, STATUS or a snapshot register                     PSLVERR, nothing changes
 read or write of any other address                             PSLVERR, read data 0, nothing changes
 ============================================================== ==========================================
+
+The table above holds in both revisions. In the production revision 0x014 and 0x034 no longer count as other
+addresses, and the two revisions answer them as follows.
+
+===================================== ============================ ===========================================
+access                                base revision                production revision
+===================================== ============================ ===========================================
+read of TBL_SEL                       PSLVERR, read data 0         the value, no error, also while
+                                                                   ``sym_reset`` is 1
+write of TBL_SEL, ``sym_reset`` 0     PSLVERR, nothing changes     written, a transfer is made pending
+write of TBL_SEL, ``sym_reset`` 1     PSLVERR, nothing changes     PSLVERR, nothing changes
+read of TBL_ENTRY, ``sym_reset`` 0    PSLVERR, read data 0         the last complete snapshot, no error
+read of TBL_ENTRY, ``sym_reset`` 1    PSLVERR, read data 0         PSLVERR, read data 0
+write of TBL_ENTRY                    PSLVERR, nothing changes     PSLVERR, nothing changes
+===================================== ============================ ===========================================
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
@@ -156,3 +208,46 @@ answered normally.
 
 Both resets at once. The configuration transfer after them carries the reset values. Writes are refused with
 PSLVERR until the symbol reset has ended.
+
+The production revision adds the cases below, in which a TBL_SEL write, the capture of the selected entry and the
+snapshot meet each other or a reset. In the base revision both addresses answer PSLVERR in every one of them.
+
+A TBL_SEL write while a configuration transfer is in flight, or in the APB cycle in which one starts. TBL_SEL
+meets the transfer exactly as CTRL, LOOP and EST do in the first two cases, because one transfer carries all four
+registers. The symbol domain ends with the last index written, and a transfer that follows a write of another
+register carries the index unchanged.
+
+A TBL_SEL write against a capture in flight. The new index takes effect at the ``clk_sym`` edge at which its
+transfer lands, and ``fresh`` is 0 from that edge. A capture at that same edge still compares the old index, so it
+may take the old index's entry, and the capture register then holds the old ``entry_index`` with ``fresh`` 0.
+From the next edge on only the new index is captured, and its first capture sets ``fresh``. A transfer whose
+index equals the applied one, after a write of CTRL alone or a write of TBL_SEL with its own value, leaves
+``fresh`` as it is.
+
+A TBL_SEL write while a snapshot is in flight. The snapshot carries the capture register as it stood before its
+block-start edge, so it lands with the old ``entry_index`` and ``fresh`` while TBL_SEL already reads the new
+value. A transfer that lands at a block-start edge is seen only by the next snapshot, and no capture falls on a
+block-start edge. Comparing ``entry_index`` with TBL_SEL rejects these old snapshots, except when TBL_SEL is
+written back to an index that it held less than about two blocks before. A snapshot taken before the first of
+those writes can then still be the last one landed, and it shows that index with ``fresh`` 1 and an older entry.
+Software that needs the entry broadcast after its last write reads BLOCK_COUNT once ``cfg_pending`` is 0, and
+takes TBL_ENTRY only after BLOCK_COUNT has changed twice since.
+
+A symbol reset against the read-back. TBL_SEL keeps its value in the APB register and reads back normally, and a
+TBL_SEL write or a TBL_ENTRY read answers PSLVERR while ``sym_reset`` is 1. The applied index on the symbol side
+and the capture register are cleared, and TBL_SEL is reloaded with the rest of the configuration once the reset
+ends, whatever state a transfer in flight had reached. The first snapshot after the reset, taken at the first
+accepted cycle, reads 0 in every field of TBL_ENTRY, and later snapshots show ``fresh`` 1 once the reloaded index
+has been captured. Until that first snapshot has landed, TBL_ENTRY still shows the last snapshot from before the
+reset. It lands before ``cfg_pending`` can read 0 after the reload, so software that waits for ``cfg_pending`` 0,
+as it does to read an entry, never takes the old value.
+
+An APB reset against the read-back. TBL_SEL returns to 0 with the other APB registers, and the reset values are
+sent once, so the applied index becomes 0 when that transfer lands. This clears ``fresh`` unless the applied index
+was 0 already. The capture register keeps working on the symbol side meanwhile. TBL_ENTRY, like every snapshot
+register, reads 0 until a snapshot has landed after the reset.
+
+Both resets at once, against the read-back. TBL_SEL, the applied index and the capture register all return to 0,
+and the transfer after the resets carries index 0, which leaves ``fresh`` alone. TBL_SEL reads 0 as soon as the
+APB reset has ended. TBL_SEL writes and TBL_ENTRY reads answer PSLVERR until the symbol reset has ended, and
+TBL_ENTRY then reads 0 until a snapshot lands. The first capture of entry 0 after the resets sets ``fresh``.

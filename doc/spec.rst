@@ -15,6 +15,9 @@ the table estimator, the APB3 register file and the status counters.
 This document is exact about formats and cycles, because the reference model (``model/``) and the testbench
 (``tb/``) are written from it. The APB registers and every port are listed in *Chinchilla-MPIC interface*.
 
+Release 1.1 adds a read-back of the interference table to the production revision's top, which section Table
+read-back describes. Every other section holds for both revisions.
+
 Size parameter
 --------------
 
@@ -437,6 +440,125 @@ Snapshot (symbol to APB domain). On the symbol side, at an edge with ``beta = 0`
 acknowledge equal to ``req``, the data register takes the snapshot and ``req`` toggles. ``req`` is reset to the
 synchronized acknowledge. On the APB side, when the synchronized ``req`` differs from the last-seen flop, the five
 snapshot registers take the data register and the valid flag is set.
+
+Table read-back (production revision)
+-------------------------------------
+
+In release 1.1 the production revision lets software read the interference table, one entry at a time, as the
+top last broadcast it to the partitions. The base revision has no read-back, and the production partition is
+that of release 1.0, so the read-back lies wholly in the top, in the symbol half of the APB register file beside
+the estimator's broadcast register in the spine centre. Its registers, TBL_SEL and TBL_ENTRY, are listed in
+*Chinchilla-MPIC interface*.
+
+TBL_SEL is a configuration register. An accepted write of it sets ``pend`` as a write of CTRL, LOOP or EST does,
+and the configuration word grows from 13 to 18 bits to carry it:
+
+=========== ================ =========
+bits        field            reset
+=========== ================ =========
+0           ``cancel_en``    1
+1           ``acc_en``       1
+2           ``loop_en``      1
+6:3         ``kp``           4
+10:7        ``ki``           12
+12:11       ``leak_sel``     0
+17:13       ``tbl_sel``      0
+=========== ================ =========
+
+The symbol side's configuration register holds ``tbl_sel`` as applied, written ``a`` below. Like the rest of the
+word, ``a`` takes a new value at the edge ``m`` at which a transfer lands and is used from ``m + 1``.
+
+Capture register
+~~~~~~~~~~~~~~~~
+
+The capture register has 22 bits: entry I and Q (8 bits each, in the format of ``tbl_wr_i`` and ``tbl_wr_q``),
+the index (5 bits) and ``fresh``. Its source is the broadcast register beside pair 0, which drives ``tbl_wr_en``,
+``tbl_wr_index``, ``tbl_wr_i`` and ``tbl_wr_q`` of P0 and P4. At every edge, from the values before the edge, a
+hit is a broadcast strobe of 1 with the broadcast index equal to ``a``, and a change is a configuration transfer
+that lands at this edge with a ``tbl_sel`` that differs from ``a``:
+
+* On a hit, entry I, entry Q and the index take the broadcast register's values.
+* ``fresh`` becomes 0 on a change, otherwise 1 on a hit, and otherwise holds.
+
+A hit at the edge at which a change lands still compares the old index, so the register may take the old
+index's entry at the same edge that clears ``fresh``. It then holds the old index with ``fresh`` 0. A transfer
+that carries ``tbl_sel`` equal to ``a``, as one after a write of CTRL alone, is no change.
+
+The capture is qualified by the strobe and index alone and not by the block timer's slot, because the write of
+entry ``t`` leaves the broadcast register two slots after ``t``'s own slot. The broadcast register holds entry
+``t`` of block ``b`` from ``n_t(b) + 17`` (section Interference table estimator), so with ``a = t`` the capture
+register takes it at ``n_t(b) + 18``, in phase ``8t + 18``. Entries 0 to 29 are therefore captured in their own
+block, in phases 18 to 250, and entries 30 and 31 in phases 2 and 10 of block ``b + 1``. No capture edge falls in
+phase 0, so a capture never meets a snapshot at one edge. No 32-way choice of the table is built on ``clk_sym``.
+
+For example, let ``a`` be 3 and a transfer with ``tbl_sel`` 30 land in phase 100 of block ``b``. ``fresh`` is 0
+from that edge, and the index still reads 3, because entry 3 was captured in phase 42. The update of entry 30
+from its window in block ``b`` is captured in phase 2 of block ``b + 1`` with ``fresh`` 1. The snapshot of block
+``b + 1`` therefore still shows index 3 with ``fresh`` 0, and the snapshot of block ``b + 2`` shows entry 30.
+
+Snapshot
+~~~~~~~~
+
+The snapshot data register grows by the capture register's 22 bits. They are taken at the same edge as the rest,
+an edge ``n`` with ``beta(n) = 0`` at which the snapshot handshake is idle, and hold the capture register's value
+from before that edge. The APB side's snapshot registers grow by the same 22 bits and land with the other five
+words, so TBL_ENTRY always comes from the same block start as the counters.
+
+The snapshot of block ``b + 1`` (``block_count = b + 1``) shows a selected entry ``t`` up to 29 as updated from
+its window in block ``b``. For ``t`` = 30 or 31 it shows the update from the window in block ``b - 1``, because
+the update of block ``b`` is captured in phase 2 or 10 of block ``b + 1``, after the snapshot's edge.
+
+Resets and the read-back
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol reset clears the capture register (entry, index and ``fresh``) and ``a``, as it clears every control
+register of the top. The APB register TBL_SEL keeps its value and is reloaded with the rest of the
+configuration once the reset ends, and the reload is a change unless TBL_SEL is 0. After the reset the estimator
+broadcasts one write of entry 31 with value 0 at ``n_run + 9``, which no capture can take because ``a`` is still
+0, and then no entry before entry 0 at ``n_0(0) + 17``. The snapshot taken at ``n_run`` therefore reads 0 in all
+22 bits. ``a`` is 0 until the reload lands, so entry 0 may be captured at ``n_0(0) + 18`` with ``fresh`` 1, and the
+reload then clears ``fresh`` again. The reload lands a few APB cycles after ``n_run``, long before the snapshot of
+block 1, so no snapshot shows that capture.
+
+An APB reset returns TBL_SEL to 0 with the other APB registers and sends the reset values once, so ``a`` becomes 0
+when that transfer lands, which is a change unless ``a`` was 0. Until then the capture register goes on working
+with the old ``a``. The APB side's snapshot registers, TBL_ENTRY included, read 0 until the next snapshot lands.
+
+Both resets together leave TBL_SEL, ``a`` and the capture register at 0. The transfer after them carries
+``tbl_sel`` 0, which is no change, so the first capture of entry 0 at ``n_0(0) + 18`` sets ``fresh``.
+
+Cost and implementation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back adds 81 flops and about 150 other cells to the top:
+
+========================================= ============== =======
+register                                  clock          flops
+========================================= ============== =======
+capture register                          ``clk_sym``    22
+snapshot data register, added bits        ``clk_sym``    22
+applied index ``a``                       ``clk_sym``    5
+TBL_SEL APB register                      ``apb_pclk``   5
+configuration data register, added bits   ``apb_pclk``   5
+snapshot registers, added bits            ``apb_pclk``   22
+========================================= ============== =======
+
+Every added flop takes its clock from an existing leaf net of its domain with spare load, and the tree above the
+leaves does not change. The capture register loads through an enable multiplexer, and no clock gate is added. A
+gate below a leaf would clock these flops one gate delay after the broadcast register that feeds them directly,
+and the hold margin lost at FF would cost a delay cell for each bit at 10 ps. Every register on a leaf that takes
+new sinks is timed again. Each of the 49 ``clk_sym`` flops joins the top's own part of one of chains 0 to 15,
+spread so that every chain grows by at most 4 flops and the chains stay balanced. The 32 ``apb_pclk`` flops join
+chain 16.
+
+The RTL and testbench change is a patch that make applies to a copy, and the netlist change is made by a script
+on the routed production top of release 1.0, on the production partition's views, which do not change. The
+script adds the change's cells and nets and reconnects the cells that the change rewires. The macros, the
+partitions, the pins, the outline, the floorplan and the clock tree above its leaves stay as they are. Cells
+added, resized or moved at the top, the read-back included, may come to at most 2% of the top's placed standard
+cells, taps, fill and decap not counted. That was about 50,900 cells in release 1.0 (the 61,312 placed cells of
+section Size parameter less their 10,408 taps), so the limit is about 1,000 cells. The production limits (10 ps
+of hold uncertainty, 110 ps of data transition) and every other limit of the top apply.
 
 Floorplan
 ---------
