@@ -6,6 +6,7 @@ import pathlib
 import sys
 
 import numpy as np
+from mpic_model import PARTS, leaky_update
 
 from mpic_model import (
     ADDR_BLOCK_COUNT, ADDR_CTRL, ADDR_EST, ADDR_FLIP_COUNT, ADDR_FREQ, ADDR_ID, ADDR_LOOP,
@@ -859,7 +860,7 @@ def lattice_symbols(points, errors):
 
 def guard_traps(run, start):
     """Entries held on TF_EDGE and then just below it, with large errors in every guard, and then a block
-    with accumulation off."""
+    with accumulation off; returns n_run of its symbol reset."""
     rng = run.rng
     run.sym_reset(start, 40, ", entries and Tf back to 0")
     n_run = start + 44
@@ -904,22 +905,318 @@ def guard_traps(run, start):
     points = rng.integers(0, 16, (count, 2, run.width))
     sym_i, sym_q = lattice_symbols(points, np.full(points.shape, ERROR_BELOW))
     run.traffic(off, off + count, sym_i, sym_q, 1)
-    run.traffic(off + count, run.cycles, 0, 0, 0)
     run.note(quiet, "input idle while accumulation goes off")
     run.note(off, "accumulation off: error +6 on every symbol of every point for 320 cycles")
-    run.note(off + count, "input idle to the end")
-    for line in range(run.apb_now() + 2, run.apb_lines - 12, 30):
+    run.note(off + count, "input idle")
+    for line in range(run.apb_now() + 2, (off + count) // 10 - 10, 30):
         run.read_snapshot(line)
-    run.run_to(run.cycles)
+    run.run_to(off + count)
     part = run.model.part
     if not (run.model.est.tf == TF_BELOW).all():
         raise RuntimeError("tracking: an entry left TF_BELOW in the guard traps")
     if not ((part.table_i == -2).all() and (part.table_q == -2).all()):
         raise RuntimeError("tracking: a table entry left -2 in the guard traps")
+    return n_run
+
+
+# Update traps. The update keeps bits 14 and up of Tf * 2^14 + 2^13 + S * 2^19 - n * Tf, so a fault that moves
+# a low bit of its adder tree shows only where the dropped fraction sits next to a step. These windows land Tf
+# on TF_EDGE with a fraction of 0, where anything lower takes the entry to -2, or one below TF_EDGE with a
+# fraction of 2^14 - 1, where anything higher takes it back to -1.
+UPDATE_LEAK = 14
+FRACTION = 1 << UPDATE_LEAK
+
+# errors of counted symbols, kept off -8 and +7 so that every symbol shows a move of its entry
+ERROR_RANGE = (-7, 6)
+
+# In the accumulator windows each partition adds three symbols of every entry, so that a window counts 24.
+PATTERN_SYMBOLS = 3 * PARTS
+
+# Counts of the trap windows. The tree takes n in radix-4 digits, so the counts reach into the higher
+# digits, and the last trap of one odd entry in each polarization has a count above 4,096. That trap comes
+# in the block in which the even entries hold, which leaves the lanes for it. A window that sets up a trap
+# has few symbols, so that every block fits in the lanes free of guards.
+TRAP_COUNTS = (range(8, 300), range(8, 300), range(8, 300), range(200, 500), range(200, 500), range(500, 800),
+               range(900, 1200), range(1100, 1400))
+LARGE_TRAP_COUNTS = range(4096, 4400)
+SET_COUNTS = range(8, 120)
+
+
+def leak_step(tf, s, n):
+    return leaky_update(tf, s, n, UPDATE_LEAK)
+
+
+def sums_fit(s, n):
+    return ERROR_RANGE[0] * n <= s <= ERROR_RANGE[1] * n
+
+
+def reach_sum(tf, target, n):
+    """S that takes Tf from tf to target with n symbols, or None."""
+    rest = target - tf - (((FRACTION >> 1) - n * tf) >> UPDATE_LEAK)
+    return rest // 32 if rest % 32 == 0 else None
+
+
+def edge_sum(tf, n, up):
+    """S that lands Tf on TF_EDGE with a fraction of 0, or on TF_EDGE - 1 with a fraction of 2^14 - 1."""
+    numerator = TF_EDGE * FRACTION - up - tf * (FRACTION - n) - (FRACTION >> 1)
+    return numerator >> 19 if numerator % (1 << 19) == 0 else None
+
+
+def plan_edge_trap(rng, tf, up, counts, reach=40000):
+    """A window that sets Tf up from tf and one that lands it on the edge, as (layout, n, S)."""
+    options = []
+    for n_trap in counts:
+        # Tf * (2^14 - n) must be -2^13 - up modulo 2^19
+        factor = FRACTION - n_trap
+        power = (factor & -factor).bit_length() - 1
+        wanted = -(FRACTION >> 1) - up
+        if wanted % (1 << power):
+            continue
+        modulus = 1 << (19 - power)
+        residue = (wanted >> power) * pow(factor >> power, -1, modulus) % modulus
+        lowest = residue + (TF_EDGE - reach - residue) // modulus * modulus
+        for middle in range(lowest, TF_EDGE + reach, modulus):
+            s_trap = edge_sum(middle, n_trap, up)
+            if s_trap is None or not sums_fit(s_trap, n_trap):
+                continue
+            for n_set in SET_COUNTS:
+                s_set = reach_sum(tf, middle, n_set)
+                if s_set is not None and sums_fit(s_set, n_set):
+                    options.append((n_set + n_trap, n_set, s_set, n_trap, s_trap))
+                    break
+    if not options:
+        raise RuntimeError(f"tracking: no update trap from Tf = {tf}")
+    options.sort()
+    cheap = [option for option in options if option[0] <= options[0][0] + 40]
+    _, n_set, s_set, n_trap, s_trap = cheap[int(rng.integers(len(cheap)))]
+    return [("spread", n_set, s_set), ("spread", n_trap, s_trap)]
+
+
+def plan_reach(rng, tf, low, high):
+    """A window that takes Tf from tf to a value drawn between low and high."""
+    while True:
+        n = int(rng.integers(40, 200))
+        target = int(rng.integers(low, high))
+        s = reach_sum(tf, target, n)
+        if s is not None and sums_fit(s, n):
+            return ("spread", n, s)
+
+
+def update_trap_plans(rng):
+    """Eight windows for each of the 32 entries, all from TF_BELOW; returns the windows and the Tf after each.
+
+    Every entry first gets two windows for the accumulators. In the first each partition adds two sums of 0,
+    so that an inverted bit k of an accumulator register sends 2^k too much, and Tf lands on TF_BELOW. In the
+    second each partition adds a single sum of -1, so that an inverted bit k of the adder's output sends 2^k
+    too little, and Tf lands just above TF_EDGE. Both hold at every k. Even entries then get two traps on
+    TF_EDGE with a fraction of 0, and odd entries two traps on TF_EDGE - 1 with a fraction of 2^14 - 1.
+    """
+    # a start from which the sums of 0 land on TF_BELOW
+    start = next(tf for tf in range(TF_BELOW - 12 * PATTERN_SYMBOLS - 40, TF_BELOW)
+                 if leak_step(tf, 0, PATTERN_SYMBOLS) == TF_BELOW)
+
+    plans, chains = [], []
+    for t in range(32):
+        windows, chain = [], []
+
+        def add(*new):
+            for layout, n, s in new:
+                windows.append((layout, n, s))
+                chain.append(leak_step(chain[-1] if chain else TF_BELOW, s, n))
+
+        # accumulator windows
+        while True:
+            n = int(rng.integers(40, 200))
+            s = reach_sum(TF_BELOW, start, n)
+            if s is not None and sums_fit(s, n):
+                break
+        add(("spread", n, s), ("zero", PATTERN_SYMBOLS, 0), ("step", PATTERN_SYMBOLS, -PARTS))
+        if chain[1] != TF_BELOW or not TF_EDGE <= chain[2] < TF_EDGE + 32 or chain[2] % 4:
+            raise RuntimeError(f"tracking: the accumulator windows of entry {t} miss the edge")
+
+        # traps, each count range once among the even and once among the odd entries of a polarization
+        rank = (t % 16) // 2
+        first = TRAP_COUNTS[rank]
+        if t % 2 == 0:
+            add(*plan_edge_trap(rng, chain[-1], 0, first))
+            add(*plan_edge_trap(rng, chain[-1], 0, TRAP_COUNTS[(rank + 3) % len(TRAP_COUNTS)]))
+            add(("spread", 0, 0))
+        else:
+            last = LARGE_TRAP_COUNTS if rank == 2 * (t // 16) + 1 else TRAP_COUNTS[0]
+            add(plan_reach(rng, chain[-1], TF_EDGE - 12000, TF_EDGE + 12000))
+            add(*plan_edge_trap(rng, chain[-1], 1, first))
+            add(*plan_edge_trap(rng, chain[-1], 1, last))
+        plans.append(windows)
+        chains.append(chain)
+    return plans, np.array(chains)
+
+
+def split_errors(rng, n, s):
+    """n errors within ERROR_RANGE that add up to s, not all equal."""
+    base, extra = divmod(s, n)
+    errors = np.array([base + 1] * extra + [base] * (n - extra))
+    low, high = ERROR_RANGE
+    for _ in range(n // 2):
+        a, b = rng.integers(n, size=2)
+        if a != b and errors[a] < high and errors[b] > low:
+            errors[a] += 1
+            errors[b] -= 1
+    return rng.permutation(errors)
+
+
+def update_trap_traffic(rng, plans, first, stop, n_run, block, lanes):
+    """Points, errors (the same for I and Q) and valid flags for the update traps from cycle first to stop.
+
+    At any cycle one polarization or both have entries in their guard. A valid cycle in which one has none
+    needs a counted symbol in every lane of it, so those cycles are valid only as far as the windows have
+    symbols for them. The phases 0 to 7 and 128 to 135, where both have one, are always valid and take what
+    is left over. Every lane left free carries a point whose guard holds the cycle.
+    """
+    width = 8 * lanes
+    count = stop - first
+    points = np.full((count, 2, width), -1)
+    errors = np.zeros((count, 2, width), np.int64)
+    valid = np.zeros(count, np.uint8)
+    phase = (np.arange(first, stop) - n_run) % 256
+    valid[(phase < 8) | ((phase >= 128) & (phase < 136))] = 1
+
+    def counted(cycle, pol, point, window):
+        guard, block_here = entry_places(first + cycle, n_run, pol)
+        return not guard[point] and block_here[point] == window
+
+    def put(cycle, pol, lanes_used, point, values, window):
+        if (points[cycle, pol, lanes_used] >= 0).any() or not counted(cycle, pol, point, window):
+            raise RuntimeError("tracking: an update trap symbol misses its window or its lane")
+        points[cycle, pol, lanes_used] = point
+        errors[cycle, pol, lanes_used] = values
+
+    for k in range(len(plans[0])):
+        for pol in range(2):
+            window = block + k
+            entries = range(16 * pol, 16 * pol + 16)
+            layouts = {plans[t][k][0] for t in entries}
+
+            # the phases free of guards, of the period before the window closes (X) or of its own (Y)
+            base = n_run + 256 * (block + k - 1) - first
+            region = base + (np.arange(136, 256) if pol == 0 else np.arange(264, 384))
+            spare = base + (np.r_[128:136, 256:264] if pol == 0 else np.r_[256:264, 384:392])
+
+            if layouts == {"spread"}:
+                symbols_here = [(t % 16, error) for t in entries for error in
+                                (split_errors(rng, plans[t][k][1], plans[t][k][2]) if plans[t][k][1] else [])]
+                order = rng.permutation(len(symbols_here))
+                full = len(order) // width
+                if full > len(region) or len(order) - full * width > 4 * width:
+                    raise RuntimeError(f"tracking: window {k} of the update traps has too many symbols")
+                cycles = np.sort(rng.choice(region, full, replace=False))
+                valid[cycles] = 1
+                for j, cycle in enumerate(cycles):
+                    for lane, index in enumerate(order[j * width:(j + 1) * width]):
+                        point, error = symbols_here[index]
+                        put(cycle, pol, [lane], point, [error], window)
+
+                # the rest at phases where the polarization also has an entry in its guard
+                for index in order[full * width:]:
+                    point, error = symbols_here[index]
+                    while True:
+                        cycle = int(rng.choice(spare))
+                        free = np.flatnonzero(points[cycle, pol] < 0)
+                        if free.size and counted(cycle, pol, point, window):
+                            put(cycle, pol, [int(rng.choice(free))], point, [error], window)
+                            break
+            else:
+                (layout,) = layouts
+                cycles = np.sort(rng.choice(region, 8, replace=False))
+                valid[cycles] = 1
+                for part in range(PARTS):
+                    lanes_of = part * lanes + np.arange(lanes)
+                    if layout == "step":
+                        # one add of three symbols with a sum of -1, two entries to a cycle
+                        order = rng.permutation(16)
+                        for j, cycle in enumerate(cycles):
+                            for slot in range(2):
+                                values = rng.permutation((0, 0, -1) if rng.integers(2) else (1, -1, -1))
+                                put(cycle, pol, lanes_of[3 * slot:3 * slot + 3], order[2 * j + slot], values,
+                                    window)
+                        continue
+
+                    # two adds of error 0, one of two symbols and one of a single symbol, in a cycle of
+                    # each half
+                    for half in range(2):
+                        doubles = [t for t in range(16) if (t + part + half) % 2 == 0]
+                        singles = [t for t in range(16) if (t + part + half) % 2 == 1]
+                        rng.shuffle(doubles)
+                        rng.shuffle(singles)
+                        for j in range(4):
+                            cycle = cycles[4 * half + j]
+                            lane = 0
+                            for point, size in ((doubles[2 * j], 2), (doubles[2 * j + 1], 2),
+                                                (singles[2 * j], 1), (singles[2 * j + 1], 1)):
+                                put(cycle, pol, lanes_of[lane:lane + size], point, [0] * size, window)
+                                lane += size
+
+    low, high = ERROR_RANGE
+    for i in np.flatnonzero(valid):
+        for pol in range(2):
+            free = np.flatnonzero(points[i, pol] < 0)
+            if free.size:
+                guard, _ = entry_places(first + i, n_run, pol)
+                if not guard.any():
+                    raise RuntimeError("tracking: a valid update trap cycle has a lane without a symbol")
+                points[i, pol, free] = rng.choice(np.flatnonzero(guard), free.size)
+                errors[i, pol, free] = rng.integers(low, high + 1, free.size)
+    points[points < 0] = 0
+    return points, errors, valid
+
+
+def update_traps(run, n_run):
+    """Accumulation on again, then eight blocks of windows that land every Tf next to a step of the update."""
+    rng = run.rng
+    quiet = run.now
+    run.write(ADDR_CTRL, 0b011)
+    run.read(ADDR_CTRL)
+    run.wait_config()
+    while not run.model.part.acc_en:
+        run.run_to(run.now + 1)
+    begin = max(run.now + 8, quiet + 40)
+    block = -(-(begin - n_run - 16) // 256) + 1
+    stop = n_run + 256 * (block + 7) + 8 * 31 + 16
+    if stop + 270 > run.cycles:
+        raise RuntimeError("tracking: the update traps run past the end of the run")
+    plans, chains = update_trap_plans(rng)
+    points, errors, valid = update_trap_traffic(rng, plans, begin, stop, n_run, block, run.lanes)
+    sym_i, sym_q = lattice_symbols(points, errors)
+    run.traffic(begin, stop, sym_i, sym_q, valid)
+    run.note(quiet, "accumulation on again")
+    run.note(begin, "update traps: valid cycles carry a counted symbol in every lane of the polarization without"
+                    " an entry in its guard, and points in their guard in the other lanes")
+    first_close = n_run + 256 * block
+    run.note(first_close, f"block {block} windows close, which take Tf to {chains[0, 0]}")
+    run.note(first_close + 256, f"block {block + 1} windows close, with three symbols of error 0 in two cycles of"
+                                f" each partition, which take Tf back to {TF_BELOW}")
+    run.note(first_close + 512, f"block {block + 2} windows close, with three symbols and a sum of -1 in one cycle"
+                                " of each partition, which take Tf just above the edge")
+    run.note(first_close + 1024, f"block {block + 4} windows close: even entries on {TF_EDGE} with a fraction"
+                                 f" of 0, odd entries on {TF_EDGE - 1} with a fraction of 2^14 - 1")
+    run.note(first_close + 1536, f"block {block + 6} windows close, and the odd entries' at block {block + 7}:"
+                                 " the same again")
+    run.note(stop, "input idle to the end")
+    for line in range(run.apb_now() + 2, run.apb_lines - 12, 30):
+        run.read_snapshot(line)
+
+    for k in range(8):
+        run.run_to(n_run + 256 * (block + k) + 8 * 31 + 20)
+        if not (run.model.est.tf == chains[:, k, None]).all():
+            raise RuntimeError(f"tracking: an entry missed its Tf in window {k} of the update traps")
+    run.run_to(run.cycles)
+    part = run.model.part
+    entries = np.where(np.arange(32) % 2 == 0, -1, -2)
+    if not ((part.table_i == entries).all() and (part.table_q == entries).all()):
+        raise RuntimeError("tracking: a table entry is off its edge after the update traps")
 
 
 def run_tracking(seed):
-    run = CaseRun("tracking", 6140, seed)
+    run = CaseRun("tracking", 8600, seed)
     rng = run.rng
     n_run = start_run(run)
     run.write(ADDR_CTRL, 0b011, run.settle())
@@ -954,10 +1251,12 @@ def run_tracking(seed):
     for line in range(run.apb_now() + 2, end // 10 - 12, 30):
         run.read_snapshot(line)
 
-    guard_traps(run, end)
+    n_run = guard_traps(run, end)
+    update_traps(run, n_run)
     return run, ("Interference that changes: one partition carries each point at a time, and every offset steps"
                  " while accumulation is off. Then every entry on a rounding edge and then just below it, with"
-                 " large errors in every guard and while accumulation is off.")
+                 " large errors in every guard and while accumulation is off. Then update traps, which land every"
+                 " Tf on the edge with the fraction of the update at its ends.")
 
 
 RUNS = {

@@ -5,6 +5,7 @@ import unittest
 from unittest import mock
 
 import numpy as np
+from cases import FRACTION, entry_places, update_trap_plans, update_trap_traffic
 
 import mpic_model
 from cases import (
@@ -254,6 +255,51 @@ class AccumulatorTest(unittest.TestCase):
         part = run.model.part
         self.assertTrue((part.table_i[:, 20] == -1).all())
         self.assertTrue((np.delete(part.table_i, 20, axis=1) == -2).all() and (part.table_q == -2).all())
+
+
+class UpdateTrapTest(unittest.TestCase):
+    def test_traps_land_on_the_edge_where_one_unit_of_the_update_moves_the_entry(self):
+        plans, chains = update_trap_plans(np.random.default_rng(4))
+        for windows, chain in zip(plans, chains):
+            traps = 0
+            tf = TF_BELOW
+            for (_, n, s), landed in zip(windows, chain):
+                numerator = tf * FRACTION + (FRACTION >> 1) + (s << 19) - n * tf
+                tf = landed
+                if n == 0 or landed not in (TF_EDGE, TF_EDGE - 1):
+                    continue
+                if landed == TF_EDGE and numerator == TF_EDGE * FRACTION:
+                    self.assertEqual(table_entry((numerator - 1) >> 14), -2)
+                    traps += 1
+                elif landed == TF_EDGE - 1 and numerator == TF_EDGE * FRACTION - 1:
+                    self.assertEqual(table_entry((numerator + 1) >> 14), -1)
+                    traps += 1
+            self.assertEqual(traps, 2)
+
+    def test_accumulator_windows_add_each_partition_in_the_planned_cycles(self):
+        rng = np.random.default_rng(4)
+        plans, _ = update_trap_plans(rng)
+        lanes, block = 6, 1
+        stop = 256 * (block + 7) + 8 * 31 + 16
+        points, errors, valid = update_trap_traffic(rng, plans, 0, stop, 0, block, lanes)
+        counted = {}
+        for cycle in np.flatnonzero(valid):
+            for pol in range(2):
+                guard, window = entry_places(cycle, 0, pol)
+                for lane in range(8 * lanes):
+                    point = points[cycle, pol, lane]
+                    if not guard[point]:
+                        key = (16 * pol + point, window[point] - block, lane // lanes)
+                        counted.setdefault(key, {}).setdefault(cycle, []).append(errors[cycle, pol, lane])
+        for t, windows in enumerate(plans):
+            for k, (layout, n, s) in enumerate(windows):
+                adds = [counted.get((t, k, part), {}) for part in range(8)]
+                self.assertEqual(sum(len(e) for add in adds for e in add.values()), n)
+                self.assertEqual(sum(sum(e) for add in adds for e in add.values()), s)
+                if layout == "zero":
+                    self.assertTrue(all(sorted(map(sum, add.values())) == [0, 0] for add in adds))
+                if layout == "step":
+                    self.assertTrue(all(list(map(sum, add.values())) == [-1] for add in adds))
 
 
 class TimingTest(unittest.TestCase):

@@ -222,3 +222,112 @@ The ``write_b`` survivor of the second partition draw rests on the macro model's
 address. A macro that returns the new word there would make it visible, and the bench does not check that case.
 Gate-level simulation was not run, and the model check is of model forms only: the estimator's carry-save tree
 and the low-bit accumulator registers stay partly uncovered, as said above.
+
+Traps on the update itself
+--------------------------
+
+We ran the draws of the sections above again on commit ae2c736, and added ``--seed 3`` at the top, which had not
+been run. The top's second draw still leaves one mutant that is not equivalent:
+
+.. code-block:: text
+
+   note: survivor 8 (all): rtl/mpic_table_est.v:181: u_table_est.g_part[0].rows[349] inverted in 'a ^ b', in the
+         logic of u_table_est.g_part[0].level1 (Yosys's $xor, pin A, bit 5 of 43)
+
+It inverts bit 5 of ``rows[0]`` in the sum half of the first carry-save row of the I part, which moves the
+update's sum by 32 up or down. The update keeps bits 14 and up of ``Tf * 2^14 + 2^13 + S * 2^19 - n * Tf``, so a
+change of 32 reaches ``Tf`` only when the 14 bits dropped lie within 32 of 0 or of 2^14, and it shows only when
+that update also ends next to a rounding edge of its entry. On the edges of ``tracking`` the dropped bits are
+always 2^13, and elsewhere they fall at random, so no run had both. The same holds for most low bits of the
+tree. The inverted accumulator bit that the section above left open is a second case of a change that a trap
+sees only with the right sign.
+
+We changed the tests again and not the design. ``tracking`` gets a third part after accumulation goes off, with
+eight blocks of windows planned for every entry from ``Tf`` = -196,612:
+
+* A window of error 0 in two cycles of each partition, three symbols in all, lands ``Tf`` on -196,612 again. An
+  accumulator register with an inverted bit sends ``2^k`` too much for it, whatever ``k``, and takes the entry
+  to -1.
+* A window with three symbols and a sum of -1 in one cycle of each partition lands ``Tf`` on -196,580. An
+  inverted bit of the accumulator's adder sends ``2^k`` too little for it and takes the entry to -2. No short
+  pattern does both, so each window has its own.
+* Each entry then gets two traps, each after a window that sets ``Tf`` up for it. A trap's count and sums
+  make the update's sum exactly -196,608 * 2^14 for even entries and one less for odd entries, so ``Tf`` lands
+  on the edge with the dropped bits all 0, or one below it with them all 1. Any change down, or up, however
+  small, then moves the entry across the edge. The trap needs ``Tf * (2^14 - n) = -2^13 - u`` modulo 2^19
+  (``u`` 0 or 1), which the window before sets. Trap counts run from 8 to 4,400, so that every radix-4 digit
+  of ``n`` in the tree is used.
+
+A valid cycle needs a point in every lane, and in most cycles one polarization has no entry in its guard, so each
+of its symbols counts. The part is valid only in as many of those cycles as the windows have symbols for, and in
+the cycles at block phases 0 to 7 and 128 to 135, where both polarizations have an entry in its guard. Lanes
+left free carry points in their guard. The generator checks every ``Tf`` after every window against the plan
+and every table entry at the end, and two model tests check the traps' arithmetic and the accumulator patterns.
+
+We checked the part on a bit-true copy of the estimator's tree in Python, with every cell pin of the carry-save
+rows, the final add and the shift inverted or stuck at 0 or 1 (22,104 forms for each of the I and Q parts), and
+on copies of the point accumulators and of ``sum8`` in every partition and entry. Each was run over the updates
+of all twelve runs, and counted as shown when a looked-up symbol of its point would leave differently:
+
+===================================================== ======================= =======================
+forms that change a sum or ``Tf`` but show nowhere      before                  after
+===================================================== ======================= =======================
+update tree, I part (of 22,104)                       5,465                   908
+update tree, Q part (of 22,104)                       5,571                   976
+accumulator register bit 0 to 3 inverted, one copy    46 of 2,048             10 of 2,048
+the same in all eight copies                          4 of 256                0 of 256
+accumulator adder bit 0 to 3 inverted, one copy       262 of 2,048            0 of 2,048
+accumulator register or adder stuck, one copy         20 of 32,768            0 of 32,768
+``sum8`` partial sums stuck, one copy                 715 of 41,984           0 of 41,984
+===================================================== ======================= =======================
+
+The ten register places left come from the earlier parts, which leave ``Tf`` of those entries a little below
+the files' value (101 below in the one we traced), so that the 32 added by the first pattern does not reach the
+edge. A symbol reset before the part would remove them
+at about 600 more cycles, and we did not add it. The tree forms left are mostly carry pins that change the sum
+only for rare bit patterns of the rows. Stuck-at-0 bits of ``sum8``'s last pair (lanes 6 and 7) stay out of
+the count, because at six lanes that pair is always 0.
+
+With the new case files, mutant 8 of the top's second draw fails ``tracking`` from cycle 7,295, 23 cycles after
+the first traps close. Every run passes, and coverage stays at 100% of lines and branches at both levels:
+
+========== ========= ==================== ===================== ================================================
+level      draw      all (of 30)          control (of 20)       survivors after
+========== ========= ==================== ===================== ================================================
+top        default   29 (29 before)       19 (19)               12, 101
+top        seed 2    29 (28)              19 (19)               15, 107
+top        seed 3    28 (28)              20 (20)               11, 29
+partition  default   30 (30)              19 (19)               92
+partition  seed 2    30 (30)              17 (17)               99, 102, 106
+partition  seed 3    28 (28)              20 (20)               8, 10
+========== ========= ==================== ===================== ================================================
+
+.. code-block:: text
+
+   8,all,caught,"test=tracking,verilator+rand+reset+2,verilator+seed+8","rtl/mpic_table_est.v:181:
+      u_table_est.g_part[0].rows[349] inverted in 'a ^ b', in the logic of u_table_est.g_part[0].level1"
+
+The other survivors are those argued in the sections above. The top's third draw has two of its own:
+
+========================================== =========================================================================
+mutant                                     why it survives
+========================================== =========================================================================
+``block_count_q[19]`` stuck at 0           not equivalent. The counter starts at 0 at the symbol reset, and bit 19
+                                           first rises after 2^19 blocks, 134 million cycles, beyond any run
+bit 10 of ``total_count`` stuck at 0 in    not equivalent. It needs 1,024 symbols of one point in one partition's
+entry 27 of ``g_part[0]``                  window, which only ``concentrate`` gives, for entries 15 and 16. Every
+                                           entry in every partition would take 16 more blocks at full load, so we
+                                           left it open
+========================================== =========================================================================
+
+``tracking`` grows from 6,140 to 8,600 cycles, the twelve runs from 33,040 to 35,500, and the case files from
+23.4 MB to 25.1 MB. ``tracking`` takes about 1.0 s in Verilator, from 0.68 s, and the twelve runs 4.7 s.
+
+The first part of ``tracking`` and its guard traps are as they were, to cycle 5,868, except the last snapshot
+read, which the part's own reads replace. The traps run at leak 14 only, so the rows of the scaled ``Tf`` and
+the shift for leaks 15 to 17 are left to the other runs. The Python copies stand for the tree and the
+accumulators as we wrote them, not for the cells that Yosys makes, and they take no account of saturated output
+lanes. The default top draw ran on 3 threads before and 4 after, so its times do not compare. Gate-level
+simulation was not run, and the four-state simulator ran only ``workload``, which passes. The read-back patch in
+``eco/`` still applies to these files without fuzz, and on its copy the model tests pass and ``tracking`` and
+``workload`` pass in Verilator. Its other runs and its sign-off were not run.
