@@ -52,7 +52,7 @@
     python3 model/cases.py              # every run
 --- a/model/cases.py
 +++ b/model/cases.py
-@@ -9,7 +9,8 @@
+@@ -10,7 +10,8 @@
  
  from mpic_model import (
      ADDR_BLOCK_COUNT, ADDR_CTRL, ADDR_EST, ADDR_FLIP_COUNT, ADDR_FREQ, ADDR_ID, ADDR_LOOP,
@@ -62,7 +62,7 @@
  )
  
  ROOT = pathlib.Path(__file__).resolve().parent.parent
-@@ -17,7 +18,7 @@
+@@ -18,7 +19,7 @@
  ADDR_NAMES = {
      ADDR_ID: "ID", ADDR_CTRL: "CTRL", ADDR_LOOP: "LOOP", ADDR_EST: "EST", ADDR_STATUS: "STATUS",
      ADDR_VALID_COUNT: "VALID_COUNT", ADDR_FLIP_COUNT: "FLIP_COUNT", ADDR_BLOCK_COUNT: "BLOCK_COUNT",
@@ -71,7 +71,7 @@
  }
  
  
-@@ -365,6 +366,247 @@
+@@ -366,6 +367,247 @@
      return watch
  
  
@@ -319,7 +319,7 @@
  # Runs
  
  def run_workload(seed):
-@@ -390,6 +632,7 @@
+@@ -391,6 +633,7 @@
          run.read(ADDR_STATUS, line)
          run.read_snapshot()
      run.note(n_run + 264, "first valid output")
@@ -327,7 +327,7 @@
      return run, "Sustained workload: every cycle valid, offsets on some points and a slow phase ramp."
  
  
-@@ -409,6 +652,7 @@
+@@ -410,6 +653,7 @@
      for line in range(30, run.apb_lines - 16, 45):
          run.read(ADDR_STATUS, line)
          run.read_snapshot()
@@ -335,7 +335,7 @@
      return run, "Random valid gaps, first with zero idle data and then with random idle data."
  
  
-@@ -446,6 +690,7 @@
+@@ -447,6 +691,7 @@
          run.note(cycle, "rare points used")
      for line in range(40, run.apb_lines - 16, 50):
          run.read_snapshot(line)
@@ -343,7 +343,7 @@
      return run, "Rarely used points, with valid gaps over their slot cycles."
  
  
-@@ -469,6 +714,7 @@
+@@ -470,6 +715,7 @@
      for line in range(begin // 10 + 40, run.apb_lines - 16, 60):
          run.read(ADDR_STATUS, line)
          run.read_snapshot()
@@ -351,7 +351,7 @@
      return run, f"Small positive and negative offsets at leak_sel {leak_sel}, cancelling on and the loop off."
  
  
-@@ -488,6 +734,7 @@
+@@ -489,6 +735,7 @@
      run.note(begin, "about half the cycles valid, X point 2 and Y point 11 with offsets")
      for line in range(begin // 10 + 30, run.apb_lines - 16, 50):
          run.read_snapshot(line)
@@ -359,7 +359,7 @@
      return run, "About half the cycles valid; the entries converge to the offsets."
  
  
-@@ -524,6 +771,7 @@
+@@ -525,6 +772,7 @@
      run.wait_config()
      for line in range(run.apb_now() + 6, run.apb_lines - 16, 40):
          run.read_snapshot(line)
@@ -367,7 +367,7 @@
      return run, ("Every symbol on one point per polarization; the entries settle without overshoot, and"
                   " cancellation is switched off for a stretch and on again.")
  
-@@ -584,7 +832,7 @@
+@@ -585,7 +833,7 @@
  
  
  def run_sym_reset(seed):
@@ -376,7 +376,7 @@
      rng = run.rng
      start_run(run)
      count = run.cycles
-@@ -629,6 +877,7 @@
+@@ -630,6 +878,7 @@
      run.wait_config()
      run.read(ADDR_STATUS)
      run.read(ADDR_LOOP)
@@ -384,7 +384,7 @@
  
      # learning again at leak 15
      run.write(ADDR_EST, 1)
-@@ -640,7 +889,7 @@
+@@ -641,7 +890,7 @@
  
  
  def run_apb_reset(seed):
@@ -393,7 +393,7 @@
      rng = run.rng
      start_run(run)
      count = run.cycles
-@@ -688,13 +937,14 @@
+@@ -689,13 +938,14 @@
      run.read(ADDR_STATUS)
      run.wait_config()
      run.read(ADDR_EST)
@@ -409,7 +409,7 @@
      rng = run.rng
      start_run(run, 30, 3)
      count = run.cycles
-@@ -723,8 +973,10 @@
+@@ -724,8 +974,10 @@
      run.read(ADDR_STATUS, line + 1)
      run.write(ADDR_CTRL, 0b011, end - 1)
      run.wait_config()
@@ -565,7 +565,7 @@
              snapshot_sym_step(s, r, p, values)
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -8,12 +8,13 @@
+@@ -9,12 +9,13 @@
  
  import mpic_model
  from cases import (
@@ -583,7 +583,7 @@
  )
  
  CTRL_LOOP_OFF = 0b011
-@@ -394,7 +395,7 @@
+@@ -440,7 +441,7 @@
          accesses = [
              (0, 0x001, 0, (0, 0x4D504900 + run.lanes)), (1, ADDR_CTRL, 0xFFFFFFFA, (0, 0)), (0, ADDR_CTRL, 0, (0, 0b010)),
              (1, ADDR_LOOP, 0x0000F3F5, (0, 0)), (0, ADDR_LOOP, 0, (0, 0x0305)), (1, 0x000, 5, (1, 0)),
@@ -592,7 +592,7 @@
              (1, 0x040, 1, (1, 0)), (0, 0xFFC, 0, (1, 0)), (0, ADDR_ID, 0, (0, 0x4D504900 + run.lanes)),
          ]
          access_lines = [run.access(write, addr, data, line + 2 * k) for k, (write, addr, data, _) in enumerate(accesses)]
-@@ -403,6 +404,183 @@
+@@ -449,6 +450,183 @@
              self.assertEqual(tuple(run.apb_out[access_line]), (1, err, data))
  
  
@@ -1019,7 +1019,7 @@
  The second part of ``tracking`` is built so that one symbol counted where it should not be, or a sum that is
  one off in either direction, shows at the outputs. One window of every entry carries 768 symbols with error -8,
  which sets ``Tf`` to exactly -1.5 quarter-LSB (-196,608). The entry then rounds to -1, which the subtraction
-@@ -96,7 +108,8 @@
+@@ -116,7 +128,8 @@
  Running a case
  --------------
  
@@ -1029,7 +1029,7 @@
  example:
  
  .. code-block:: sh
-@@ -104,6 +117,7 @@
+@@ -124,6 +137,7 @@
     verilator --binary --timing -Wno-fatal -j 2 --top mpic_tb -Mdir build/tb/obj \
         tb/mpic_tb.sv rtl/*.v tb/models/fakeregfile_128x64.v build/tb/icg_model.v
     build/tb/obj/Vmpic_tb +test=gaps +period_ns=1
