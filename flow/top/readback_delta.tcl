@@ -44,9 +44,11 @@ proc port_net {name} {
         [$buffer findITerm A] connect $net
         set out [odb::dbNet_create $::block $label]
         [$buffer findITerm Y] connect $out
-        set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $buffer setPlacementStatus PLACED
+        foreach pin [[$::block findBTerm $name] getBPins] {
+            set box [$pin getBBox]
+            $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $buffer setPlacementStatus PLACED
+        }
         lappend ::port_buffers $buffer
         return $out
     }
