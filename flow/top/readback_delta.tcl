@@ -39,10 +39,10 @@ set port_buffers {}
 proc port_net {name} {
     set net [[$::block findBTerm $name] getNet]
     if {[llength [$net getITerms]] == 0} {
-        set label readback_port_[regsub -all {\W} $name _]
-        set buffer [odb::dbInst_create $::block [$::db findMaster $::port_buffer] $label]
+        set label [regsub -all {\W} $name _]
+        set buffer [odb::dbInst_create $::block [$::db findMaster $::port_buffer] readback_input_$label]
         [$buffer findITerm A] connect $net
-        set out [odb::dbNet_create $::block $label]
+        set out [odb::dbNet_create $::block readback_$label]
         [$buffer findITerm Y] connect $out
         foreach pin [[$::block findBTerm $name] getBPins] {
             set box [$pin getBBox]
