@@ -201,30 +201,36 @@ own-checks:
 	echo "$$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
 # Whole sign-off
-# Every level of both revisions is rebuilt to GDS first. The four configurations of release 1.1 then run
-# side by side, each with its own share of the machine's 15 cores and its own log, and the own checks of
-# both revisions follow. Each run and check goes on after a failure, so one call shows every open item,
-# and the target fails at the end if any of them failed. SIGNOFF_ARGS passes options such as --record or
-# --release to every run, and SIGNOFF_ARGS_NAME to the run of NAME only. The production top without the
-# read-back is the start of the read-back's ECO and is judged by make signoff-eco alone.
+# Every level of both revisions is rebuilt to GDS first. Release 1.1's four configurations then run two by
+# two, each with its own share of the machine's 15 cores and its own log: the two partitions side by side,
+# then the two tops side by side, since a top's levels check reads its partition's own run, which empties
+# its folder when it starts. The own checks of both revisions follow. Each run and check goes on after a
+# failure, so one call shows every open item, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS passes options such as --record or --release to every run, and SIGNOFF_ARGS_NAME to the run of
+# NAME only. The production top without the read-back is the start of the read-back's ECO and is judged by
+# make signoff-eco alone.
 .PHONY: signoff signoff-base signoff-eco own-checks-eco
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_CONFIGS := mpic_part mpic_top mpic_part_eco mpic_top_readback
-SIGNOFF_THREADS_mpic_part := 3
-SIGNOFF_THREADS_mpic_top := 4
-SIGNOFF_THREADS_mpic_part_eco := 3
-SIGNOFF_THREADS_mpic_top_readback := 4
+SIGNOFF_BLOCKS := mpic_part mpic_part_eco
+SIGNOFF_TOPS := mpic_top mpic_top_readback
+SIGNOFF_THREADS := 7
+
+define SIGNOFF_SIDE_BY_SIDE
+pids=""; \
+$(foreach name,$(1), \
+    echo "sign-off $(name) started, log $(SIGNOFF_LOGS)/$(name).log"; \
+    signoff run signoff/$(name).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(name)) \
+        > $(SIGNOFF_LOGS)/$(name).log 2>&1 & pids="$$pids $$!";) \
+for pid in $$pids; do wait $$pid || status=1; done; \
+$(foreach name,$(1),echo "$(name): $$(tail -n 1 $(SIGNOFF_LOGS)/$(name).log)";)
+endef
 
 signoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-readback
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; pids=""; \
-	$(foreach name,$(SIGNOFF_CONFIGS), \
-	    echo "sign-off $(name) started, log $(SIGNOFF_LOGS)/$(name).log"; \
-	    signoff run signoff/$(name).toml -j $(SIGNOFF_THREADS_$(name)) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(name)) \
-	        > $(SIGNOFF_LOGS)/$(name).log 2>&1 & pids="$$pids $$!";) \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	$(foreach name,$(SIGNOFF_CONFIGS),echo "$(name): $$(tail -n 1 $(SIGNOFF_LOGS)/$(name).log)";) \
+	@status=0; \
+	$(call SIGNOFF_SIDE_BY_SIDE,$(SIGNOFF_BLOCKS)) \
+	$(call SIGNOFF_SIDE_BY_SIDE,$(SIGNOFF_TOPS)) \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-readback || status=1; \
 	exit $$status

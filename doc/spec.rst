@@ -530,7 +530,8 @@ Both resets together leave TBL_SEL, ``a`` and the capture register at 0. The tra
 Cost and implementation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back adds 81 flops and about 150 other cells to the top:
+The read-back's delta holds 81 flops and 206 other cells, and the layout adds a port buffer for
+``apb_pwdata[4]``, which nothing read before, and 87 buffers and delay cells of its repairs:
 
 ========================================= ============== =======
 register                                  clock          flops

@@ -68,7 +68,9 @@ flat timing                  setup +8.8 ps at SS, hold +5.8 ps at FF and +24.9 p
 
 Flat timing reads hold 5.3 ps worse at the top's boundary paths than the top's own run, which times each
 partition by its Liberty view. In the production revision, with 5 ps more hold uncertainty, that leaves
-the flat check with under a picosecond in hand.
+the flat check with under a picosecond in hand. The gap was later traced to the register that the port
+budgets are taken against, which flat timing chooses inside a partition, and not to the partition's view
+(*Chinchilla-MPIC integration notes*, section Hold at the partition boundary).
 
 Time
 ----

@@ -113,7 +113,9 @@ The base revision's own checks all passed in the call, and the production revisi
 after the recording run. Flat timing reads hold 5.3 ps worse at the top's boundary than the top's own run,
 which times each partition by its Liberty view, and inside the partitions it reads +13.9 ps (base) and
 +8.9 ps (production) at FF, as the partition's own runs do. The production revision's flat hold at FF is
-therefore +0.8 ps, the thinnest margin of the release.
+therefore +0.8 ps, the thinnest margin of the release. The gap was later traced to the register that the
+port budgets are taken against, which flat timing chooses inside a partition, and not to the partition's
+view (*Chinchilla-MPIC integration notes*, section Hold at the partition boundary).
 
 Time
 ----

@@ -53,3 +53,18 @@ mpic_top_eco,setup_slack_ns,0.008752
 mpic_top_eco,synth_cells,15882
 mpic_top_eco,timed_endpoints,31999
 mpic_top_eco,wire_length_um,903000
+mpic_top_readback,bench_line_gbd,48
+mpic_top_readback,cell_area_um2,6051.59
+mpic_top_readback,core_area_um2,139024
+mpic_top_readback,die_area_um2,140752
+mpic_top_readback,excepted_endpoints,936
+mpic_top_readback,exceptions,7
+mpic_top_readback,hold_slack_ns,0.005247
+mpic_top_readback,max_delays_ns,7
+mpic_top_readback,period_ns,1
+mpic_top_readback,power_mw,302.794
+mpic_top_readback,readback_share_pct,0.74883
+mpic_top_readback,setup_slack_ns,0.009691
+mpic_top_readback,synth_cells,16170
+mpic_top_readback,timed_endpoints,32324
+mpic_top_readback,wire_length_um,909978
