@@ -204,26 +204,35 @@ own-checks:
 # Every level of both revisions is rebuilt to GDS first. Release 1.1's four configurations then run two by
 # two, each with its own share of the machine's 15 cores and its own log: the two partitions side by side,
 # then the two tops side by side, since a top's levels check reads its partition's own run, which empties
-# its folder when it starts. The own checks of both revisions follow. Each run and check goes on after a
-# failure, so one call shows every open item, and the target fails at the end if any of them failed.
-# SIGNOFF_ARGS passes options such as --record or --release to every run, and SIGNOFF_ARGS_NAME to the run of
-# NAME only. The production top without the read-back is the start of the read-back's ECO and is judged by
-# make signoff-eco alone.
+# its folder when it starts. Each top's own checks follow its run at once, beside the other top's run or
+# checks: the base revision's own checks read build/checks, the production revision's build/checks_readback.
+# Each run and check goes on after a failure, so one call shows every open item, and the target fails at
+# the end if any of them failed. SIGNOFF_ARGS passes options such as --record or --release to every run,
+# and SIGNOFF_ARGS_NAME to the run of NAME only. The production top without the read-back is the start of
+# the read-back's ECO and is judged by make signoff-eco alone.
 .PHONY: signoff signoff-base signoff-eco own-checks-eco
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_BLOCKS := mpic_part mpic_part_eco
-SIGNOFF_TOPS := mpic_top mpic_top_readback
+SIGNOFF_TOPS := mpic_top:own-checks mpic_top_readback:own-checks-readback
 SIGNOFF_THREADS := 7
+
+# $(1): a configuration; $(2): the own checks that follow its run, if any
+define SIGNOFF_ONE
+( echo "$$(date +%H:%M) sign-off $(1) started, log $(SIGNOFF_LOGS)/$(1).log"; \
+  signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(1)) \
+      > $(SIGNOFF_LOGS)/$(1).log 2>&1; s=$$?; \
+  echo "$$(date +%H:%M) $(1): $$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log)"; \
+  $(if $(2),echo "$$(date +%H:%M) $(2) started: log $(SIGNOFF_LOGS)/$(2).log"; \
+      $(MAKE) --no-print-directory $(2) THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$(2).log 2>&1 || s=1; \
+      echo "$$(date +%H:%M) $(2): $$(tail -n 1 $(SIGNOFF_LOGS)/$(2).log)";) \
+  exit $$s ) & pids="$$pids $$!";
+endef
 
 define SIGNOFF_SIDE_BY_SIDE
 pids=""; \
-$(foreach name,$(1), \
-    echo "sign-off $(name) started, log $(SIGNOFF_LOGS)/$(name).log"; \
-    signoff run signoff/$(name).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(name)) \
-        > $(SIGNOFF_LOGS)/$(name).log 2>&1 & pids="$$pids $$!";) \
-for pid in $$pids; do wait $$pid || status=1; done; \
-$(foreach name,$(1),echo "$(name): $$(tail -n 1 $(SIGNOFF_LOGS)/$(name).log)";)
+$(foreach item,$(1),$(call SIGNOFF_ONE,$(word 1,$(subst :, ,$(item))),$(word 2,$(subst :, ,$(item))))) \
+for pid in $$pids; do wait $$pid || status=1; done;
 endef
 
 signoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-readback
@@ -231,8 +240,7 @@ signoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-r
 	@status=0; \
 	$(call SIGNOFF_SIDE_BY_SIDE,$(SIGNOFF_BLOCKS)) \
 	$(call SIGNOFF_SIDE_BY_SIDE,$(SIGNOFF_TOPS)) \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-readback || status=1; \
+	for log in own-checks own-checks-readback; do echo "== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
 	exit $$status
 
 signoff-base: gds-part views-part-final gds-top
