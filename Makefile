@@ -418,8 +418,9 @@ READBACK_NETLIST := $(SYNTH_DIR)/mpic_top_readback/netlist.v
 TOP_READBACK_LAYOUT := $(LAYOUT_DIR)/mpic_top_readback
 READBACK_SOURCES := design.json $(RTL) $(sort $(wildcard tb/*.sv tb/*.rst tb/models/*.v model/*.py model/*.rst))
 
-$(eval $(call CONTENT_KEY,$(READBACK_STAMP),eco/readback.patch scripts/patched_copy.py $(READBACK_SOURCES)))
-$(READBACK_STAMP): $(READBACK_STAMP).key
+# The copy replaces its whole folder, so its key stands beside it.
+$(eval $(call CONTENT_KEY,$(READBACK_DIR)_copy,eco/readback.patch scripts/patched_copy.py $(READBACK_SOURCES)))
+$(READBACK_STAMP): $(READBACK_DIR)_copy.key
 	@echo "patched copy for the read-back"
 	@python3 scripts/patched_copy.py --patch eco/readback.patch --out $(READBACK_DIR) > build/readback.log 2>&1 \
 	    || { tail -20 build/readback.log; exit 1; }
