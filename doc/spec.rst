@@ -701,7 +701,10 @@ run (``+test=``)           what it shows
 ``half``                   about half the cycles valid, entries converge to the offsets (R4)
 ``concentrate``            every symbol on one point, entries settle without overshoot (S1); then
                            ``cancel_en`` is written to 0 through CTRL for 300 cycles and back to 1,
-                           and every output lane shows the uncorrected symbol while it is 0
+                           and every output lane shows the uncorrected symbol while it is 0; then
+                           every entry gets a window with 1,024 or more symbols of its point in every
+                           partition, ending with ``Tf`` on a rounding edge, so that a count short by
+                           1,024 moves the entry
 ``phase_step``             a step of the channel phase, every rotator's correction moves at ``n + 14``,
                            then a carrier frequency offset of 0.006 rad per cycle at ``kp = 3`` and
                            ``ki = 10``, which the loop tracks, so ``phi`` turns through every quadrant and

@@ -6,7 +6,7 @@ import pathlib
 import sys
 
 import numpy as np
-from mpic_model import PARTS, leaky_update
+from mpic_model import PARTS, leaky_update, slice_errors
 
 from mpic_model import (
     ADDR_BLOCK_COUNT, ADDR_CTRL, ADDR_EST, ADDR_FLIP_COUNT, ADDR_FREQ, ADDR_ID, ADDR_LOOP,
@@ -492,11 +492,15 @@ def run_half(seed):
     return run, "About half the cycles valid; the entries converge to the offsets."
 
 
+# cycles of the first part of concentrate, which ends where the run ended before the full windows
+CONCENTRATE_END = 1800
+
+
 def run_concentrate(seed):
-    run = CaseRun("concentrate", 1800, seed)
+    run = CaseRun("concentrate", 5580, seed)
     rng = run.rng
-    start_run(run)
-    count = run.cycles
+    n_run = start_run(run)
+    count = CONCENTRATE_END
     run.write(ADDR_CTRL, 0b011, run.settle())
     begin = 10 * run.wait_config() + 10
     points = np.empty((count - begin, 2, run.width), np.int64)
@@ -508,6 +512,7 @@ def run_concentrate(seed):
     run.watchers.append(config_watch("cancel_en", begin))
     run.note(begin, "every X symbol on point 15 and every Y symbol on point 0,"
                     f" n = {8 * run.lanes * 240:,} per window")
+    full_windows(run, n_run, count)
 
     # cancellation off for a stretch once the entries have settled, then on again
     off_line, on_line = 100, 130
@@ -1213,6 +1218,288 @@ def update_traps(run, n_run):
     entries = np.where(np.arange(32) % 2 == 0, -1, -2)
     if not ((part.table_i == entries).all() and (part.table_q == entries).all()):
         raise RuntimeError("tracking: a table entry is off its edge after the update traps")
+
+
+# Full windows. Bit 10 of a point accumulator's count rises only when one partition adds 1,024 symbols of one
+# point in one window, and a count that loses it shows only through n * Tf in the update. Each entry therefore
+# gets a window with a few symbols that takes Tf away from 0, and then a full window in which every partition
+# adds 1,024 or more symbols of its point and Tf lands exactly on a rounding edge. A count 1,024 short adds
+# 1024 * Tf to the update's sum, at least two units of Tf for |Tf| >= 32, and takes the entry across the edge
+# for every symbol of the full window, since all of them are looked up after the new entry is written.
+FULL_COUNT = 1024
+
+# Full windows take FULL_COUNT to FULL_COUNT + 6 symbols in each partition, planned as 172 cycles of all
+# lanes, which leaves room for the two or three symbols of each set window.
+FULL_EXTRA = 7
+FULL_CYCLES = 172
+
+# cycles of a set window that must lie in the part, and idle cycles after the last full window for its outputs
+FULL_LEAD = 8
+FULL_TAIL = 280
+
+
+def spread_errors(rng, n, s):
+    """n random errors within ERROR_RANGE that add up to s."""
+    low, high = ERROR_RANGE
+    errors = rng.integers(low, high + 1, n)
+    while True:
+        rest = s - int(errors.sum())
+        if rest == 0:
+            return errors
+        movable = np.flatnonzero(errors < high) if rest > 0 else np.flatnonzero(errors > low)
+        chosen = rng.choice(movable, min(abs(rest), movable.size), replace=False)
+        errors[chosen] += 1 if rest > 0 else -1
+
+
+def full_window_plan(start, n_run):
+    """Block of the full window of each entry, so that the last one closes as early as it can.
+
+    The lanes of a polarization serve one full window after another. An X window that closes at block phase
+    8t takes phases 8t + 16 to 8t + 255, so two full windows fit in one block only for entries 0 to 2 with
+    entries 13 to 15. The order is found by a search over the sets of entries already served, keeping the
+    earliest finish for each set. The same holds for Y, 128 phases later.
+    """
+    blocks = {}
+    for pol in range(2):
+        entries = range(16 * pol, 16 * pol + 16)
+        first = {}
+        for t in entries:
+            b = 0
+            while n_run + 8 * t + 256 * (b - 1) - max(start, n_run + 8 * t + 256 * (b - 2) + 16) < FULL_LEAD:
+                b += 1
+            first[t] = b
+
+        best = [None] * (1 << 16)
+        best[0] = (start, 0, None)
+        for done in range(1 << 16):
+            if best[done] is None:
+                continue
+            finish = best[done][0]
+            for k, t in enumerate(entries):
+                if done >> k & 1:
+                    continue
+                base = n_run + 8 * t
+                b = -(-(finish + FULL_CYCLES - base) // 256)
+                if b < first[t]:
+                    b = first[t]
+                begin = base + 256 * b - 240
+                end = (begin if begin > finish else finish) + FULL_CYCLES
+                after = done | 1 << k
+                if best[after] is None or end < best[after][0]:
+                    best[after] = (end, done, (t, b))
+
+        done = (1 << 16) - 1
+        while done:
+            _, done, (t, b) = best[done]
+            blocks[t] = b
+    return blocks
+
+
+def open_window_sums(run, start, n_run):
+    """Sums and counts that the symbols driven before a cycle leave in the windows still open at it.
+
+    The loop is off and the rotator passes its input through, so the slicer sees the driven symbols.
+    """
+    sums = {}
+    open_now = []
+    for pol in range(2):
+        guard, block = entry_places(start, n_run, pol)
+        open_now.append(block + guard)
+    for cycle in range(max(0, start - 256), start):
+        if not run.valid[cycle]:
+            continue
+        point, err_i, err_q, _ = slice_errors(run.sym_i[cycle], run.sym_q[cycle])
+        for pol in range(2):
+            guard, block = entry_places(cycle, n_run, pol)
+            for lane in range(point.shape[1]):
+                p = point[pol, lane]
+                if guard[p] or block[p] < open_now[pol][p]:
+                    continue
+                total = sums.setdefault((16 * pol + p, block[p]), [0, 0, 0])
+                total[0] += int(err_i[pol, lane])
+                total[1] += int(err_q[pol, lane])
+                total[2] += 1
+    return sums
+
+
+def full_window_traffic(rng, start, n_run, lanes, blocks, tf, sums):
+    """Points and I and Q errors of every cycle from start to the close of the last full window.
+
+    Each entry's set window (the one before its full window) and its full window are served earliest close
+    first, in every partition. A lane left over carries a point whose guard holds the cycle or, where the
+    polarization has no entry in its guard, a point of an entry outside both windows, with a random error. The
+    counts and sums of both windows are chosen when the set window's first symbol is placed, from Tf after
+    the windows before. Returns the traffic, the Tf that the estimator must hold after each planned window,
+    and the cycle at which the last full window closes.
+    """
+    width = 8 * lanes
+    close = {t: n_run + 8 * t + 256 * b for t, b in blocks.items()}
+    stop = max(close.values())
+    count = stop - start
+    points = np.zeros((count, 2, width), np.int64)
+    err_i = np.zeros((count, 2, width), np.int64)
+    err_q = np.zeros((count, 2, width), np.int64)
+    low, high = ERROR_RANGE
+
+    # Tf of each entry after the windows applied so far
+    tf = {t: [int(tf[t, 0]), int(tf[t, 1])] for t in range(32)}
+    applied = {}
+    for pol in range(2):
+        guard, block = entry_places(start, n_run, pol)
+        for point in range(16):
+            applied[16 * pol + point] = block[point] + guard[point] - 1
+
+    def advance(t, window):
+        while applied[t] < window:
+            applied[t] += 1
+            s_i, s_q, n = sums.get((t, applied[t]), (0, 0, 0))
+            tf[t] = [leak_step(tf[t][0], s_i, n), leak_step(tf[t][1], s_q, n)]
+
+    def landings(tf_start, s_old, n_old, n_set, n_full):
+        """Set sums of one component after which the full window can land Tf on the edge."""
+        options = []
+        for s in range(low * n_set, high * n_set + 1):
+            middle = leak_step(tf_start, s_old + s, n_old + n_set)
+            target = TF_EDGE if middle < 0 else TF_EDGE - 1
+            s_full = reach_sum(middle, target, n_full) if abs(middle) >= 32 else None
+            if s_full is not None and sums_fit(s_full, n_full):
+                options.append((s, middle, target, s_full))
+        return options
+
+    left, errors, checks, closing = {}, {}, [], {}
+
+    def plan(t):
+        """Counts and errors of the set and full windows of entry t, and the Tf that each leaves.
+
+        Tf lands on the edge only for some pairs of counts, so the set window takes two or three symbols in
+        each partition and the full window FULL_COUNT to FULL_COUNT + FULL_EXTRA - 1, whichever pair fits.
+        """
+        window = blocks[t] - 1
+        advance(t, window - 1)
+        s_old = sums.get((t, window), (0, 0, 0))
+        pairs = [(n_set, n_full) for n_set in (2 * PARTS, 3 * PARTS)
+                 for n_full in range(FULL_COUNT * PARTS, (FULL_COUNT + FULL_EXTRA - 1) * PARTS + 1)]
+        for index in rng.permutation(len(pairs)):
+            n_set, n_full = pairs[index]
+            found = [landings(tf[t][c], s_old[c], s_old[2], n_set, n_full) for c in range(2)]
+            if found[0] and found[1]:
+                break
+        else:
+            raise RuntimeError(f"concentrate: no set window lets entry {t} land on the edge")
+
+        extra = n_full - FULL_COUNT * PARTS
+        left[t, "set"] = np.full(PARTS, n_set // PARTS)
+        left[t, "full"] = FULL_COUNT + extra // PARTS + (rng.permutation(PARTS) < extra % PARTS)
+        chosen = [options[rng.integers(len(options))] for options in found]
+        errors[t, "set"] = [spread_errors(rng, n_set, s).tolist() for s, _, _, _ in chosen]
+        errors[t, "full"] = [spread_errors(rng, n_full, s_full).tolist() for _, _, _, s_full in chosen]
+        closing.setdefault(close[t] - 257, []).append((t, "set"))
+        closing.setdefault(close[t] - 1, []).append((t, "full"))
+        checks.append((close[t] - 256 + 20, t, tuple(middle for _, middle, _, _ in chosen)))
+        checks.append((close[t] + 20, t, tuple(target for _, _, target, _ in chosen)))
+
+    for i in range(count):
+        cycle = start + i
+        for pol in range(2):
+            guard, block = entry_places(cycle, n_run, pol)
+            jobs, free = [], []
+            for point in np.flatnonzero(~guard):
+                t = 16 * pol + point
+                if block[point] == blocks[t] - 1:
+                    jobs.append((close[t] - 256, t, "set"))
+                elif block[point] == blocks[t]:
+                    jobs.append((close[t], t, "full"))
+                else:
+                    free.append(point)
+            jobs.sort()
+            for _, t, kind in jobs:
+                if (t, kind) not in errors:
+                    plan(t)
+
+            for part in range(PARTS):
+                order = part * lanes + rng.permutation(lanes)
+                used = 0
+                for _, t, kind in jobs:
+                    take = min(int(left[t, kind][part]), lanes - used)
+                    window = blocks[t] - (kind == "set")
+                    total = sums.setdefault((t, window), [0, 0, 0])
+                    for lane in order[used:used + take]:
+                        e_i, e_q = errors[t, kind][0].pop(), errors[t, kind][1].pop()
+                        points[i, pol, lane] = t % 16
+                        err_i[i, pol, lane], err_q[i, pol, lane] = e_i, e_q
+                        total[0] += e_i
+                        total[1] += e_q
+                        total[2] += 1
+                    left[t, kind][part] -= take
+                    used += take
+
+                # lanes left over
+                rest = order[used:]
+                if not rest.size:
+                    continue
+                err_i[i, pol, rest] = rng.integers(low, high + 1, rest.size)
+                err_q[i, pol, rest] = rng.integers(low, high + 1, rest.size)
+                if guard.any():
+                    points[i, pol, rest] = rng.choice(np.flatnonzero(guard), rest.size)
+                    continue
+                if not free:
+                    raise RuntimeError("concentrate: a lane of the full windows has no point to carry")
+                points[i, pol, rest] = rng.choice(free, rest.size)
+                for lane in rest:
+                    point = points[i, pol, lane]
+                    total = sums.setdefault((16 * pol + point, block[point]), [0, 0, 0])
+                    total[0] += int(err_i[i, pol, lane])
+                    total[1] += int(err_q[i, pol, lane])
+                    total[2] += 1
+
+        # a window that closes here must have all its symbols
+        for t, kind in closing.get(cycle, []):
+            if left[t, kind].any():
+                raise RuntimeError(f"concentrate: the {kind} window of entry {t} misses {int(left[t, kind].sum())}"
+                                   " symbols")
+    if len(left) != 64:
+        raise RuntimeError("concentrate: an entry got no full window")
+    return points, err_i, err_q, sorted(checks), stop
+
+
+def full_windows(run, n_run, start):
+    """Every entry's full window, with the window before it that sets Tf up, from cycle start on.
+
+    The plan needs Tf and the open windows as the traffic before start leaves them, while the run still places
+    accesses after this call, so a watcher plans the traffic when the model reaches start and then checks Tf
+    after every planned window.
+    """
+    checks = {}
+
+    def plan(run):
+        model = run.model
+        if model.cfg.loop_en or (model.part.cos, model.part.sin) != (64, 0):
+            raise RuntimeError("concentrate: the rotator must pass its input through for the full windows")
+        blocks = full_window_plan(start, n_run)
+        sums = open_window_sums(run, start, n_run)
+        points, err_i, err_q, landings, stop = full_window_traffic(run.rng, start, n_run, run.lanes, blocks,
+                                                                   model.est.tf, sums)
+        if stop + FULL_TAIL > run.cycles:
+            raise RuntimeError("concentrate: the full windows run past the end of the run")
+        run.traffic(start, stop, LEVELS[points >> 2] + err_i, LEVELS[points & 3] + err_q, 1)
+        run.note(start, "full windows, every cycle valid: each entry gets a window with two or three symbols in"
+                        " each partition that takes Tf away from 0, and then one with 1,024 to 1,030 symbols of"
+                        " its point in each partition that lands Tf on the edge")
+        for t, b in sorted(blocks.items(), key=lambda item: 256 * item[1] + 8 * item[0]):
+            run.note(n_run + 8 * t + 256 * b, f"full window of entry {t} closes, n = {sums[t, b][2]:,}")
+        run.note(stop, "input idle to the end")
+        for cycle, t, expected in landings:
+            checks.setdefault(cycle, []).append((t, expected))
+
+    # The model has taken edge `cycle` when a watcher runs, so its state is that of cycle + 1.
+    def watch(run, cycle):
+        if cycle + 1 == start:
+            plan(run)
+        for t, expected in checks.pop(cycle + 1, []):
+            if tuple(int(v) for v in run.model.est.tf[t]) != expected:
+                raise RuntimeError(f"concentrate: entry {t} missed its Tf {expected} at cycle {cycle + 1}")
+
+    run.watchers.append(watch)
 
 
 def run_tracking(seed):

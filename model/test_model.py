@@ -5,7 +5,7 @@ import unittest
 from unittest import mock
 
 import numpy as np
-from cases import FRACTION, entry_places, update_trap_plans, update_trap_traffic
+from cases import FRACTION, RUNS, entry_places, update_trap_plans, update_trap_traffic
 
 import mpic_model
 from cases import (
@@ -300,6 +300,24 @@ class UpdateTrapTest(unittest.TestCase):
                     self.assertTrue(all(sorted(map(sum, add.values())) == [0, 0] for add in adds))
                 if layout == "step":
                     self.assertTrue(all(list(map(sum, add.values())) == [-1] for add in adds))
+
+
+class FullWindowTest(unittest.TestCase):
+    def test_every_entry_counts_1024_symbols_in_one_window_of_every_partition(self):
+        counts = np.zeros((8, 32), np.int64)
+        edge = mpic_model.TableEstimator.edge
+
+        def merged(estimator, reset, data_known, phase, acc_data, cfg):
+            if not reset and phase % 8 == 4 and all(estimator.shift_known):
+                t = ((phase - 12) >> 3) & 31
+                n = ((estimator.shift[2] >> 8) | (estimator.shift[3] << 4)) & 0x7FF
+                counts[:, t] = np.maximum(counts[:, t], n)
+            edge(estimator, reset, data_known, phase, acc_data, cfg)
+
+        with mock.patch.object(mpic_model.TableEstimator, "edge", merged):
+            run, _ = RUNS["concentrate"](1 + list(RUNS).index("concentrate"))
+            run.run_to(run.cycles)
+        self.assertGreaterEqual(counts.min(), 1 << 10)
 
 
 class TimingTest(unittest.TestCase):

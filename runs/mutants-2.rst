@@ -331,3 +331,77 @@ lanes. The default top draw ran on 3 threads before and 4 after, so its times do
 simulation was not run, and the four-state simulator ran only ``workload``, which passes. The read-back patch in
 ``eco/`` still applies to these files without fuzz, and on its copy the model tests pass and ``tracking`` and
 ``workload`` pass in Verilator. Its other runs and its sign-off were not run.
+
+Full windows for the counts
+---------------------------
+
+The top's third draw leaves one mutant that is not equivalent, bit 10 of the count of entry 27 in
+``g_part[0]``:
+
+.. code-block:: text
+
+   note: survivor 29 (all): rtl/mpic_point_acc.v:75: bit 10 of 'total_count + {7'd0, count}' stuck at 0, in the
+         logic of g_part[0].u_part.point_acc.entry[27].total_count
+
+Bit 10 rises only when one partition counts 1,024 symbols of one point in one window, and only ``concentrate``
+gives that, for entries 15 and 16. A count that is 1,024 short also reaches the table only through ``n * Tf``
+in the update, so it shows only where ``Tf`` is away from 0 when the window closes.
+
+We changed the tests again and not the design. ``concentrate`` keeps its first 1,800 cycles byte for byte and
+gets a second part, with every cycle valid, in which every entry gets two planned windows:
+
+* A set window with two or three symbols in each partition, which takes ``Tf`` at least 32 away from 0.
+* A full window in which each partition adds 1,024 to 1,030 symbols of the entry's point. Its sums land
+  ``Tf`` exactly on -196,608 (entry -1), or one below it (entry -2) where ``Tf`` was positive. A count 1,024
+  short adds ``1024 * Tf`` to the update's sum, at least 2^15, so ``Tf`` crosses the edge by two units or more.
+  Every symbol of the full window is looked up after the new entry is written, so all of them leave one LSB
+  off.
+
+A full window needs 172 cycles of all six lanes of its polarization. X windows close at block phases 0 to 120
+only, so two of them fit into one block only for entries 0 to 2 with entries 13 to 15, and the generator
+searches for the order in which the last full window closes earliest. The 32 full windows close from cycle
+2,068 to 5,292, 3,492 cycles (13.6 blocks) after the part starts. Lanes that no planned window needs carry
+points in their guard, or points of entries outside their planned windows, with random errors. The generator
+checks ``Tf`` after every planned window, and a new model test checks on the words that the estimator merges
+that every entry of every partition reaches a count of 1,024 in one window. With the full windows cut to
+1,000 symbols that test fails (1,000 is not at least 1,024).
+
+We checked the part on a scratch copy of the model first. Bit 10 of the count that one partition sends for one
+entry was cleared in each of the 256 places in turn, and ``concentrate`` was replayed from cycle 1,800 against
+the case files. All 256 differ at the outputs, first at cycles 2,090 to 5,314. The same replay with nothing
+cleared differs nowhere.
+
+Every run passes, coverage stays at 100% of lines and branches at both levels, and the draws give:
+
+========== ========= ==================== ===================== ================================================
+level      draw      all (of 30)          control (of 20)       survivors after
+========== ========= ==================== ===================== ================================================
+top        seed 3    29 (28 before)       20 (20)               11
+top        default   29 (29)              19 (19)               12, 101
+partition  default   30 (30)              19 (19)               92
+========== ========= ==================== ===================== ================================================
+
+.. code-block:: text
+
+   29,all,caught,test=concentrate,"rtl/mpic_point_acc.v:75: bit 10 of 'total_count + {7'd0, count}' stuck at 0,
+      in the logic of g_part[0].u_part.point_acc.entry[27].total_count (Yosys's $add, pin Y, bit 10 of 11)"
+   PASS  mutants      2 of 2 items passed, 2010 s
+           note: survivor 11 (all): rtl/mpic_status.v:33: u_status.block_count_q[19] stuck at 0
+   SIGNOFF PARTIAL mpic_top (not signed off): 3 passed
+
+The survivors are those of the sections above. ``concentrate`` grows from 1,800 to 5,580 cycles, the twelve
+runs from 35,500 to 39,280, and the case files from 25.2 MB to 27.8 MB. ``concentrate`` takes 0.93 s in
+Verilator, from 0.48 s on the same machine, and sign-off gives 4.2 s to 5.5 s of simulation for the twelve
+runs.
+
+The estimator merges the count into one 14-bit register for all entries. Its bit 13 rises in every full window
+(8,192 to 8,240), and bits 11 and 12 already rise in the first part of ``concentrate`` (11,520) and in the large
+traps of ``tracking`` (4,096 to 4,400). To raise bit 11 in every entry's own update as well, the full windows
+would need 1,280 symbols in each partition, and the last would close at cycle 5,932, 640 cycles later. Bit 12
+would need a second large window for every entry. We added neither.
+
+The bench ran on RTL only. Gate-level simulation and the four-state simulator were not run, and ``workload``,
+the four-state simulator's run, is unchanged. The draws with ``--seed 2`` at both levels and ``--seed 3`` of
+the partition were not run again. The read-back patch in ``eco/`` still applies to these files without fuzz.
+On its copy the model tests pass, the case files that the copy writes are the same when written again, and all
+twelve runs pass in Verilator. Its sign-off was not run.
