@@ -210,8 +210,8 @@ specification with its new section. The last column names the test or run that c
      - low
      - The capture register loads through an enable multiplexer on an existing leaf with spare load, no clock
        gate is added, and every register on a touched leaf is timed again.
-     - Sign-off's hold at FF with 10 ps of uncertainty, +5.2 ps in the call of commit 878c5fb (run record
-       *Release 1.1 call from a clean checkout*), and the latency, skew and clock-pin slew of the 19 touched
+     - Sign-off's hold at FF with 10 ps of uncertainty, +5.2 ps in the release call of commit 18c7d39 (run
+       record *Release 1.1 release run from a clean checkout*), and the latency, skew and clock-pin slew of the 19 touched
        leaves before and after the change in the run record *Table read-back*.
    * - D5
      - With chains 0 to 15 balanced to one flop, the 49 added ``clk_sym`` flops make the longest chain at least 3

@@ -111,7 +111,7 @@ views                                           release   commit
 =============================================== ========= =================================================
 base revision, both levels                      1.0       ae2c736, unchanged in release 1.1
 production partition                            1.0       ae2c736, unchanged in release 1.1
-production top with the table read-back         1.1       878c5fb
+production top with the table read-back         1.1       18c7d39 (design of 878c5fb)
 =============================================== ========= =================================================
 
 Hold at the partition boundary

@@ -33,12 +33,17 @@ signoff-3           part      GDS, sign-off   +85.6      0         +13.9     0  
 signoff-3           top       GDS, sign-off   +8.8       0         +11.1     0          0 / 0   5,999
 signoff-3           part ECO  GDS, sign-off   +85.6      0         +8.9      0          0 / 0   4,682
 signoff-3           top RB    GDS, sign-off   +9.7       0         +5.2      0          0 / 0   6,052
+signoff-4           part      GDS, release    +85.6      0         +13.9     0          0 / 0   4,682
+signoff-4           top       GDS, release    +8.8       0         +11.1     0          0 / 0   5,999
+signoff-4           part ECO  GDS, release    +85.6      0         +8.9      0          0 / 0   4,682
+signoff-4           top RB    GDS, release    +9.7       0         +5.2      0          0 / 0   6,052
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``top RB`` is the production top with the table read-back (``mpic_top_readback``), and its flow figures are
 the layout timer's. ``signoff.csv`` holds the figures of the whole sign-off run that recorded each
 configuration, written by ``signoff run --record``: the base revision and ``mpic_part_eco`` from *Sign-off from a
 clean checkout*, ``mpic_top_eco`` from *Release run from a clean checkout*, and ``mpic_top_readback`` from
-*Release 1.1 call from a clean checkout*. ``routed.sha256`` holds the digests of the signed-off
+*Release 1.1 call from a clean checkout*. *Release 1.1 release run from a clean checkout* recorded nothing and
+found every one of these figures again. ``routed.sha256`` holds the digests of the signed-off
 routed DEF and netlist of every level and revision, written by ``make routed-digests``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``, and the read-back's
 ECO in ``readback-1.rst``.
