@@ -114,9 +114,9 @@ After the call
 
 The bench then took a second part in ``concentrate`` (*Guard and acc_en traps*, section Full windows for the
 counts). It changes no layout, and the other eleven runs are unchanged. Sign-off's bench, coverage and mutant
-checks were run again on the new case files (``signoff run ... --only bench,coverage,mutants``, each into a
-folder of its own) for all four configurations, and the top's ``--seed 3`` draw as well. The whole call above
-ran on the case files before it.
+checks were run again on the new case files (``signoff run ... --only bench,coverage,mutants``, each into a folder
+of its own) for all four configurations, and the draws with ``--seed 2`` and ``--seed 3`` of both levels. The whole
+call above ran on the case files before it.
 
 =========================== ========= ============ ============ ============= ====================
 configuration               draw      all (of 30)  control      coverage      survivors
@@ -124,11 +124,15 @@ configuration               draw      all (of 30)  control      coverage      su
 =========================== ========= ============ ============ ============= ====================
 ``mpic_top``                default   29           19           100%, 100%    12, 101
 ``mpic_top``                seed 3    29           20           100%, 100%    11
+``mpic_top``                seed 2    29           19           100%, 100%    15, 107
 ``mpic_part``               default   30           19           100%, 100%    92
+``mpic_part``               seed 2    30           17           100%, 100%    99, 102, 106
+``mpic_part``               seed 3    28           20           100%, 100%    8, 10
 ``mpic_part_eco``           default   30           19           100%, 100%    92
 ``mpic_top_readback``       default   29           19           100%, 100%    12, 101
 =========================== ========= ============ ============ ============= ====================
 
-Every run passed the bench, 16 items at the tops and 15 at the partitions. Survivors 12, 101 and 92 are the
-equivalent ones of *Guard and acc_en traps*, and 11 is the block counter's bit 19, which no run can reach. The
+Every run passed the bench, 16 items at the tops and 15 at the partitions. Every survivor but 11 is one that
+*Guard and acc_en traps* argues to be equivalent, with the same number in the same draw, and 11 is the block
+counter's bit 19, which no run can reach. The
 read-back's bench ran on the patched copy, whose ``concentrate`` has the same second part.
