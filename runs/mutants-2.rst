@@ -401,7 +401,9 @@ would need 1,280 symbols in each partition, and the last would close at cycle 5,
 would need a second large window for every entry. We added neither.
 
 The bench ran on RTL only. Gate-level simulation and the four-state simulator were not run, and ``workload``,
-the four-state simulator's run, is unchanged. The draws with ``--seed 2`` at both levels and ``--seed 3`` of
-the partition were not run again. The read-back patch in ``eco/`` still applies to these files without fuzz.
-On its copy the model tests pass, the case files that the copy writes are the same when written again, and all
-twelve runs pass in Verilator. Its sign-off was not run.
+the four-state simulator's run, is unchanged. The read-back patch in ``eco/`` still applies to these files
+without fuzz. On its copy the model tests pass and the case files that the copy writes are the same when
+written again. The draws with ``--seed 2`` at both levels and ``--seed 3`` of the partition, and sign-off's
+bench, coverage and mutant checks of the production configurations, were run afterwards on these files and
+leave only the survivors argued above (run record *Release 1.1 release run from a clean checkout*, section
+After the call).
