@@ -416,14 +416,15 @@ READBACK_DIR := build/readback
 READBACK_STAMP := $(READBACK_DIR)/design.json
 READBACK_NETLIST := $(SYNTH_DIR)/mpic_top_readback/netlist.v
 TOP_READBACK_LAYOUT := $(LAYOUT_DIR)/mpic_top_readback
-READBACK_SOURCES := design.json $(RTL) $(sort $(wildcard tb/*.sv tb/*.rst tb/models/*.v model/*.py model/*.rst))
+READBACK_SOURCES := design.json $(sort $(wildcard designs/*.json)) $(RTL) \
+	$(sort $(wildcard tb/*.sv tb/*.rst tb/models/*.v model/*.py model/*.rst))
 
 # The copy replaces its whole folder, so its key stands beside it.
 $(eval $(call CONTENT_KEY,$(READBACK_DIR)_copy,eco/readback.patch scripts/patched_copy.py $(READBACK_SOURCES)))
 $(READBACK_STAMP): $(READBACK_DIR)_copy.key
 	@echo "patched copy for the read-back"
 	@python3 scripts/patched_copy.py --patch eco/readback.patch --out $(READBACK_DIR) > build/readback.log 2>&1 \
-	    || { tail -20 build/readback.log; exit 1; }
+	    || { tail -20 build/readback.log; rm -f $@; exit 1; }
 
 readback-copy: $(READBACK_STAMP)
 
@@ -502,3 +503,42 @@ signoff-readback: gds-part-eco views-part-eco gds-top-readback
 	signoff run signoff/mpic_top_readback.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic_top_readback) || status=1; \
 	$(MAKE) --no-print-directory own-checks-readback || status=1; \
 	exit $$status
+
+# 64 GBd derivative
+# The derivative is the production revision at LANES = 8. Its RTL, bench and model are a copy in build/mpic64
+# with the read-back's patch and then derivative/lanes8.patch applied, and the copy's model writes its case
+# files. Both levels are synthesized from the copy and laid out afresh in folders of their own, with the
+# production constraints from the first step and the derivative's sizes from the flow's settings.
+.PHONY: mpic64-copy synth-part64 synth-top64
+
+MPIC64_DIR := build/mpic64
+MPIC64_STAMP := $(MPIC64_DIR)/design.json
+MPIC64_PATCHES := eco/readback.patch derivative/lanes8.patch
+
+# The copy replaces its whole folder, so its key stands beside it. The case files are written into it by a
+# step of their own, so that synthesis waits for the RTL alone.
+$(eval $(call CONTENT_KEY,$(MPIC64_DIR)_copy,$(MPIC64_PATCHES) scripts/patched_copy.py $(READBACK_SOURCES)))
+$(MPIC64_STAMP): $(MPIC64_DIR)_copy.key
+	@echo "patched copy for the 64 GBd derivative"
+	@python3 scripts/patched_copy.py $(addprefix --patch ,$(MPIC64_PATCHES)) --no-cases --out $(MPIC64_DIR) \
+	    > build/mpic64.log 2>&1 || { tail -20 build/mpic64.log; rm -f $@; exit 1; }
+
+MPIC64_CASES := $(MPIC64_DIR)/tests/cases/written
+
+$(MPIC64_CASES): $(MPIC64_STAMP)
+	@echo "case files of the 64 GBd derivative"
+	@rm -rf $(@D)
+	@python3 $(MPIC64_DIR)/model/cases.py --out $(@D) > build/mpic64_cases.log 2>&1 \
+	    || { tail -20 build/mpic64_cases.log; exit 1; }
+	@touch $@
+
+mpic64-copy: $(MPIC64_STAMP) $(MPIC64_CASES)
+
+$(SYNTH_DIR)/mpic64_part/inputs.sha256 $(SYNTH_DIR)/mpic64_top/inputs.sha256: $(MPIC64_STAMP)
+
+PART64_NETLIST := $(SYNTH_DIR)/mpic64_part/netlist.v
+TOP64_NETLIST := $(SYNTH_DIR)/mpic64_top/netlist.v
+
+synth-part64: $(PART64_NETLIST)
+
+synth-top64: $(TOP64_NETLIST)
