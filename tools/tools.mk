@@ -78,10 +78,29 @@ synth_resets.mpic_top_readback := rst_sym_n apb_presetn
 synth_parameters.mpic_top_readback = $(TOP_PARAMETERS)
 synth_rtl.mpic_top_readback = $(addprefix $(READBACK_DIR)/,$(RTL))
 
+# The 64 GBd derivative is synthesized from its patched copy with the production constraints.
+synth_top.mpic64_part := mpic_part
+synth_vt.mpic64_part := LVT RVT
+synth_sdc.mpic64_part = $(PART_SDC)
+synth_macros.mpic64_part := $(SRAM_LIB)
+synth_boxes.mpic64_part :=
+synth_resets.mpic64_part := rst_sym_n
+synth_rtl.mpic64_part = $(addprefix $(MPIC64_DIR)/,$(RTL))
+synth_revision.mpic64_part := production
+
+synth_top.mpic64_top := mpic_top
+synth_vt.mpic64_top := LVT RVT
+synth_sdc.mpic64_top = $(TOP_SDC)
+synth_macros.mpic64_top :=
+synth_boxes.mpic64_top := mpic_part
+synth_resets.mpic64_top := rst_sym_n apb_presetn
+synth_rtl.mpic64_top = $(addprefix $(MPIC64_DIR)/,$(RTL))
+synth_revision.mpic64_top := production
+
 synth_rtl = $(or $(synth_rtl.$(1)),$(RTL))
 synth_libs = $(call asap7_libs,$(synth_vt.$(1))) $(synth_macros.$(1))
 synth_settings = $(synth_top.$*) | $(synth_boxes.$*) | $(synth_resets.$*) | $(synth_parameters.$*) | \
-	$(call synth_libs,$*) | $(SYNTH_DONT_USE)
+	$(call synth_libs,$*) | $(SYNTH_DONT_USE)$(if $(synth_revision.$*), | $(synth_revision.$*))
 
 # The key holds the content of every input, so a fresh checkout with new file dates
 # does not trigger a run, and any edit does.
@@ -103,6 +122,7 @@ $(SYNTH_DIR)/%/netlist.v: $(SYNTH_DIR)/%/inputs.sha256
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_SOURCES="$(call synth_rtl,$*)" SYNTH_BLACKBOXES="$(synth_boxes.$*)" SYNTH_PARAMETERS="$(synth_parameters.$*)" \
 	SYNTH_RESETS="$(synth_resets.$*)" SYNTH_SDC="$(synth_sdc.$*)" SYNTH_SDC_DIR=/opt/signoff \
+	$(if $(synth_revision.$*),MPIC_REVISION=$(synth_revision.$*)) \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/cells.rpt
