@@ -542,3 +542,101 @@ TOP64_NETLIST := $(SYNTH_DIR)/mpic64_top/netlist.v
 synth-part64: $(PART64_NETLIST)
 
 synth-top64: $(TOP64_NETLIST)
+
+# Derivative partition
+# The partition's scripts serve both products. The derivative's stages run with the production constraints
+# and MPIC_PRODUCT=mpic64, which selects its sizes in the settings.
+.PHONY: place-part64 cts-part64 route-part64 gds-part64 views-part64
+
+PART64_LAYOUT := $(LAYOUT_DIR)/mpic64_part
+VIEWS64_DIR := build/views64
+MPIC64_SETTINGS := MPIC_PRODUCT=mpic64 MPIC_REVISION=production VIEWS_DIR=$(VIEWS64_DIR)
+
+layout_netlist.mpic64_part = $(PART64_NETLIST)
+layout_sdc.mpic64_part = $(PART_SDC)
+layout_netlist.mpic64_top = $(TOP64_NETLIST)
+layout_sdc.mpic64_top = $(TOP_SDC)
+
+$(eval $(call CONTENT_KEY,$(PART64_LAYOUT)/place.odb,$(PART64_NETLIST) flow/part/floorplan.tcl flow/part/place.tcl \
+	$(PART_STAGE_INPUTS)))
+$(PART64_LAYOUT)/place.odb: $(PART64_LAYOUT)/place.odb.key
+	$(call PNR_RUN,mpic64_part,flow/part/floorplan.tcl,$(MPIC64_SETTINGS),floorplan)
+	$(call PNR_RUN,mpic64_part,flow/part/place.tcl,$(MPIC64_SETTINGS),place)
+
+$(eval $(call CONTENT_KEY,$(PART64_LAYOUT)/cts.odb,$(PART64_LAYOUT)/place.odb flow/part/cts.tcl $(PART_STAGE_INPUTS)))
+$(PART64_LAYOUT)/cts.odb: $(PART64_LAYOUT)/cts.odb.key
+	$(call PNR_RUN,mpic64_part,flow/part/cts.tcl,$(MPIC64_SETTINGS),cts)
+
+$(eval $(call CONTENT_KEY,$(PART64_LAYOUT)/final.def,$(PART64_LAYOUT)/cts.odb flow/part/route.tcl $(PART_STAGE_INPUTS)))
+$(PART64_LAYOUT)/final.def: $(PART64_LAYOUT)/final.def.key
+	$(call PNR_RUN,mpic64_part,flow/part/route.tcl,$(MPIC64_SETTINGS),route)
+
+$(eval $(call CONTENT_KEY,$(PART64_LAYOUT)/final.gds,$(PART64_LAYOUT)/final.def))
+$(PART64_LAYOUT)/final.gds: $(PART64_LAYOUT)/final.gds.key
+	$(call ECO_GDS,mpic_part,$(PART_LEFS),$(PART_CELL_GDS))
+
+# Views for the derivative top, one session for each corner
+PART64_VIEWS := $(VIEWS64_DIR)/routed.stamp
+
+$(eval $(call CONTENT_KEY,$(PART64_VIEWS),$(PART64_LAYOUT)/final.gds flow/part/abstract.tcl tools/hooks/before_views.tcl))
+$(PART64_VIEWS): $(PART64_VIEWS).key
+	$(call PNR_RUN,mpic64_part,flow/part/abstract.tcl,CORNER=SS ABSTRACT_STAGE=final $(MPIC64_SETTINGS),abstract_final_SS)
+	$(call PNR_RUN,mpic64_part,flow/part/abstract.tcl,CORNER=TT ABSTRACT_STAGE=final $(MPIC64_SETTINGS),abstract_final_TT)
+	$(call PNR_RUN,mpic64_part,flow/part/abstract.tcl,CORNER=FF ABSTRACT_STAGE=final $(MPIC64_SETTINGS),abstract_final_FF)
+	@cp $(PART64_LAYOUT)/final.gds $(VIEWS64_DIR)/mpic_part.gds
+	@cp $< $@
+
+place-part64: $(PART64_LAYOUT)/place.odb
+
+cts-part64: $(PART64_LAYOUT)/cts.odb
+
+route-part64: $(PART64_LAYOUT)/final.def
+
+gds-part64: $(PART64_LAYOUT)/final.gds
+
+views-part64: $(PART64_VIEWS)
+
+# Derivative top
+# The top is built on the derivative partition's routed views in build/views64.
+.PHONY: floorplan-top64 place-top64 cts-top64 route-top64 gds-top64 ir-estimate-top64
+
+TOP64_LAYOUT := $(LAYOUT_DIR)/mpic64_top
+
+$(eval $(call CONTENT_KEY,$(TOP64_LAYOUT)/floorplan.odb,$(TOP64_NETLIST) $(PART64_VIEWS) flow/top/floorplan.tcl \
+	$(TOP_STAGE_INPUTS)))
+$(TOP64_LAYOUT)/floorplan.odb: $(TOP64_LAYOUT)/floorplan.odb.key
+	$(call PNR_RUN,mpic64_top,flow/top/floorplan.tcl,$(MPIC64_SETTINGS),floorplan)
+
+$(eval $(call CONTENT_KEY,$(TOP64_LAYOUT)/place.def,$(TOP64_LAYOUT)/floorplan.odb flow/top/place.tcl \
+	flow/top/scan_order.tcl $(TOP_STAGE_INPUTS)))
+$(TOP64_LAYOUT)/place.def: $(TOP64_LAYOUT)/place.def.key
+	$(call PNR_RUN,mpic64_top,flow/top/place.tcl,$(MPIC64_SETTINGS),place)
+
+$(eval $(call CONTENT_KEY,$(TOP64_LAYOUT)/cts.odb,$(TOP64_LAYOUT)/place.def flow/top/cts.tcl $(TOP_STAGE_INPUTS)))
+$(TOP64_LAYOUT)/cts.odb: $(TOP64_LAYOUT)/cts.odb.key
+	$(call PNR_RUN,mpic64_top,flow/top/cts.tcl,$(MPIC64_SETTINGS),cts)
+
+$(eval $(call CONTENT_KEY,$(TOP64_LAYOUT)/final.def,$(TOP64_LAYOUT)/cts.odb flow/top/route.tcl tools/hooks/route_top.tcl \
+	tools/hooks/after_route_top.tcl $(TOP_STAGE_INPUTS)))
+$(TOP64_LAYOUT)/final.def: $(TOP64_LAYOUT)/final.def.key
+	$(call PNR_RUN,mpic64_top,flow/top/route.tcl,$(MPIC64_SETTINGS),route)
+
+$(eval $(call CONTENT_KEY,$(TOP64_LAYOUT)/final.gds,$(TOP64_LAYOUT)/final.def $(PART64_VIEWS)))
+$(TOP64_LAYOUT)/final.gds: $(TOP64_LAYOUT)/final.gds.key
+	$(call ECO_GDS,mpic_top,$(PART_LEFS) $(VIEWS64_DIR)/mpic_part.lef,$(PART_CELL_GDS) $(VIEWS64_DIR)/mpic_part.gds)
+
+floorplan-top64: $(TOP64_LAYOUT)/floorplan.odb
+
+place-top64: $(TOP64_LAYOUT)/place.def
+
+cts-top64: $(TOP64_LAYOUT)/cts.odb
+
+route-top64: $(TOP64_LAYOUT)/final.def
+
+gds-top64: $(TOP64_LAYOUT)/final.gds
+
+ir-estimate-top64: $(TOP64_LAYOUT)/floorplan.odb
+	@LAYOUT_DIR=$(TOP64_LAYOUT) VIEWS_DIR=$(VIEWS64_DIR) MPIC_PRODUCT=mpic64 THREADS=$(THREADS) openroad -threads $(THREADS) \
+	    -exit flow/top/ir_estimate.tcl > $(TOP64_LAYOUT)/ir_estimate.log 2>&1 \
+	    || { tail -20 $(TOP64_LAYOUT)/ir_estimate.log; exit 1; }
+	@grep "^IR estimate" $(TOP64_LAYOUT)/ir_estimate.log

@@ -1,5 +1,13 @@
 # Top settings read by the flow and by the floorplan check
 
+# Product
+# MPIC_PRODUCT=mpic64 selects the 64 GBd derivative's cut limits and power, which the specification
+# derives in its section Sizes at 8 lanes. Every other size follows from the partition's views.
+set product [expr {[info exists ::env(MPIC_PRODUCT)] ? $::env(MPIC_PRODUCT) : "mpic"}]
+if {$product ni {mpic mpic64}} {
+    error "MPIC_PRODUCT is $product, mpic or mpic64 expected"
+}
+
 # Floorplan
 set partition_master mpic_part
 set partition_halo 1.0
@@ -9,9 +17,9 @@ set core_margin 1.08
 set track_share 0.65
 
 # Cut limits in wires
-set channel_wires 192
-set spine_wires 1100
-set lane_wires 576
+set channel_wires [dict get {mpic 192 mpic64 256} $product]
+set spine_wires [dict get {mpic 1100 mpic64 1500} $product]
+set lane_wires [dict get {mpic 576 mpic64 768} $product]
 
 # Pins
 set pin_layer_horizontal M4
@@ -34,8 +42,8 @@ set bumps_per_column 2
 set bumps_per_row 2
 set bump_strap_steps 2
 set bump_length 16.0
-set partition_mw 32.9
-set top_mw 41.8
+set partition_mw [dict get {mpic 32.9 mpic64 36.6} $product]
+set top_mw [dict get {mpic 41.8 mpic64 52.0} $product]
 
 # Routing
 set signal_layers M2-M7
