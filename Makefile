@@ -131,9 +131,10 @@ CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 RESET_X_DIR := $(CHECKS_DIR)/reset_x
 PART_X_NETLIST ?= $(LAYOUT_DIR)/mpic_part/final.v
 TOP_X_NETLIST ?= $(LAYOUT_DIR)/mpic_top/final.v
+RESET_X_BENCH ?= tb/reset_x_bench.sv
 
 define RESET_X_RUN
-@python3 scripts/reset_x.py --level $(1) --netlist $(2) $(4) --model tb/models/fakeregfile_128x64.v \
+@python3 scripts/reset_x.py --level $(1) --netlist $(2) $(4) --model tb/models/fakeregfile_128x64.v --bench $(RESET_X_BENCH) \
     --out $(RESET_X_DIR)/$(1) --simulate "$(call reset_x_simulate,$(RESET_X_DIR)/$(1)/sources.f,$(3))"
 endef
 
@@ -152,9 +153,12 @@ check-hold-share:
 	@python3 scripts/cell_shares.py --measure hold --limit 8 --hold-prefix hold $(addprefix --lef ,$(CELL_LEFS)) \
 	    --level mpic_part=$(PART_CHECK_LAYOUT) --level mpic_top=$(TOP_CHECK_LAYOUT)
 
+PART_IR_LIMITS ?= signoff/mpic_part.limits.toml
+TOP_IR_LIMITS ?= signoff/mpic_top.limits.toml
+
 check-ir:
 	@python3 scripts/ir_sum.py --part $(PART_SIGNOFF_OUT) --top $(TOP_SIGNOFF_OUT) --limit 3 \
-	    --part-limits signoff/mpic_part.limits.toml --top-limits signoff/mpic_top.limits.toml
+	    --part-limits $(PART_IR_LIMITS) --top-limits $(TOP_IR_LIMITS)
 
 # The floorplan check counts every placed cell into the utilization, so it reads the final DEF without its fill.
 check-floorplan-final:
@@ -201,46 +205,53 @@ own-checks:
 	echo "$$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
 # Whole sign-off
-# Every level of both revisions is rebuilt to GDS first. Release 1.1's four configurations then run two by
-# two, each with its own share of the machine's 15 cores and its own log: the two partitions side by side,
-# then the two tops side by side, since a top's levels check reads its partition's own run, which empties
-# its folder when it starts. Each top's own checks follow its run at once, beside the other top's run or
-# checks: the base revision's own checks read build/checks, the production revision's build/checks_readback.
-# Each run and check goes on after a failure, so one call shows every open item, and the target fails at
-# the end if any of them failed. SIGNOFF_ARGS passes options such as --record or --release to every run,
-# and SIGNOFF_ARGS_NAME to the run of NAME only. The production top without the read-back is the start of
-# the read-back's ECO and is judged by make signoff-eco alone.
+# Every level of both revisions and of the derivative is rebuilt to GDS first. The configurations then run
+# in three rounds, each run with its own share of the machine's 15 cores and its own log: the three
+# partitions side by side, then release 1.1's two tops side by side, then the derivative's top alone, since
+# its peak memory and a 6-lane top's do not fit in the machine together. A top's levels check reads its
+# partition's own run, which empties its folder when it starts, so the partitions go first. Each top's own
+# checks follow its run at once: the base revision's read build/checks, the production revision's
+# build/checks_readback and the derivative's build/checks64. Each run and check goes on after a failure, so
+# one call shows every open item, and the target fails at the end if any of them failed. SIGNOFF_ARGS passes
+# options such as --record or --release to every run, and SIGNOFF_ARGS_NAME to the run of NAME only. The
+# production top without the read-back is the start of the read-back's ECO and is judged by make
+# signoff-eco alone.
 .PHONY: signoff signoff-base signoff-eco own-checks-eco
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_BLOCKS := mpic_part mpic_part_eco
+SIGNOFF_BLOCKS := mpic_part mpic_part_eco mpic64_part
 SIGNOFF_TOPS := mpic_top:own-checks mpic_top_readback:own-checks-readback
+SIGNOFF_LAST := mpic64_top:own-checks-64
 SIGNOFF_THREADS := 7
+SIGNOFF_LAST_THREADS := 14
 
-# $(1): a configuration; $(2): the own checks that follow its run, if any
+# $(1): a configuration; $(2): the own checks that follow its run, if any; $(3): threads
 define SIGNOFF_ONE
 ( echo "$$(date +%H:%M) sign-off $(1) started, log $(SIGNOFF_LOGS)/$(1).log"; \
-  signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(1)) \
-      > $(SIGNOFF_LOGS)/$(1).log 2>&1; s=$$?; \
-  echo "$$(date +%H:%M) $(1): $$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log)"; \
+  /usr/bin/time -f "%e s, peak %M kB" -o $(SIGNOFF_LOGS)/$(1).time \
+      signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(1)) > $(SIGNOFF_LOGS)/$(1).log 2>&1; s=$$?; \
+  echo "$$(date +%H:%M) $(1): $$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log) ($$(cat $(SIGNOFF_LOGS)/$(1).time))"; \
   $(if $(2),echo "$$(date +%H:%M) $(2) started: log $(SIGNOFF_LOGS)/$(2).log"; \
-      $(MAKE) --no-print-directory $(2) THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$(2).log 2>&1 || s=1; \
+      $(MAKE) --no-print-directory $(2) THREADS=$(3) > $(SIGNOFF_LOGS)/$(2).log 2>&1 || s=1; \
       echo "$$(date +%H:%M) $(2): $$(tail -n 1 $(SIGNOFF_LOGS)/$(2).log)";) \
   exit $$s ) & pids="$$pids $$!";
 endef
 
+# $(1): configurations with their own checks; $(2): threads of each
 define SIGNOFF_SIDE_BY_SIDE
 pids=""; \
-$(foreach item,$(1),$(call SIGNOFF_ONE,$(word 1,$(subst :, ,$(item))),$(word 2,$(subst :, ,$(item))))) \
+$(foreach item,$(1),$(call SIGNOFF_ONE,$(word 1,$(subst :, ,$(item))),$(word 2,$(subst :, ,$(item))),$(2))) \
 for pid in $$pids; do wait $$pid || status=1; done;
 endef
 
-signoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-readback
+signoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-readback gds-part64 views-part64 gds-top64 \
+	$(MPIC64_CASES)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(call SIGNOFF_SIDE_BY_SIDE,$(SIGNOFF_BLOCKS)) \
-	$(call SIGNOFF_SIDE_BY_SIDE,$(SIGNOFF_TOPS)) \
-	for log in own-checks own-checks-readback; do echo "== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
+	$(call SIGNOFF_SIDE_BY_SIDE,$(SIGNOFF_BLOCKS),$(SIGNOFF_THREADS)) \
+	$(call SIGNOFF_SIDE_BY_SIDE,$(SIGNOFF_TOPS),$(SIGNOFF_THREADS)) \
+	$(call SIGNOFF_SIDE_BY_SIDE,$(SIGNOFF_LAST),$(SIGNOFF_LAST_THREADS)) \
+	for log in own-checks own-checks-readback own-checks-64; do echo "== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
 	exit $$status
 
 signoff-base: gds-part views-part-final gds-top
@@ -640,3 +651,27 @@ ir-estimate-top64: $(TOP64_LAYOUT)/floorplan.odb
 	    -exit flow/top/ir_estimate.tcl > $(TOP64_LAYOUT)/ir_estimate.log 2>&1 \
 	    || { tail -20 $(TOP64_LAYOUT)/ir_estimate.log; exit 1; }
 	@grep "^IR estimate" $(TOP64_LAYOUT)/ir_estimate.log
+
+# Own checks of the derivative, on its layouts, netlists, sign-off runs, patched bench and limits
+MPIC64_CHECK_SETTINGS = MPIC_REVISION=production MPIC_PRODUCT=mpic64 VIEWS_DIR=$(VIEWS64_DIR) \
+	PART_CHECK_LAYOUT=$(PART64_LAYOUT) TOP_CHECK_LAYOUT=$(TOP64_LAYOUT) \
+	PART_SIGNOFF_OUT=build/signoff/mpic64_part TOP_SIGNOFF_OUT=build/signoff/mpic64_top \
+	PART_X_NETLIST=$(PART64_LAYOUT)/final.v TOP_X_NETLIST=$(TOP64_LAYOUT)/final.v \
+	RESET_X_BENCH=$(MPIC64_DIR)/tb/reset_x_bench.sv \
+	PART_SCAN_NETLIST=$(PART64_LAYOUT)/final.v TOP_SCAN_NETLIST=$(TOP64_LAYOUT)/final.v \
+	SCAN_CHAINS_mpic_part=$(PART64_LAYOUT)/reports/scan_chains.rpt \
+	SCAN_CHAINS_mpic_top=$(TOP64_LAYOUT)/reports/scan_chains.rpt PART_SCAN_CHAINS=$(PART64_LAYOUT)/reports/scan_chains.rpt \
+	PART_IR_LIMITS=signoff/mpic64_part.limits.toml TOP_IR_LIMITS=signoff/mpic64_top.limits.toml \
+	CHECKS_DIR=build/checks64
+
+.PHONY: own-checks-64 signoff-64
+own-checks-64: $(MPIC64_STAMP)
+	@$(MAKE) --no-print-directory own-checks $(MPIC64_CHECK_SETTINGS)
+
+# Whole sign-off of the derivative alone
+signoff-64: gds-part64 views-part64 gds-top64 $(MPIC64_CASES)
+	@status=0; \
+	signoff run signoff/mpic64_part.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic64_part) || status=1; \
+	signoff run signoff/mpic64_top.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic64_top) || status=1; \
+	$(MAKE) --no-print-directory own-checks-64 || status=1; \
+	exit $$status
