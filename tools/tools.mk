@@ -445,9 +445,10 @@ endef
 check-scan-part:
 	$(call SCAN_RUN,mpic_part,$(PART_SCAN_NETLIST))
 
+PART_SCAN_CHAINS ?= $(LAYOUT_DIR)/mpic_part/reports/scan_chains.rpt
+
 check-scan-top:
-	$(call SCAN_RUN,mpic_top,$(TOP_SCAN_NETLIST),--part-netlist $(PART_SCAN_NETLIST) \
-	    --part-chains $(LAYOUT_DIR)/mpic_part/reports/scan_chains.rpt)
+	$(call SCAN_RUN,mpic_top,$(TOP_SCAN_NETLIST),--part-netlist $(PART_SCAN_NETLIST) --part-chains $(PART_SCAN_CHAINS))
 
 # Four-state reset simulation
 # The netlist starts from X and runs with zero delays. Arguments: the file list and the bench's module.
