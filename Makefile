@@ -109,8 +109,18 @@ early: place-part
 	$(call SIGNOFF_PARTIAL,signoff/mpic_part.toml,mpic_part_early,--early $(PART_PLACED_DEF))
 	$(call SIGNOFF_PARTIAL,signoff/mpic_top.toml,mpic_top_early,--early $(LAYOUT_DIR)/mpic_top/place.def)
 
-ci: model-test cases-check signoff-ci gates-part equiv-part-placed early floorplan-check
+# The derivative's checks run beside the released product's, in a shell job of their own with their own log,
+# which is shown once both have ended.
+.PHONY: ci-release ci-64
+ci:
+	@mkdir -p build
+	@{ $(MAKE) --no-print-directory -j1 ci-64 > build/ci-64.log 2>&1; echo $$? > build/ci-64.status; } & \
+	$(MAKE) --no-print-directory -j1 ci-release; status=$$?; wait; \
+	echo "== derivative"; cat build/ci-64.log; \
+	test $$status -eq 0 && test "$$(cat build/ci-64.status)" = 0
 	@echo "ci passed"
+
+ci-release: model-test cases-check signoff-ci gates-part equiv-part-placed early floorplan-check
 
 # Own sign-off checks
 # Each judges what the layout and sign-off runs left in build/ and builds nothing, so a missing input fails.
@@ -284,8 +294,8 @@ handoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-r
 	$(call HANDOFF_LEVEL,production,mpic_top,mpic_top_readback,$(ECO_VIEWS_DIR))
 
 # Pictures
-# OpenROAD draws each routed base level and the production top with the read-back from its DEF, 800 pixels
-# wide.
+# OpenROAD draws each routed base level, the production top with the read-back and both levels of the
+# derivative from their DEF, 800 pixels wide.
 PICTURE_DIR := build/pictures
 
 $(PICTURE_DIR)/mpic_part.png: gds-part
@@ -303,8 +313,19 @@ $(PICTURE_DIR)/mpic_top_readback.png: gds-top-readback views-part-eco
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_READBACK_LAYOUT)/final.def PICTURE_LEFS=$(ECO_VIEWS_DIR)/mpic_part.lef \
 	    PICTURE_PNG=$@ openroad -no_splash -exit flow/common/picture.tcl > $(PICTURE_DIR)/mpic_top_readback.log 2>&1
 
+$(PICTURE_DIR)/mpic64_part.png: gds-part64
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART64_LAYOUT)/final.def PICTURE_PNG=$@ \
+	    openroad -no_splash -exit flow/common/picture.tcl > $(PICTURE_DIR)/mpic64_part.log 2>&1
+
+$(PICTURE_DIR)/mpic64_top.png: gds-top64 views-part64
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP64_LAYOUT)/final.def PICTURE_LEFS=$(VIEWS64_DIR)/mpic_part.lef \
+	    PICTURE_PNG=$@ openroad -no_splash -exit flow/common/picture.tcl > $(PICTURE_DIR)/mpic64_top.log 2>&1
+
 .PHONY: pictures
-pictures: $(PICTURE_DIR)/mpic_part.png $(PICTURE_DIR)/mpic_top.png $(PICTURE_DIR)/mpic_top_readback.png
+pictures: $(PICTURE_DIR)/mpic_part.png $(PICTURE_DIR)/mpic_top.png $(PICTURE_DIR)/mpic_top_readback.png \
+	$(PICTURE_DIR)/mpic64_part.png $(PICTURE_DIR)/mpic64_top.png
 
 # Rebuild digests
 # runs/routed.sha256 holds the digests of the signed-off routed DEF and netlist of both levels and revisions,
@@ -675,3 +696,16 @@ signoff-64: gds-part64 views-part64 gds-top64 $(MPIC64_CASES)
 	signoff run signoff/mpic64_top.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic64_top) || status=1; \
 	$(MAKE) --no-print-directory own-checks-64 || status=1; \
 	exit $$status
+
+# Checks of the derivative for every landing
+# Its bench on the patched copy, and the early run on its placed partition
+.PHONY: signoff-ci-64 early-64
+SIGNOFF_CI64_CHECKS := lock,design,bench
+
+signoff-ci-64: $(MPIC64_CASES)
+	$(call SIGNOFF_PARTIAL,signoff/mpic64_top.toml,mpic64_top,--only $(SIGNOFF_CI64_CHECKS))
+
+early-64: place-part64
+	$(call SIGNOFF_PARTIAL,signoff/mpic64_part.toml,mpic64_part_early,--early $(PART64_LAYOUT)/place.def)
+
+ci-64: signoff-ci-64 early-64
