@@ -8,7 +8,8 @@ case that broke the plan as it stood, the fix that the plan or the specification
 that covers it. Rows R1 to R9 come from the first review and S1 to S4 from the second. G1 is the sign-off result
 that led to the new grid, and G2 onward come from the review of it. D1 to D5 come from the review of the
 production revision's table read-back of release 1.1, made in the same way from the requirements and the
-specification with its new section. The last column names the test or run that covers each finding.
+specification with its new section, and L1 onward from the review of the 64 GBd derivative of release 1.2. The last
+column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +224,27 @@ specification with its new section. The last column names the test or run that c
        times. The 32 ``apb_pclk`` flops join chain 16.
      - The scan shift simulation through every chain of the ECO netlist (``make own-checks-readback``), with
        chains 0 to 15 three or four flops longer and chain 16 at 212 flops.
+   * - L1
+     - The merged phase error sums 128 lanes at 8 lanes against 96, so the same ``kp`` and ``ki`` give a third more
+       open-loop gain, 0.245 / 2^kp of the error corrected per cycle against 0.184. A proportional gain that is
+       stable at 6 lanes and 13 cycles of loop delay can ring or go unstable at 8 lanes once the layout spends
+       spare cycles on wire stages, because the limit falls from 0.126 per cycle at 13 cycles to 0.090 at 18.
+     - high
+     - The specification derives the detector gain (``E`` of about ``10,240 * d``) and the closed-loop poles at 13
+       and 18 cycles again. The reset gains, ``kp = 4`` and ``ki = 12``, keep 15.1 dB of gain margin and 60
+       degrees of phase margin at 18 cycles and stay. The highest gain stable at both delays is ``kp = 2`` with
+       ``ki`` of 8 or more, and ``kp = 1`` is unstable at 18.
+     - ``model/loop_stability.py`` for the margins at both delays. At 8 lanes ``phase_step`` steps the channel
+       phase at the reset gains, pulls in to 0.006 rad per cycle at ``kp = 3`` and ``ki = 10``, and steps it again
+       at ``kp = 2`` and ``ki = 10``, and ``tracking`` holds a channel phase at the reset gains and at ``kp = 3``.
+       The generator checks that every part settles, and sign-off's bench on the derivative passes all twelve
+       runs at 8 lanes. The bench shows the 13-cycle loop only.
+   * - L2
+     - With valid high and every symbol of a window deciding one point, ``n`` is 8 x 8 x 240 = 15,360 at 8 lanes.
+       An update gain ``n / 2^leak`` above 1 would overshoot, and above 2 diverge.
+     - medium
+     - None needed. The leak is ``14 + leak_sel`` and never below 14, and 2^14 = 16,384 is above 15,360, so every
+       update moves ``T`` toward the mean without overshoot.
+     - The derivative's ``concentrate``, in which entries 15 and 16 count ``n = 15,360`` in every full window at
+       ``leak_sel`` 0 and settle at (10, -4) and (-12, 2). The generator stops if an update of either entry
+       passes its window's mean or a ``Tf`` changes sign, and sign-off's bench on the derivative passes the run.

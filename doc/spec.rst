@@ -16,7 +16,8 @@ This document is exact about formats and cycles, because the reference model (``
 (``tb/``) are written from it. The APB registers and every port are listed in *Chinchilla-MPIC interface*.
 
 Release 1.1 adds a read-back of the interference table to the production revision's top, which section Table
-read-back describes. Every other section holds for both revisions.
+read-back describes. Every other section holds for both revisions. Release 1.2 adds a derivative at ``LANES = 8``
+for the 64 GBd line, whose own figures are in section 64 GBd derivative.
 
 Size parameter
 --------------
@@ -764,3 +765,106 @@ file             width                  contents of line ``i`` (or ``j``)
 ends after the last line of either clock, then the bench prints ``BENCH PASS`` if nothing differed. The model
 marks as unchecked every output bit that depends on state from before the first reset (power-up contents of the
 SRAMs and of data registers), so a run passes from any start state.
+
+64 GBd derivative
+-----------------
+
+Release 1.2 adds a derivative of the production revision with ``LANES`` set to 8 in every module, which carries
+the full 64 GBd line. Its RTL is that of the sections above at 8 lanes, and no cycle of it moves. The figures
+that change with the lane count are derived again here, and the bench's runs that show them are those of the
+derivative's own case files, which the model writes at 8 lanes.
+
+Sizes at 8 lanes
+~~~~~~~~~~~~~~~~
+
+Phase loop gain at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop's merge, gains and accumulators keep their widths, and only the number of lanes that add to ``E`` grows,
+from 96 to 128. For a small phase error ``d`` one valid lane gives a ``pe`` of ``80 * d`` on average, the mean of
+``(I^2 + Q^2) / 8`` over the 16 points (the model's slicer gives 79.8 at a noise of 0.6 LSB). With all 128 lanes
+valid ``E`` is about ``10,240 * d``, so ``prop`` corrects ``Kp = 0.245 / 2^kp`` of the error in each cycle and
+``integ`` moves ``nu`` by ``Ki = 0.245 / 2^ki`` of it, a third more than the 0.184 of 6 lanes.
+
+A change of ``phi`` at edge ``m`` rotates cycle ``m + 3``, whose error reaches ``phi`` at ``m + 13``, so the loop
+delay ``D`` is 13 cycles, and every wire stage that the layout adds lengthens it by one, up to 18. The closed-loop
+poles are the roots of
+
+.. code-block:: text
+
+   z^(D-1) * (z - 1)^2 + Kp * (z - 1) + Ki = 0
+
+The proportional path alone is stable for ``Kp`` below 0.126 at 13 cycles and below 0.090 at 18. ``kp = 1``
+(0.123) is therefore at the limit at 13 cycles and unstable at 18, and ``kp = 0`` is unstable at both. At 18
+cycles the loop is stable for ``kp`` of 2 or 3 with ``ki`` of 8 or more, and for ``kp`` from 4 to 10 with ``ki``
+of ``kp + 5`` or more. At 13 cycles every lower bound on ``ki`` is one less. A ``kp`` of 11 or more would need a
+``ki`` above 15, and is unstable at every setting at 18 cycles.
+
+The table gives the margins at both delays, from ``python3 model/loop_stability.py``. The gain margin is the
+factor by which both gains can rise before a pole reaches the unit circle, and the phase margin is taken where
+the open-loop gain falls through 1.
+
+====== ====== ========= ============ ============ ============ ============
+``kp`` ``ki`` ``Kp``    gain margin  phase margin gain margin  phase margin
+                        at 13        at 13        at 18        at 18
+====== ====== ========= ============ ============ ============ ============
+1      10     0.123     0.1 dB       1 deg        unstable
+2      8      0.061     5.4 dB       31 deg       2.0 dB       13 deg
+2      10     0.061     6.1 dB       42 deg       3.1 dB       25 deg
+2      12     0.061     6.2 dB       45 deg       3.2 dB       28 deg
+3      10     0.031     11.9 dB      53 deg       8.8 dB       44 deg
+3      12     0.031     12.2 dB      64 deg       9.2 dB       56 deg
+4      12     0.015     18.1 dB      65 deg       15.1 dB      60 deg
+5      14     0.0077    24.2 dB      70 deg       21.2 dB      68 deg
+====== ====== ========= ============ ============ ============ ============
+
+The reset gains, ``kp = 4`` and ``ki = 12``, keep 15.1 dB and 60 degrees at 18 cycles, so they stay. The pull-in
+gains of ``phase_step``, ``kp = 3`` and ``ki = 10``, keep 8.8 dB and 44 degrees. The highest gain that is stable at
+both delays is ``kp = 2`` with ``ki`` of 8 or more. At ``ki = 10`` it keeps 3.1 dB and 25 degrees at 18 cycles,
+so it rings, and it should be used only where the layout spends no spare cycle.
+
+The bench runs the RTL's loop of 13 cycles, so the figures at 18 cycles rest on the analysis alone. At 8 lanes
+``phase_step`` ends with a step of 0.2 rad at ``kp = 2`` and ``ki = 10``, and ``tracking`` runs its first part
+with the loop closed on a channel phase of 0.05 rad, at the reset gains and then, from block 9, at ``kp = 3`` and
+``ki = 10``. The model's residual phase (channel phase plus correction) in these runs is:
+
+=============================================== ============== ============== ===========================
+part                                            gains          overshoot      within 0.03 rad after
+=============================================== ============== ============== ===========================
+``phase_step``, step of 0.2 rad at cycle 700    4, 12          -0.022 rad     94 cycles
+``phase_step``, 0.006 rad per cycle from 1,400  3, 10                         284 cycles
+``phase_step``, step of 0.2 rad at cycle 3,100  2, 10          -0.059 rad     55 cycles
+``tracking``, 0.05 rad with offsets of 4 to     4, 12 and      none           under 300 cycles
+6.5 LSB                                         3, 10
+=============================================== ============== ============== ===========================
+
+The generator stops with an error when one of these parts does not settle within 0.03 rad (0.05 rad in
+``tracking``). The residual stops within about
+0.02 rad, because small turns do not move the rounded symbols of the noise-free constellation of
+``phase_step``.
+
+Table estimator at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator keeps its cycle timing at 8 lanes. The window of entry ``t`` closes with cycle ``n_t(b) - 1``, whose
+sums are accumulated at ``n_t(b) + 5``, and the new entry is written at ``n_t(b) + 19``, 14 cycles later against
+the 16 guard cycles, so two cycles are spare. Every hop between a partition and the spine centre must stay one
+cycle over the longer distances at 8 lanes, as the loop's do. A wire stage that the layout proves necessary would
+move every entry's write and the read-back's capture by a cycle, so it would go into the derivative's RTL patch
+with this specification and the model moved with it.
+
+One point can be decided by every symbol of a window, so ``n`` reaches ``8 * 8 * 240 = 15,360`` (14 bits), and
+one partition's count reaches 1,920 within its 11 bits. The leak stays ``14 + leak_sel``, and 2^14 = 16,384 is
+above 15,360, so the error left in ``T`` shrinks by ``1 - n/2^leak``, at least 0.0625 and below 1, and no update
+overshoots.
+
+The derivative's ``concentrate`` shows it. Every X symbol decides point 15 and every Y symbol point 0, all
+cycles valid, at ``leak_sel`` 0, so each full window of entries 15 and 16 counts ``n = 15,360``. The first update
+takes each ``Tf`` 15/16 of the way to its mean (entry 15 goes from 0.9 to 9.4 and then 10.0 quarter-LSB), and the
+entries settle at (10, -4) and (-12, 2) from the side of 0. The generator stops with an error if an update of
+either entry passes its window's mean or a ``Tf`` changes sign.
+
+The write's edge shows at the outputs. The symbols of cycle ``n_t(b) - 242`` are looked up at ``n_t(b) + 20``,
+just after the write, and those of ``n_t(b) - 243`` just before it, so a write one cycle late or early corrects
+one of them with the other value of the entry. A copy of the model with the write one cycle late changes the
+expected outputs of the derivative's ``concentrate`` and ``workload``, which the bench compares lane by lane.

@@ -512,6 +512,30 @@ def run_concentrate(seed):
     run.watchers.append(config_watch("cancel_en", begin))
     run.note(begin, "every X symbol on point 15 and every Y symbol on point 0,"
                     f" n = {8 * run.lanes * 240:,} per window")
+
+    # A window of one point counts 8 * LANES * 240 symbols, up to 15,360 below 2^14. No update may pass its
+    # window's mean, so entries 15 and 16 keep the signs of their offsets on the way to them.
+    signs = np.array([[1, -1], [-1, 1]])
+
+    def no_overshoot(run, cycle):
+        if not begin <= cycle < count:
+            return
+        est = run.model.est
+        if (est.tf[[15, 16]] * signs < 0).any():
+            raise RuntimeError(f"concentrate: Tf of entry 15 or 16 changes sign at cycle {cycle}")
+        merging, t, (s_i, s_q, n), _ = est.merge
+        if not merging or t not in (15, 16) or not n:
+            return
+        no_overshoot.largest = max(no_overshoot.largest, n)
+        for old, s in zip(est.tf[t], (s_i, s_q)):
+            new = leaky_update(int(old), s, n, UPDATE_LEAK + run.model.cfg.leak_sel)
+            mean = 4 * s * (1 << 17) / n
+            if (new - mean) * (old - mean) < 0 and abs(new - mean) > 1:
+                raise RuntimeError(f"concentrate: the update of entry {t} with n = {n} passes its mean at cycle"
+                                   f" {cycle}")
+
+    no_overshoot.largest = 0
+    run.watchers.append(no_overshoot)
     full_windows(run, n_run, count)
 
     # cancellation off for a stretch once the entries have settled, then on again
@@ -524,6 +548,8 @@ def run_concentrate(seed):
     part = run.model.part
     if not (part.table_i[:, 15] >= 8).all() or not (part.table_i[:, 16] <= -8).all():
         raise RuntimeError("concentrate: the entries have not settled when cancellation goes off")
+    if no_overshoot.largest != 8 * run.lanes * 240:
+        raise RuntimeError(f"concentrate: the windows of entries 15 and 16 count at most {no_overshoot.largest}")
     run.read_snapshot(run.apb_now() + 6)
     run.write(ADDR_CTRL, 0b011, on_line)
     run.read(ADDR_CTRL)
@@ -534,36 +560,84 @@ def run_concentrate(seed):
                  " cancellation is switched off for a stretch and on again.")
 
 
+# The merged phase error sums 16 * LANES lanes, so the loop's gain rises with LANES. Above 6 lanes phase_step
+# ends with a phase step at the highest gains that the specification calls stable at both 13 and 18 cycles of
+# loop delay, and tracking runs with the loop closed. The 6-lane files are released, so they keep their parts.
+LOOP_GAIN_PARTS = LANES > 6
+PULL_IN_GAINS = 3 | (10 << 8)
+HIGHEST_GAINS = 2 | (10 << 8)
+
+# The offsets of tracking, up to 6.5 LSB, take some symbols near a decision boundary, and the decided loop then
+# locks falsely at about 0.3 rad for a channel phase above about 0.07 rad. Its loop therefore holds a small
+# phase, and the pull-in to a frequency offset stays in phase_step.
+TRACKING_PHASE = 0.05
+
+
+def residual_watch(phase):
+    """Keeps the residual phase of every cycle: the channel phase plus the loop's correction.
+
+    The coefficients used for cycle n come from phi after edge n - 3, so the watcher takes phi at every edge.
+    """
+    def watch(run, cycle):
+        if cycle < len(phase):
+            watch.phi[cycle] = run.model.loop.phi
+
+    def residual(begin, end):
+        correction = watch.phi[begin - 3:end - 3] * (2 * np.pi / (1 << 24))
+        return np.angle(np.exp(1j * (phase[begin:end] + correction)))
+
+    watch.phi = np.zeros(len(phase), np.int64)
+    watch.residual = residual
+    return watch
+
+
+def check_settled(run, watch, begin, end, limit, what):
+    worst = float(np.abs(watch.residual(begin, end)).max())
+    if worst > limit:
+        raise RuntimeError(f"{run.name}: {what}, the residual phase reaches {worst:.3f} rad between cycles"
+                           f" {begin} and {end}, not within {limit}")
+
+
 def run_phase_step(seed):
-    run = CaseRun("phase_step", 2800, seed)
+    run = CaseRun("phase_step", 3800 if LOOP_GAIN_PARTS else 2800, seed)
     rng = run.rng
     n_run = start_run(run)
     count = run.cycles
     steps = (700, 1200)
     offset_start, frequency = 1400, 0.006
+    highest_step, highest_line = 3100, 300
     phase = np.zeros(count)
     phase[steps[0]:] = 0.2
     phase[steps[1]:] = 0.05
     phase[offset_start:] += frequency * np.arange(1, count - offset_start + 1)
+    if LOOP_GAIN_PARTS:
+        phase[highest_step:] += 0.2
     points = uniform_points(rng, count, run.width)
     sym_i, sym_q = symbols(rng, points, phase, offset_table({}), 0.0)
     run.traffic(0, count, sym_i, sym_q, 1)
     run.watchers.append(coefficient_watch("loop", n_run, offset_start))
+    residual = residual_watch(phase)
+    run.watchers.append(residual)
     run.extra_files["step.hex"] = hex_lines(np.array([steps[0]]), 8)
     run.note(steps[0], "channel phase steps from 0 to 0.2 rad; first symbol with the new phase")
     run.note(steps[0] + 14, "first edge at which that symbol can move the rotator coefficients (n + 14)")
     run.note(steps[1], "channel phase steps from 0.2 to 0.05 rad")
     run.note(offset_start, f"carrier frequency offset of {frequency} rad per cycle, a full turn in"
                            f" {2 * np.pi / frequency:.0f} cycles")
+    if LOOP_GAIN_PARTS:
+        run.note(highest_step, "channel phase steps by 0.2 rad on top of the frequency offset, at kp = 2 and ki = 10")
     gains_line = 132
     for line in range(40, gains_line, 40):
         run.read(ADDR_PHASE, line)
         run.read(ADDR_FREQ)
 
     # Faster gains for the offset, because at the reset gains the loop fails to pull in to it.
-    run.write(ADDR_LOOP, 3 | (10 << 8), gains_line)
+    run.write(ADDR_LOOP, PULL_IN_GAINS, gains_line)
     run.read(ADDR_LOOP)
     for line in range(160, run.apb_lines - 16, 40):
+        if LOOP_GAIN_PARTS and line == highest_line + 20:
+            run.write(ADDR_LOOP, HIGHEST_GAINS, highest_line)
+            run.read(ADDR_LOOP)
         run.read(ADDR_PHASE, line)
         run.read(ADDR_FREQ)
 
@@ -585,8 +659,17 @@ def run_phase_step(seed):
     if len(indices) < 256 or abs(run.model.loop.nu - settled) > 0.02 * abs(settled):
         raise RuntimeError(f"phase_step: the loop reached {len(indices)} of 256 phase indices and ended at"
                            f" nu = {run.model.loop.nu}, not near {settled:.0f}")
-    return run, ("Steps of the channel phase, then a carrier frequency offset that turns phi through every"
-                 " quadrant; the noise-free constellation keeps phi still until the first step.")
+
+    # The noise-free constellation leaves a dead zone of about 0.02 rad, in which the loop stops.
+    check_settled(run, residual, steps[0] + 250, steps[1], 0.03, "after the first step at the reset gains")
+    check_settled(run, residual, offset_start + 400, 2800, 0.03, "on the frequency offset at kp = 3 and ki = 10")
+    if LOOP_GAIN_PARTS:
+        check_settled(run, residual, highest_step + 150, count, 0.03, "after the step at kp = 2 and ki = 10")
+    header = ("Steps of the channel phase, then a carrier frequency offset that turns phi through every"
+              " quadrant; the noise-free constellation keeps phi still until the first step.")
+    if LOOP_GAIN_PARTS:
+        header += " Then a step at the highest gains stable at 18 cycles of loop delay."
+    return run, header
 
 
 def run_sym_reset(seed):
@@ -935,7 +1018,9 @@ FRACTION = 1 << UPDATE_LEAK
 ERROR_RANGE = (-7, 6)
 
 # In the accumulator windows each partition adds three symbols of every entry, so that a window counts 24.
+# Their cycles carry six of these symbols in each partition.
 PATTERN_SYMBOLS = 3 * PARTS
+PATTERN_LANES = 6
 
 # Counts of the trap windows. The tree takes n in radix-4 digits, so the counts reach into the higher
 # digits, and the last trap of one odd entry in each polarization has a count above 4,096. That trap comes
@@ -1131,13 +1216,26 @@ def update_trap_traffic(rng, plans, first, stop, n_run, block, lanes):
                             break
             else:
                 (layout,) = layouts
-                cycles = np.sort(rng.choice(region, 8, replace=False))
+
+                # Above PATTERN_LANES a pattern leaves lanes over, so it takes four of the spare cycles at each
+                # end of the region instead, where those lanes carry the entry in its guard. That is entry 15 in
+                # the first four and entry 0 in the last four, so each of the two has its pattern in the others.
+                if lanes == PATTERN_LANES:
+                    cycles = np.sort(rng.choice(region, 8, replace=False))
+                    guarded = (None, None)
+                else:
+                    cycles = np.concatenate([np.sort(rng.choice(group, 4, replace=False))
+                                             for group in (spare[:8], spare[8:])])
+                    guarded = (15, 0)
                 valid[cycles] = 1
                 for part in range(PARTS):
                     lanes_of = part * lanes + np.arange(lanes)
                     if layout == "step":
                         # one add of three symbols with a sum of -1, two entries to a cycle
                         order = rng.permutation(16)
+                        while guarded[0] is not None and (list(order).index(15) < 8
+                                                          or list(order).index(0) >= 8):
+                            order = rng.permutation(16)
                         for j, cycle in enumerate(cycles):
                             for slot in range(2):
                                 values = rng.permutation((0, 0, -1) if rng.integers(2) else (1, -1, -1))
@@ -1150,8 +1248,15 @@ def update_trap_traffic(rng, plans, first, stop, n_run, block, lanes):
                     for half in range(2):
                         doubles = [t for t in range(16) if (t + part + half) % 2 == 0]
                         singles = [t for t in range(16) if (t + part + half) % 2 == 1]
+                        if guarded[half] is not None:
+                            doubles = [guarded[1 - half] if t == guarded[half] else t for t in doubles]
+                            singles = [guarded[1 - half] if t == guarded[half] else t for t in singles]
                         rng.shuffle(doubles)
                         rng.shuffle(singles)
+                        while guarded[half] is not None and any(
+                                set(doubles[2 * j:2 * j + 2]) & set(singles[2 * j:2 * j + 2]) for j in range(4)):
+                            rng.shuffle(doubles)
+                            rng.shuffle(singles)
                         for j in range(4):
                             cycle = cycles[4 * half + j]
                             lane = 0
@@ -1506,7 +1611,8 @@ def run_tracking(seed):
     run = CaseRun("tracking", 8600, seed)
     rng = run.rng
     n_run = start_run(run)
-    run.write(ADDR_CTRL, 0b011, run.settle())
+    loop = 0b100 if LOOP_GAIN_PARTS else 0
+    run.write(ADDR_CTRL, 0b011 | loop, run.settle())
     begin = 10 * run.wait_config() + 10
     end = 3900
     count = end - begin
@@ -1517,33 +1623,54 @@ def run_tracking(seed):
     offsets = np.repeat(table[None], count, axis=0)
     offsets[step - begin:] = -table
     points = owned_points(rng, count, begin, n_run, run.lanes)
-    sym_i, sym_q = symbols(rng, points, np.zeros(count), offsets, 0.8)
+    phase = np.full(count, TRACKING_PHASE if LOOP_GAIN_PARTS else 0.0)
+    sym_i, sym_q = symbols(rng, points, phase, offsets, 0.8)
     run.traffic(begin, end, sym_i, sym_q, 1)
     run.watchers.append(config_watch("acc_en", begin))
-    run.note(begin, "every cycle valid, loop off; offsets of 4 to 6.5 LSB on every point; each point carried"
-                    " by the lanes of one partition, the owner moving on at the point's slot start")
-    run.note(step, "every offset changes sign (start of block 9)")
+    if LOOP_GAIN_PARTS:
+        residual = residual_watch(np.r_[np.zeros(begin), phase])
+        run.watchers.append(residual)
+        run.note(begin, f"every cycle valid, loop on at the reset gains, channel phase {TRACKING_PHASE} rad; offsets"
+                        " of 4 to 6.5 LSB on every point; each point carried by the lanes of one partition, the"
+                        " owner moving on at the point's slot start")
+        run.note(step, "every offset changes sign (start of block 9); the loop holds the phase at kp = 3 and ki = 10")
+    else:
+        run.note(begin, "every cycle valid, loop off; offsets of 4 to 6.5 LSB on every point; each point carried"
+                        " by the lanes of one partition, the owner moving on at the point's slot start")
+        run.note(step, "every offset changes sign (start of block 9)")
 
     # accumulation off across the step for four blocks, snapshots throughout
     restart = (step + 4 * 256) // 10
     for line in range(begin // 10 + 20, step // 10 - 20, 30):
         run.read_snapshot(line)
-    run.write(ADDR_CTRL, 0b001, step // 10 - 8)
+    if LOOP_GAIN_PARTS:
+        run.write(ADDR_LOOP, PULL_IN_GAINS, step // 10 - 11)
+    run.write(ADDR_CTRL, 0b001 | loop, step // 10 - 8)
     run.read(ADDR_CTRL)
     run.wait_config()
     for line in range(run.apb_now() + 2, restart - 12, 30):
         run.read_snapshot(line)
-    run.write(ADDR_CTRL, 0b011, restart)
+    run.write(ADDR_CTRL, 0b011 | loop, restart)
     run.wait_config()
     for line in range(run.apb_now() + 2, end // 10 - 12, 30):
         run.read_snapshot(line)
 
+    # The guard and update traps need the rotator to pass their symbols through.
+    if LOOP_GAIN_PARTS:
+        run.write(ADDR_CTRL, 0b011)
+        run.run_to(end)
+        check_settled(run, residual, begin + 300, step, 0.05, "at the reset gains")
+        check_settled(run, residual, step, end, 0.05, "at kp = 3 and ki = 10")
+
     n_run = guard_traps(run, end)
     update_traps(run, n_run)
-    return run, ("Interference that changes: one partition carries each point at a time, and every offset steps"
-                 " while accumulation is off. Then every entry on a rounding edge and then just below it, with"
-                 " large errors in every guard and while accumulation is off. Then update traps, which land every"
-                 " Tf on the edge with the fraction of the update at its ends.")
+    header = ("Interference that changes: one partition carries each point at a time, and every offset steps"
+              " while accumulation is off. Then every entry on a rounding edge and then just below it, with"
+              " large errors in every guard and while accumulation is off. Then update traps, which land every"
+              " Tf on the edge with the fraction of the update at its ends.")
+    if LOOP_GAIN_PARTS:
+        header += " The loop holds the channel phase in the first part, at the reset gains and then at kp = 3."
+    return run, header
 
 
 RUNS = {

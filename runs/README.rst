@@ -45,5 +45,5 @@ configuration, written by ``signoff run --record``: the base revision and ``mpic
 clean checkout*, ``mpic_top_eco`` from *Release run from a clean checkout*, and ``mpic_top_readback`` from
 *Release 1.1 call from a clean checkout*. *Release 1.1 release run from a clean checkout* recorded nothing and
 found every one of these figures again. ``routed.sha256`` holds the digests of the signed-off
-routed DEF and netlist of every level and revision, written by ``make routed-digests``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``, and the read-back's
-ECO in ``readback-1.rst``.
+routed DEF and netlist of every level and revision, written by ``make routed-digests``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``, the read-back's
+ECO in ``readback-1.rst``, and the 64 GBd derivative's bench at 8 lanes in ``bench64-1.rst``.

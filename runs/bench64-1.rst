@@ -1,0 +1,88 @@
+Bench of the 64 GBd derivative
+==============================
+
+The derivative's case files are written at 8 lanes by the generator of its patched copy
+(``make build/mpic64/tests/cases/written``). The first attempt stopped in the third part of ``tracking``:
+
+.. code-block:: text
+
+   File "build/mpic64/model/cases.py", line 1422, in update_trap_traffic
+   RuntimeError: tracking: a valid update trap cycle has a lane without a symbol
+
+Cause
+-----
+
+The two accumulator windows before the update traps use fixed patterns, two groups of three symbols or two pairs
+and two single symbols in each partition and cycle. Both fill six lanes. Their cycles lie where the polarization
+has no entry in its guard, so at 8 lanes the two lanes left over in each partition had no point that would not
+be counted.
+
+Fix
+---
+
+The generator was changed, not the design. Above six lanes the pattern windows take four of the spare cycles at
+each end of the region (block phases 128 to 135 and 0 to 7 of the next block for X), where the polarization has
+one entry in its guard and the lanes left over carry it. That entry is 15 in the first group and 0 in the second,
+so each of them takes both of its adds in the other group. At six lanes the generator makes exactly the same
+draws as before, and ``make cases-check`` passes against the committed files.
+
+The same change adds the derivative's loop parts for the loop gain at 8 lanes (``phase_step`` at ``kp = 2`` and
+``ki = 10``, and ``tracking`` with the loop closed), and checks in ``concentrate`` that no update of entries 15
+and 16 passes its window's mean at ``n = 15,360``. These parts exist above six lanes only, and the new checks
+were each seen to stop the generator once: ``kp = 1`` in place of 2 leaves 0.168 rad of residual phase 150 cycles
+after the step, a leak of 13 passes the mean in the first full window, and a channel phase of 0.1 rad in
+``tracking`` locks the loop falsely at 0.35 rad.
+
+Results
+-------
+
+Sign-off was run on both derivative configurations with ``--only lock,design,bench`` and then with ``--only
+bench,coverage,mutants`` at 4 threads each:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 41 s
+   figures: bench_line_gbd=64
+   SIGNOFF PARTIAL mpic64_top (not signed off): 3 passed
+   PASS  mutants      2 of 2 items passed, 708 s
+           note: survivor 12 (all): .../mpic64/rtl/mpic_sram_2p.v:15: g_part[2].u_part.delay_line.slice[1].bank_a.write_enable inverted
+           note: survivor 101 (control): .../mpic64/rtl/mpic_point_acc.v:49: g_part[6].u_part.point_acc.slot_start_summed stuck at 1 in
+                 'slot_onehot[t] & slot_start_summed', in the logic of g_part[6].u_part.point_acc.entry[1].restart
+   PASS  mutants      2 of 2 items passed, 199 s
+           note: survivor 92 (control): .../mpic64/rtl/mpic_point_acc.v:51: 'count != 4'd0' stuck at 1, in the logic of point_acc.entry[7].add
+   SIGNOFF PARTIAL mpic64_part (not signed off): 3 passed
+
+=============== ========== ================ ================ =================== ===================
+configuration   runs       lines            branches         mutants, all        mutants, control
+=============== ========== ================ ================ =================== ===================
+``mpic64_top``  12 pass    590 of 590       220 of 220       29 of 30 (1 equiv.) 19 of 20
+``mpic64_part`` 12 pass    231 of 231       49 of 49         30 of 30            19 of 20
+=============== ========== ================ ================ =================== ===================
+
+The table write keeps its edge at 8 lanes. A scratch copy of the model with the write one edge late changed 530
+and 593 bytes of the expected X and Y outputs of ``concentrate``, and 220 and 237 of ``workload``, so the bench
+would see such a move in both runs.
+
+Coverage keeps the top's two exclusions of the production configuration, and no exclusion was added. The three
+survivors are those of the default draw at 6 lanes (run record *Guard and acc_en traps*), and none of them depends
+on the lane count:
+
+========== ============================================ =============================================================
+level      mutant                                       why no output can change
+========== ============================================ =============================================================
+top        write enable of bank A of slice 1 inverted   with ``scan_en`` 0 the bank is written at the odd edge that
+                                                        follows, at the same address ``phase[7:1]`` and from its
+                                                        write register, which loads only at even phases. The word is
+                                                        first read about 250 edges later
+top        restart of entry 1 held for its whole slot   the extra restarts fall in phases 9 to 15, inside the entry's
+                                                        own guard, where the accumulator is already 0 and adds nothing
+part       ``count != 0`` stuck at 1 in the add of      the cycle's sums come from the same match bits as its count,
+           entry 7                                      so a count of 0 adds sums of 0 (power only)
+========== ============================================ =============================================================
+
+Not checked
+-----------
+
+Only the default mutant draw was run. The bench ran on RTL only, so gate-level simulation and the four-state
+simulator were not run on the derivative. The bench runs the loop's 13 cycles of delay, and the margins at 18
+cycles rest on the analysis of the specification alone.
