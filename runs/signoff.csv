@@ -1,4 +1,17 @@
 name,figure,value
+mpic64_part,bench_line_gbd,64
+mpic64_part,cell_area_um2,6481.58
+mpic64_part,core_area_um2,11090.4
+mpic64_part,die_area_um2,11564.2
+mpic64_part,excepted_endpoints,0
+mpic64_part,exceptions,1
+mpic64_part,hold_slack_ns,0.014288
+mpic64_part,period_ns,1
+mpic64_part,power_mw,71.5685
+mpic64_part,setup_slack_ns,0.067906
+mpic64_part,synth_cells,32287
+mpic64_part,timed_endpoints,24016
+mpic64_part,wire_length_um,208837
 mpic_part,bench_line_gbd,48
 mpic_part,cell_area_um2,4681.84
 mpic_part,core_area_um2,9430.34

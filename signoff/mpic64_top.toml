@@ -116,8 +116,9 @@ text = ["default: quarter_wave = 7'd0;"]
 reason = "the quarter-wave index is angle[5:0] or 64 minus it, so it stays within 0..64, and each of those values has its own case item"
 
 # Power and IR drop
-# Each partition copy adds the specification's estimate at 8 lanes: 18.6 mW of logic and clock and its six
-# SRAMs at 3 mW each. The figure is an estimate.
+# Each partition copy adds its own sign-off power on the workload, taken apart: 20.3 mW of logic and clock,
+# and its six SRAMs at 3 mW each. That run's 71.6 mW counts the SRAMs twice, once by their Liberty and once
+# by the 3 mW (51.2 mW together), so only the 3 mW is kept. The figure is an estimate.
 # The supply enters at the bumps, which the layout gives as the block pins of VDD and VSS on M9.
 [power]
-macro_mw.mpic_part = 36.6
+macro_mw.mpic_part = 38.3
