@@ -161,6 +161,20 @@ foreach check [dict get {SS {setup hold} FF hold} $corner] {
         report_checks -path_delay $min_max -group_path_count 5 -format end
     }
 
+    # Hops between the partitions and the spine centre
+    # Each must stay one cycle, so its worst slack is printed beside the flat figure.
+    if {$check eq "setup"} {
+        foreach {hop pins} {loop_pd loop_pd* loop_correction {loop_cos* loop_sin*} acc_data acc_data* \
+                            table_write tbl_wr_*} {
+            set through [get_pins -quiet [lmap pattern $pins {string cat "g_part*/" $pattern}]]
+            set path [lindex [find_timing_paths -path_delay max -through $through] 0]
+            if {$path ne ""} {
+                puts [format "      hop %s: WNS %.1f ps through %d partition pins" $hop [get_property $path slack] \
+                    [llength $through]]
+            }
+        }
+    }
+
     if {$check eq "hold"} {
         set worst_inside ""
         set untimed {}
