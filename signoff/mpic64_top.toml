@@ -122,3 +122,8 @@ reason = "the quarter-wave index is angle[5:0] or 64 minus it, so it stays withi
 # The supply enters at the bumps, which the layout gives as the block pins of VDD and VSS on M9.
 [power]
 macro_mw.mpic_part = 38.3
+
+# Outline at the derivative's freeze: two rows of four partitions, 10 um channels, the spine, the outer lanes and the banks, 590.544 by 300.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 177310

@@ -74,6 +74,22 @@ check_antennas -report_file $out_dir/reports/antenna_global.rpt
 # The partitions block M1 to M6, so everything that crosses them runs on M7.
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer \
     -output_drc $out_dir/reports/route_drc.rpt
+
+# Port budgets on the routed tree
+# The constraints take each port budget against the register nearest the mean clock arrival at the time they
+# are read. At the start of this stage the clock wires are estimated, and in the derivative that put the
+# reference on an output bank register 23 ps late at FF, which hid 17 ps of hold at the symbol inputs from the
+# repair. Read again on the extracted tree, they take the reference that sign-off takes.
+if {$port_budgets_after_route} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/routed_tree.spef
+    read_spef $out_dir/routed_tree.spef
+    read_sdc $::env(DESIGN_SDC)
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    puts "Port budgets: clk_sym against [get_full_name [lindex [at_mean_arrival clk_sym] 3]]"
+}
 run_hook after_route_top
 check_antennas -report_file $out_dir/reports/antenna.rpt
 

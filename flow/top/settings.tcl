@@ -75,4 +75,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # Routing and fill
 set routing_adjustment 0.25
 set route_slack_allowance 100
+
+# The derivative's routing stage reads its constraints again on the extracted clock tree before the last
+# repair, so that its port budgets take the reference register that sign-off takes. The released products
+# keep the routed layouts that they were signed off with.
+set port_budgets_after_route [dict get {mpic 0 mpic64 1} $product]
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
