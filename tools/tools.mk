@@ -406,6 +406,21 @@ define EQUIV_RUN_TOP
 $(call EQUIV_CHECK,$(1))
 endef
 
+# A level synthesized from its own RTL, such as the derivative's partition, against that RTL
+# Arguments: the folder, the level's synthesis name, the netlist and further options of the job.
+define EQUIV_RUN_LEVEL
+@echo "equivalence of $(3)"
+@rm -rf $(1) && mkdir -p $(1)/in
+@$(SYNTH) ref --top $(synth_top.$(2)) $(addprefix --lib ,$(call synth_libs,$(2))) \
+    $(addprefix -G ,$(synth_parameters.$(2))) --remove-port scan_out \
+    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(call synth_rtl,$(2)) > $(1)/reference.log 2>&1 \
+    || { cat $(1)/reference.log; exit 1; }
+@python3 tools/eqcheck_job.py --top $(synth_top.$(2)) --netlist $(3) --stages $(SYNTH_DIR)/$(2)/stages --folder $(1) \
+    --libs $(call synth_libs,$(2)) --clocks clk_sym --constant scan_en=0 \
+    --remove-port scan_out $(4) --threads $(THREADS)
+$(call EQUIV_CHECK,$(1))
+endef
+
 $(EQ_DIR)/mpic_part/result.txt: $(PART_NETLIST) tools/eqcheck_job.py
 	$(call EQUIV_RUN,$(@D),mpic_part,$(PART_NETLIST))
 
