@@ -255,7 +255,7 @@ for pid in $$pids; do wait $$pid || status=1; done;
 endef
 
 signoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-readback gds-part64 views-part64 gds-top64 \
-	$(MPIC64_CASES)
+	$(MPIC64_CASES) equiv-part64 equiv-top64
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(call SIGNOFF_SIDE_BY_SIDE,$(SIGNOFF_BLOCKS),$(SIGNOFF_THREADS)) \
@@ -690,7 +690,7 @@ own-checks-64: $(MPIC64_STAMP)
 	@$(MAKE) --no-print-directory own-checks $(MPIC64_CHECK_SETTINGS)
 
 # Whole sign-off of the derivative alone
-signoff-64: gds-part64 views-part64 gds-top64 $(MPIC64_CASES)
+signoff-64: gds-part64 views-part64 gds-top64 $(MPIC64_CASES) equiv-part64 equiv-top64
 	@status=0; \
 	signoff run signoff/mpic64_part.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic64_part) || status=1; \
 	signoff run signoff/mpic64_top.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic64_top) || status=1; \
@@ -708,4 +708,22 @@ signoff-ci-64: $(MPIC64_CASES)
 early-64: place-part64
 	$(call SIGNOFF_PARTIAL,signoff/mpic64_part.toml,mpic64_part_early,--early $(PART64_LAYOUT)/place.def)
 
-ci-64: signoff-ci-64 early-64
+ci-64: signoff-ci-64 early-64 equiv-part64-placed
+
+# Equivalence of the derivative's routed levels with its patched RTL, the top with the partitions as black
+# boxes
+.PHONY: equiv-part64 equiv-part64-placed equiv-top64
+equiv-part64: $(EQ_DIR)/mpic64_part/result.txt
+
+equiv-part64-placed: $(EQ_DIR)/mpic64_part_placed/result.txt
+
+equiv-top64: $(EQ_DIR)/mpic64_top/result.txt
+
+$(EQ_DIR)/mpic64_part/result.txt: $(PART64_LAYOUT)/final.def $(PART64_NETLIST) tools/eqcheck_job.py
+	$(call EQUIV_RUN_LEVEL,$(@D),mpic64_part,$(PART64_LAYOUT)/final.v,--ignore-cells $(foreach cell,$(EQUIV_LAYOUT_CELLS),'$(cell)'))
+
+$(EQ_DIR)/mpic64_part_placed/result.txt: $(PART64_LAYOUT)/place.odb $(PART64_NETLIST) tools/eqcheck_job.py
+	$(call EQUIV_RUN_LEVEL,$(@D),mpic64_part,$(PART64_LAYOUT)/place.v,--ignore-cells 'TAPCELL*')
+
+$(EQ_DIR)/mpic64_top/result.txt: $(TOP64_LAYOUT)/final.def $(TOP64_NETLIST) tools/eqcheck_job.py
+	$(call EQUIV_RUN_TOP,$(@D),$(TOP64_LAYOUT)/final.v,$(call synth_rtl,mpic64_top),$(SYNTH_DIR)/mpic64_top/stages)
