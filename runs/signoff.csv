@@ -12,6 +12,20 @@ mpic64_part,setup_slack_ns,0.067906
 mpic64_part,synth_cells,32287
 mpic64_part,timed_endpoints,24016
 mpic64_part,wire_length_um,208837
+mpic64_top,bench_line_gbd,64
+mpic64_top,cell_area_um2,7653.71
+mpic64_top,core_area_um2,175227
+mpic64_top,die_area_um2,177305
+mpic64_top,excepted_endpoints,934
+mpic64_top,exceptions,7
+mpic64_top,hold_slack_ns,0.006719
+mpic64_top,max_delays_ns,7
+mpic64_top,period_ns,1
+mpic64_top,power_mw,360.607
+mpic64_top,setup_slack_ns,0.005362
+mpic64_top,synth_cells,17946
+mpic64_top,timed_endpoints,37699
+mpic64_top,wire_length_um,1.27487e+06
 mpic_part,bench_line_gbd,48
 mpic_part,cell_area_um2,4681.84
 mpic_part,core_area_um2,9430.34
