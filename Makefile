@@ -171,6 +171,9 @@ check-ir:
 	    --part-limits $(PART_IR_LIMITS) --top-limits $(TOP_IR_LIMITS)
 
 # The floorplan check counts every placed cell into the utilization, so it reads the final DEF without its fill.
+# CHECK_VIEWS_DIR names the partition views that the top's DEF is read with.
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+
 check-floorplan-final:
 	@mkdir -p $(CHECKS_DIR)/floorplan
 	@passed=0; failed=0; \
@@ -179,7 +182,7 @@ check-floorplan-final:
 	    log=$(CHECKS_DIR)/floorplan/$$level.log; \
 	    if [ ! -f $$def ]; then echo "FAIL  $$level final layout: no $$def"; failed=$$((failed + 1)); continue; fi; \
 	    python3 scripts/strip_fill.py $$def $(CHECKS_DIR)/floorplan/$$level.def > $$log 2>&1 \
-	        && CHECK_DEF=$(CHECKS_DIR)/floorplan/$$level.def VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	        && CHECK_DEF=$(CHECKS_DIR)/floorplan/$$level.def VIEWS_DIR=$(CHECK_VIEWS_DIR) THREADS=$(THREADS) \
 	            openroad -threads $(THREADS) -exit flow/check_floorplan.tcl >> $$log 2>&1; \
 	    grep -E '^(pass|FAIL)  ' $$log; \
 	    passed=$$((passed + $$(grep -c '^pass  ' $$log))); failed=$$((failed + $$(grep -c '^FAIL  ' $$log))); \
@@ -674,7 +677,7 @@ ir-estimate-top64: $(TOP64_LAYOUT)/floorplan.odb
 	@grep "^IR estimate" $(TOP64_LAYOUT)/ir_estimate.log
 
 # Own checks of the derivative, on its layouts, netlists, sign-off runs, patched bench and limits
-MPIC64_CHECK_SETTINGS = MPIC_REVISION=production MPIC_PRODUCT=mpic64 VIEWS_DIR=$(VIEWS64_DIR) \
+MPIC64_CHECK_SETTINGS = MPIC_REVISION=production MPIC_PRODUCT=mpic64 CHECK_VIEWS_DIR=$(VIEWS64_DIR) \
 	PART_CHECK_LAYOUT=$(PART64_LAYOUT) TOP_CHECK_LAYOUT=$(TOP64_LAYOUT) \
 	PART_SIGNOFF_OUT=build/signoff/mpic64_part TOP_SIGNOFF_OUT=build/signoff/mpic64_top \
 	PART_X_NETLIST=$(PART64_LAYOUT)/final.v TOP_X_NETLIST=$(TOP64_LAYOUT)/final.v \
