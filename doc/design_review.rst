@@ -248,3 +248,31 @@ column names the test or run that covers each finding.
      - The derivative's ``concentrate``, in which entries 15 and 16 count ``n = 15,360`` in every full window at
        ``leak_sel`` 0 and settle at (10, -4) and (-12, 2). The generator stops if an update of either entry
        passes its window's mean or a ``Tf`` changes sign, and sign-off's bench on the derivative passes the run.
+   * - L3
+     - The write of a new entry lands 14 cycles after its window closes, against a 16-cycle guard. A wire stage on
+       ``acc_data`` or on the table write to a far partition at 8 lanes would move every entry's write and the
+       read-back's capture by a cycle, so the specification's cycles and the model would no longer hold.
+     - low
+     - The estimator keeps its cycle timing at 8 lanes, and the layout holds every hop between the partitions and
+       the spine centre to one cycle. A stage that the layout proved necessary would go into the derivative's
+       patch with the specification and the model, within the two spare cycles. None was needed.
+     - The derivative top's setup at SS in sign-off and in the flat timing check, which prints the worst slack of
+       each hop (run record *First pass of the 64 GBd derivative*: the table write +70.6 ps, ``acc_data`` +125.3 ps,
+       ``loop_pd`` +179.8 ps and the loop's correction +222.0 ps at SS), and the bench's cycle-exact
+       comparison with the model at 8 lanes.
+   * - L4
+     - At 6 lanes pairs 0 and 1 already carried 256 data wires each and pair 2 only 64, so at 8 lanes the growth
+       is all in pair 2's channel (four times), 768 wires in all against 576, not twice.
+     - low
+     - Pair 2's channel is 10 um wide like those of pairs 0 and 1, within the partition's SRAM keep-out, as the
+       floorplan already placed every pair alike.
+     - The derivative partition's global route (no overflow at placement or routing) and the floorplan check
+       (keep-outs and macro orientation, 110 items passed).
+   * - L5
+     - With four copies of about 130 um and 10 um channels, the die's north centre lies in the channel between P1
+       and P2, against the rule that ``clk_sym`` crosses the north row over a partition.
+     - low
+     - The clock pin is placed 4 um inside P1's east edge, wherever P1 falls, and never at the die's centre. At 8
+       lanes it stands at x = 278.656 um over P1 (151.296 to 282.624 um), and the die's centre line at 295.272 um.
+     - The floorplan check's clock entry item (``clk_sym`` crosses the north row over a partition), and the top's
+       port skew and clock slew in sign-off (port skew 46.4 ps at SS against 50 ps, clock slew 25.0 ps at TT).

@@ -2,7 +2,10 @@ Chinchilla-MPIC interface
 =========================
 
 This is what the equalizer, the demapper, software and chip integration see of Chinchilla-MPIC. Formats, latencies
-and the timing of every internal step are in *Chinchilla-MPIC specification*. Widths are for ``LANES = 6``.
+and the timing of every internal step are in *Chinchilla-MPIC specification*. Widths are for ``LANES = 6``. The
+64 GBd derivative has the same ports, registers and cycles at ``LANES = 8``: 64 lanes of each polarization, so
+``sym_in_x`` and ``sym_in_y`` are 768 bits wide and ``sym_out_x`` and ``sym_out_y`` 1,024, each partition's
+symbol ports a third wider, ``stat_flips`` still 5 bits, and ID reads ``0x4D504908``.
 
 Top ports
 ---------

@@ -777,6 +777,54 @@ derivative's own case files, which the model writes at 8 lanes.
 Sizes at 8 lanes
 ~~~~~~~~~~~~~~~~
 
+The first synthesis at 8 lanes gave 32,287 partition cells with 5,579 flops, 24% over the estimate of 26,000 and
+within the limit of 52,000, and 17,946 top cells with 7,385 flops, against the estimate of 12,000 and the limit of
+24,000. The lanes, rotators, slicers, lookup muxes (128 instead of 96) and the delay line's word grow by a third,
+and the accumulators, the table copy and the loop's merge keep their size. The top grows by the symbol banks and
+the read-back.
+
+The partition keeps the rules of section Floorplan. Its cells take 4,986 um2 with every flop counted at its scan
+twin's size, so they need 8,903 um2 at 56%. With the 2,151 um2 that the six SRAMs and their halos keep out, the
+core is 11,054 um2, 128.8 by 85.9 um at 1.5:1 (318 rows), and the die is 131.328 by 88.056 um (11,564 um2).
+
+The delay line's word is now 192 bits, so every 64-bit slice is full. Each SRAM pair's channel carries the write
+data of bank A and bank B and the read data of both, 256 wires, where at 6 lanes pair 2 carried 64 of them
+because slice 2 held only 16 bits. All three channels are 10 um wide, as pairs 0 and 1 already were, and the 768
+data wires of the three pairs route without overflow (run record *First pass of the 64 GBd derivative*).
+
+At the top each cut is sized as in section Floorplan, from the wires that the derivative partition's pins give:
+
+================================= =========== ===============================================================
+cut                               wires       size
+================================= =========== ===============================================================
+channel between partitions        256         10 um (40% of the 641 tracks of M3, M5 and M7)
+spine, busiest cut (column 0|1)   1,372       58 um on M4 and M6
+outer lane, north and south       768         33 um
+east margin, output bank          1,024       25 um on M3, M5 and M7
+================================= =========== ===============================================================
+
+The channel cut holds the 256 outputs of the partition to its west, beside the 193 inputs of the one to its east.
+The die is 590.544 by 300.240 um (1.97:1, 177,305 um2), with partitions at a pitch of 141.312 um across and
+146.160 um between the rows. The clock enters the north edge at x = 278.656 um, 4 um inside the east edge of P1
+(151.296 to 282.624 um), so it crosses the north row on M7 over P1. The die's centre line, at 295.272 um, lies
+just east of the channel between P1 and P2.
+
+The grid keeps its strap counts for each partition column and row, so its pitches follow the partitions' pitch:
+M7 pairs every 6.423 um, M8 every 9.135 um and M9 every 8.832 um. The bumps keep their checkerboard at half the
+partitions' pitch, 70.656 by 73.080 um for each rail, 32 VDD and 36 VSS bumps, and the nearest bump of the other
+rail is 53.0 um away.
+
+The drop limit is shared as 0.6% in the partition and 2.4% at the top. The derivative partition's own sign-off
+gives 71.6 mW on the workload, of which 51.2 mW are its SRAMs counted twice (by their Liberty and by the assumed
+3 mW each), so each copy draws 20.3 mW of logic and clock and 18 mW of SRAMs, 38.3 mW in all and 3.3 W/mm2,
+against the 36.6 mW estimated before the first layout. Its own drop is 0.32% on VDD and 0.46% on VSS. The top's floorplan estimate, with
+36.6 mW per copy and 52 mW of top cells (``make ir-estimate-top64``), read 2.08% on VDD and 1.97% on VSS, so the
+bumps and the mesh keep their counts. The top's own sign-off, with 38.3 mW per copy, reads 360.6 mW on the
+workload for the whole die, 515 mA in each rail at 0.7 V, of which about 54 mW are the top's own cells, and a
+drop of 2.29% on VDD and 2.13% on VSS, so the two levels together drop 2.61% and 2.59% against 3% (run record
+*First pass of the 64 GBd derivative*). All of these rest on the SRAMs' assumed 3 mW, so they are
+estimates.
+
 Phase loop gain at 8 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

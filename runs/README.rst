@@ -37,13 +37,22 @@ signoff-4           part      GDS, release    +85.6      0         +13.9     0  
 signoff-4           top       GDS, release    +8.8       0         +11.1     0          0 / 0   5,999
 signoff-4           part ECO  GDS, release    +85.6      0         +8.9      0          0 / 0   4,682
 signoff-4           top RB    GDS, release    +9.7       0         +5.2      0          0 / 0   6,052
+derivative-1        part 64   synthesis       -23 (est)  -         -         -          -       4,579
+derivative-1        top 64    synthesis       -12 (est)  -         -         -          -       2,964
+derivative-1        part 64   GDS, sign-off   +67.9      0         +14.3     0          0 / 0   6,482
+derivative-1, first top 64    GDS, sign-off   +5.4       0         -16.8     78 (adj.)  0 / 0   7,572
+derivative-1, clean top 64    GDS, sign-off   +5.4       0         +6.7      78 (adj.)  0 / 0   7,654
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``top RB`` is the production top with the table read-back (``mpic_top_readback``), and its flow figures are
-the layout timer's. ``signoff.csv`` holds the figures of the whole sign-off run that recorded each
+the layout timer's. ``part 64`` and ``top 64`` are the 64 GBd derivative's levels (``mpic64_part`` and
+``mpic64_top``), whose first whole top run was stopped after its hold miss and its grid check (record
+*First pass of the 64 GBd derivative*). Their top's 78 global-route edges are over the router's adjusted
+capacity by one track each, with free tracks left and none short. ``signoff.csv`` holds the figures of the whole sign-off run that recorded each
 configuration, written by ``signoff run --record``: the base revision and ``mpic_part_eco`` from *Sign-off from a
 clean checkout*, ``mpic_top_eco`` from *Release run from a clean checkout*, and ``mpic_top_readback`` from
 *Release 1.1 call from a clean checkout*. *Release 1.1 release run from a clean checkout* recorded nothing and
-found every one of these figures again. ``routed.sha256`` holds the digests of the signed-off
+found every one of these figures again. ``mpic64_part`` was recorded by its first passing run in the working
+build and ``mpic64_top`` by its run in the clean build, both in *First pass of the 64 GBd derivative*. ``routed.sha256`` holds the digests of the signed-off
 routed DEF and netlist of every level and revision, written by ``make routed-digests``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``, the read-back's
-ECO in ``readback-1.rst``, and the 64 GBd derivative's bench at 8 lanes in ``bench64-1.rst``.
+ECO in ``readback-1.rst``, and the 64 GBd derivative's bench at 8 lanes in ``bench64-1.rst``, and its first pass in ``derivative-1.rst``.
