@@ -80,9 +80,36 @@ part       ``count != 0`` stuck at 1 in the add of      the cycle's sums come fr
            entry 7                                      so a count of 0 adds sums of 0 (power only)
 ========== ============================================ =============================================================
 
+Other draws
+-----------
+
+The draws with ``--seed 2`` and ``--seed 3`` were run afterwards at both levels (``signoff run
+signoff/NAME.toml --only mutants --seed N``, each into a folder of its own), and all four pass their bars:
+
+========== ========= ======================================================================================
+level      draw      survivors
+========== ========= ======================================================================================
+top        seed 2    15, reset value of ``write_address[6]`` in ``g_part[0]``; 109, reset of ``write_b``
+                     lost in ``g_part[3]``
+top        seed 3    0, ``reset_n`` stuck at 1 in ``~reset_n`` of the clock gate of ``point_acc.entry[13]`` in
+                     ``g_part[3]``; 12, ``block_count_q[19]`` stuck at 0
+partition  seed 2    99, ``~block_phase[0]`` stuck in the gate of bank A's write register; 102,
+                     ``count != 0`` stuck at 1 in entry 6; 106, ``write_b`` stuck at 1
+partition  seed 3    9, ``read_enable`` of one bank A macro stuck at 1; 10, reset of table entry 26 lost
+========== ========= ======================================================================================
+
+Every survivor but top 0 is one that *Guard and acc_en traps* argues at 6 lanes, with the same mutant in the
+same draw, and top 12 is the block counter's bit 19, which no run can reach. Top 0 is new. Without the reset
+in its gate's enable, entry 13's accumulator in ``g_part[3]`` is cleared in reset only if a restart or an add
+opens its gate during the reset, and otherwise it carries its word into the first window after the reset,
+which would move that entry's first update by up to 8 quarter-LSB. Why no run shows it was not worked out: a
+restart or an add during each run's resets may open the gate, but that was not checked. The mutant is not shown
+to be equivalent, has no test yet, and stays listed. A run that resets for the minimum length with no valid
+symbols while entry 13 holds a large word would be the test to try first.
+
 Not checked
 -----------
 
-Only the default mutant draw was run. The bench ran on RTL only, so gate-level simulation and the four-state
-simulator were not run on the derivative. The bench runs the loop's 13 cycles of delay, and the margins at 18
+The bench ran on RTL only here, so gate-level simulation and the four-state simulator were not run in these
+``--only`` runs. Both ran in the derivative's whole sign-off runs (*First pass of the 64 GBd derivative*). The bench runs the loop's 13 cycles of delay, and the margins at 18
 cycles rest on the analysis of the specification alone.
