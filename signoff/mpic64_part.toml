@@ -51,7 +51,3 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition takes its reset synchronously from the top, so it has no reset bypass for test_mode to drive"
 
-# Outline at the derivative's freeze: the core sized for 56% utilization beside the six SRAMs and their halos, 131.328 by 88.056 um
-[[goal]]
-figure = "die_area_um2"
-max = 11570

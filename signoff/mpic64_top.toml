@@ -123,7 +123,3 @@ reason = "the quarter-wave index is angle[5:0] or 64 minus it, so it stays withi
 [power]
 macro_mw.mpic_part = 38.3
 
-# Outline at the derivative's freeze: two rows of four partitions, 10 um channels, the spine, the outer lanes and the banks, 590.544 by 300.240 um
-[[goal]]
-figure = "die_area_um2"
-max = 177310
