@@ -234,11 +234,15 @@ column names the test or run that covers each finding.
        and 18 cycles again. The reset gains, ``kp = 4`` and ``ki = 12``, keep 15.1 dB of gain margin and 60
        degrees of phase margin at 18 cycles and stay. The highest gain stable at both delays is ``kp = 2`` with
        ``ki`` of 8 or more, and ``kp = 1`` is unstable at 18.
-     - ``model/loop_stability.py`` for the margins at both delays. At 8 lanes ``phase_step`` steps the channel
-       phase at the reset gains, pulls in to 0.006 rad per cycle at ``kp = 3`` and ``ki = 10``, and steps it again
-       at ``kp = 2`` and ``ki = 10``, and ``tracking`` holds a channel phase at the reset gains and at ``kp = 3``.
-       The generator checks that every part settles, and sign-off's bench on the derivative passes all twelve
-       runs at 8 lanes. The bench shows the 13-cycle loop only.
+     - ``model/loop_stability.py`` for the margins at both delays, and the model's ``LoopDelayTest``, which runs
+       the whole model at 8 lanes with five wire stages on ``loop_pd`` (18 cycles) and without them (13), with a
+       step of 0.2 rad at the reset and pull-in gains and a frequency offset of 0.006 rad per cycle at the pull-in
+       gains, and fails unless each settles within the bounds of *Chinchilla-MPIC specification*, section Phase
+       loop gain at 8 lanes. At 8 lanes ``phase_step`` steps the channel phase at the reset gains, pulls in to
+       0.006 rad per cycle at ``kp = 3`` and ``ki = 10``, and steps it again at ``kp = 2`` and ``ki = 10``, and
+       ``tracking`` holds a channel phase at the reset gains and at ``kp = 3``. The generator checks that every
+       part settles, and sign-off's bench on the derivative passes all twelve runs at 8 lanes. The bench shows the
+       13-cycle loop only.
    * - L2
      - With valid high and every symbol of a window deciding one point, ``n`` is 8 x 8 x 240 = 15,360 at 8 lanes.
        An update gain ``n / 2^leak`` above 1 would overshoot, and above 2 diverge.

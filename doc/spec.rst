@@ -871,10 +871,10 @@ gains of ``phase_step``, ``kp = 3`` and ``ki = 10``, keep 8.8 dB and 44 degrees.
 both delays is ``kp = 2`` with ``ki`` of 8 or more. At ``ki = 10`` it keeps 3.1 dB and 25 degrees at 18 cycles,
 so it rings, and it should be used only where the layout spends no spare cycle.
 
-The bench runs the RTL's loop of 13 cycles, so the figures at 18 cycles rest on the analysis alone. At 8 lanes
-``phase_step`` ends with a step of 0.2 rad at ``kp = 2`` and ``ki = 10``, and ``tracking`` runs its first part
-with the loop closed on a channel phase of 0.05 rad, at the reset gains and then, from block 9, at ``kp = 3`` and
-``ki = 10``. The model's residual phase (channel phase plus correction) in these runs is:
+The bench runs the RTL's loop of 13 cycles. At 8 lanes ``phase_step`` ends with a step of 0.2 rad at ``kp = 2`` and
+``ki = 10``, and ``tracking`` runs its first part with the loop closed on a channel phase of 0.05 rad, at the reset
+gains and then, from block 9, at ``kp = 3`` and ``ki = 10``. The model's residual phase (channel phase plus
+correction) in these runs is:
 
 =============================================== ============== ============== ===========================
 part                                            gains          overshoot      within 0.03 rad after
@@ -890,6 +890,34 @@ The generator stops with an error when one of these parts does not settle within
 ``tracking``). The residual stops within about
 0.02 rad, because small turns do not move the rounded symbols of the noise-free constellation of
 ``phase_step``.
+
+The loop at 18 cycles is run in the model. ``LoopDelayTest`` in ``model/test_model.py`` runs the whole model at
+8 lanes with five registers on ``loop_pd`` between the partitions and the capture, so that a symbol entering the
+rotator moves the coefficients 18 cycles later, and again without them at 13 cycles. Every lane carries random
+points with a noise of 0.6 LSB in each component. At both delays the residual must stay within 0.03 rad from 250
+cycles after a step of 0.2 rad, at the reset gains and at the pull-in gains, and from 400 cycles after the start
+of a frequency offset of 0.006 rad per cycle at the pull-in gains, where ``nu`` must end within 2% of the offset.
+The test measures the figures below, with the settling counted from the step or the start of the offset to the
+last cycle outside 0.03 rad.
+
+========================= ====== ===== ============ ============ ============ ==============
+part                      gains  delay overshoot    settles      overshoot    settles
+                                                    after        (linear)     after (linear)
+========================= ====== ===== ============ ============ ============ ==============
+step of 0.2 rad           4, 12  13    -0.021 rad   95 cycles    -0.020 rad   96 cycles
+step of 0.2 rad           4, 12  18    -0.023 rad   92 cycles    -0.022 rad   92 cycles
+step of 0.2 rad           3, 10  13    -0.028 rad   45 cycles    -0.029 rad   45 cycles
+step of 0.2 rad           3, 10  18    -0.048 rad   103 cycles   -0.051 rad   118 cycles
+0.006 rad per cycle       3, 10  13                 282 cycles                273 cycles
+0.006 rad per cycle       3, 10  18                 280 cycles                266 cycles
+========================= ====== ===== ============ ============ ============ ==============
+
+The linear figures come from the loop whose poles are given above, run cycle by cycle by ``loop_stability.py``.
+Because the rotator drops ``phi[15:0]``, the loop holds ``phi`` half a table index (0.012 rad) above the channel
+phase on average, so the linear loop adds that offset to count the residual from ``phi`` as the model does. The
+two agree within 15 cycles in every part. At 18 cycles the pull-in gains overshoot the step by 0.048 rad against
+0.028 rad at 13, as their lower phase margin predicts, and the residual of the frequency offset peaks at 0.21 rad
+against 0.19 rad, but every part settles well inside its bound.
 
 Table estimator at 8 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,6 +7,13 @@ from mpic_model import PARTS, slice_errors
 
 LEVELS = np.array([-24, -8, 8, 24])
 PHASE_UNITS = 1 << 24
+RESIDUAL_BOUND = 0.03
+STEP = 0.2
+FREQUENCY = 0.006
+
+# The rotator takes phi[23:16] and drops the rest, so the loop holds phi half an index above the channel
+# phase on average. The model's runs count the residual from phi, so the linear loop adds that offset.
+INDEX_OFFSET = np.pi / 256
 
 
 def detector_gain(noise, angle=0.02, count=400_000, seed=1):
@@ -59,6 +66,27 @@ def phase_margin(kp_gain, ki_gain, delay):
     return 180.0 + (angle - 360.0 if angle > 0 else angle)
 
 
+def linear_residual(channel, kp_gain, ki_gain, delay):
+    """Residual phase of the linear loop in each cycle, for the channel phase of each cycle."""
+    count = len(channel)
+    residual = np.zeros(count)
+    phi = np.zeros(count)
+    nu = 0.0
+    for m in range(count):
+        error = residual[m - delay + 3] if m >= delay - 3 else 0.0
+        phi[m] = (phi[m - 1] if m else 0.0) + nu - kp_gain * error
+        nu -= ki_gain * error
+        residual[m] = channel[m] + (phi[m - 3] if m >= 3 else 0.0)
+    return residual + INDEX_OFFSET
+
+
+def settling(residual, bound=RESIDUAL_BOUND, hold=300):
+    """Cycles until the residual stays within the bound, or None unless it stays there for the last hold cycles."""
+    outside = np.flatnonzero(np.abs(residual) > bound)
+    cycles = int(outside[-1]) + 1 if len(outside) else 0
+    return cycles if cycles <= len(residual) - hold else None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, default=8, help="lanes of each polarization in one partition")
@@ -103,6 +131,26 @@ def main():
                          f" {pole_radius(kp_gain, ki_gain, delay):9.4f}")
             else:
                 line += f" {'unstable':>9} {'':>7} {pole_radius(kp_gain, ki_gain, delay):9.4f}"
+        print(line)
+
+    # settling of the linear loop
+    print(f"linear loop: overshoot after a step of {STEP} rad, and cycles to stay within {RESIDUAL_BOUND} rad"
+          f" after it and after the start of an offset of {FREQUENCY} rad per cycle")
+    header = f"{'kp':>3} {'ki':>3}"
+    for delay in args.delays:
+        header += f" {'over ' + str(delay):>9} {'step ' + str(delay):>8} {'offset ' + str(delay):>10}"
+    print(header)
+    step_channel = np.full(1000, STEP)
+    offset_channel = FREQUENCY * np.arange(1, 1301)
+    for pair in args.gains.split(","):
+        kp, ki = (int(value) for value in pair.split(":"))
+        line = f"{kp:3d} {ki:3d}"
+        for delay in args.delays:
+            step = linear_residual(step_channel, unit / 2 ** kp, unit / 2 ** ki, delay)
+            offset = linear_residual(offset_channel, unit / 2 ** kp, unit / 2 ** ki, delay)
+            cycles = ["none" if c is None else str(c) for c in (settling(step), settling(offset))]
+            overshoot = f"{step.min():9.3f}" if cycles[0] != "none" else f"{'':>9}"
+            line += f" {overshoot} {cycles[0]:>8} {cycles[1]:>10}"
         print(line)
 
 

@@ -5,7 +5,8 @@ import unittest
 from unittest import mock
 
 import numpy as np
-from cases import FRACTION, RUNS, entry_places, update_trap_plans, update_trap_traffic
+from cases import FRACTION, RUNS, entry_places, residual_watch, update_trap_plans, update_trap_traffic
+from loop_stability import FREQUENCY, STEP, settling
 
 import mpic_model
 from cases import (
@@ -394,6 +395,95 @@ class TimingTest(unittest.TestCase):
         run.watchers.append(watch)
         run.run_to(count)
         self.assertEqual(changes, [n_run + 8 * 9 + 19])
+
+
+class StagedLoop(mpic_model.PhaseLoop):
+    """The phase loop with wire stages on loop_pd between the partitions and the capture."""
+
+    def __init__(self, rng, stages):
+        super().__init__(rng)
+        self.stages = [rng.integers(-3072, 3073, mpic_model.PARTS) for _ in range(stages)]
+
+    def edge(self, reset, loop_pd, cfg):
+        stages = [loop_pd] + self.stages
+        if reset:
+            stages = [np.zeros(mpic_model.PARTS, np.int64)] * len(stages)
+        self.stages = stages[:-1]
+        super().edge(reset, stages[-1], cfg)
+
+
+LOOP_DELAYS = (13, 18)
+RESET_GAINS = (CONFIG_RESET.kp, CONFIG_RESET.ki)
+PULL_IN_GAINS = (3, 10)
+
+
+def staged_run(cycles, seed, delay):
+    """A run of the whole model at 8 lanes whose loop delay is lengthened by wire stages."""
+    run = CaseRun("test", cycles, seed, 8)
+    run.model.loop = StagedLoop(np.random.default_rng(seed), delay - 13)
+    start_run(run)
+    return run
+
+
+def channel_run(delay, gains, step, frequency, cycles, seed=3):
+    """Noisy traffic on all 128 lanes with a phase step or a frequency offset 100 cycles after the gains are set;
+    returns the run and the residual phase from that cycle on."""
+    run = staged_run(cycles, seed, delay)
+    writes = [] if gains == RESET_GAINS else [(ADDR_LOOP, gains[0] | (gains[1] << 8))]
+    begin = settle_config(run, writes)
+    start = begin + 100
+    phase = np.zeros(cycles)
+    phase[start:] = step + frequency * np.arange(1, cycles - start + 1)
+    count = cycles - begin
+    sym_i, sym_q = symbols(run.rng, uniform_points(run.rng, count, run.width), phase[begin:], offset_table({}), 0.6)
+    run.traffic(begin, cycles, sym_i, sym_q, 1)
+    watch = residual_watch(phase)
+    run.watchers.append(watch)
+    run.run_to(cycles)
+    return run, watch.residual(start, cycles)
+
+
+class LoopDelayTest(unittest.TestCase):
+    def test_wire_stages_lengthen_the_loop_delay_to_18_cycles(self):
+        for delay in LOOP_DELAYS:
+            with self.subTest(delay=delay):
+                run = staged_run(600, 7, delay)
+                cycle = settle_config(run, [(ADDR_LOOP, 12 << 8)]) + 20
+                run.valid[cycle] = 1
+                run.sym_i[cycle] = 20
+                run.sym_q[cycle] = 14
+                entered, moved = [], []
+
+                def watch(run, i):
+                    part = run.model.part
+                    if part.valid1:
+                        entered.append(i)
+                    if (part.cos, part.sin) != (64, 0) and not moved:
+                        moved.append(i)
+
+                run.watchers.append(watch)
+                run.run_to(run.cycles)
+                self.assertEqual(entered, [cycle + 1])
+                self.assertEqual(moved, [cycle + 1 + delay])
+
+    def test_loop_settles_after_a_phase_step_at_13_and_18_cycles(self):
+        for delay in LOOP_DELAYS:
+            for gains in (RESET_GAINS, PULL_IN_GAINS):
+                with self.subTest(delay=delay, gains=gains):
+                    _, residual = channel_run(delay, gains, STEP, 0.0, 900)
+                    cycles = settling(residual)
+                    self.assertIsNotNone(cycles, f"no settling, residual up to {np.abs(residual).max():.3f} rad")
+                    self.assertLessEqual(cycles, 250)
+
+    def test_loop_tracks_a_carrier_frequency_offset_at_13_and_18_cycles(self):
+        settled = -FREQUENCY * (1 << 24) / (2 * np.pi)
+        for delay in LOOP_DELAYS:
+            with self.subTest(delay=delay):
+                run, residual = channel_run(delay, PULL_IN_GAINS, 0.0, FREQUENCY, 1300)
+                cycles = settling(residual)
+                self.assertIsNotNone(cycles, f"no settling, residual up to {np.abs(residual).max():.3f} rad")
+                self.assertLessEqual(cycles, 400)
+                self.assertLess(abs(run.model.loop.nu - settled), 0.02 * abs(settled))
 
 
 class ResetTest(unittest.TestCase):
