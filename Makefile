@@ -276,25 +276,30 @@ signoff-base: gds-part views-part-final gds-top
 
 # Hand-off views
 # GDS, netlist, LEF, Liberty and SPEF at each corner and the SDC of each mode, of both routed levels of both
-# revisions, each corner in a session of its own. The production top is the one with the table read-back.
+# revisions and of the derivative, each corner in a session of its own. The production top is the one with
+# the table read-back.
 HANDOFF_DIR := build/handoff
 
+# $(1): folder; $(2): level; $(3): layout; $(4): the partition's views; $(5): revision and product
 define HANDOFF_LEVEL
 @mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
-$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=SS MPIC_REVISION=$(1) VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_SS)
-$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=TT MPIC_REVISION=$(1) VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_TT)
-$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=FF MPIC_REVISION=$(1) VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_FF)
-$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=SS MPIC_REVISION=$(1) MPIC_MODE=func SDC_ONLY=1 VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_func)
-$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=SS MPIC_REVISION=$(1) MPIC_MODE=shift SDC_ONLY=1 VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_shift)
+$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=SS $(5) VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_SS)
+$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=TT $(5) VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_TT)
+$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=FF $(5) VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_FF)
+$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=SS $(5) MPIC_MODE=func SDC_ONLY=1 VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_func)
+$(call PNR_RUN,$(3),flow/handoff.tcl,LEVEL=$(2) CORNER=SS $(5) MPIC_MODE=shift SDC_ONLY=1 VIEWS_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/$(2),handoff_shift)
 @cp $(LAYOUT_DIR)/$(3)/final.gds $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds
 endef
 
 .PHONY: handoff
-handoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-readback
-	$(call HANDOFF_LEVEL,base,mpic_part,mpic_part,$(VIEWS_DIR))
-	$(call HANDOFF_LEVEL,base,mpic_top,mpic_top,$(VIEWS_DIR))
-	$(call HANDOFF_LEVEL,production,mpic_part,mpic_part_eco,$(ECO_VIEWS_DIR))
-	$(call HANDOFF_LEVEL,production,mpic_top,mpic_top_readback,$(ECO_VIEWS_DIR))
+handoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-readback gds-part64 views-part64 \
+	gds-top64
+	$(call HANDOFF_LEVEL,base,mpic_part,mpic_part,$(VIEWS_DIR),MPIC_REVISION=base)
+	$(call HANDOFF_LEVEL,base,mpic_top,mpic_top,$(VIEWS_DIR),MPIC_REVISION=base)
+	$(call HANDOFF_LEVEL,production,mpic_part,mpic_part_eco,$(ECO_VIEWS_DIR),MPIC_REVISION=production)
+	$(call HANDOFF_LEVEL,production,mpic_top,mpic_top_readback,$(ECO_VIEWS_DIR),MPIC_REVISION=production)
+	$(call HANDOFF_LEVEL,derivative,mpic_part,mpic64_part,$(VIEWS64_DIR),$(MPIC64_SETTINGS))
+	$(call HANDOFF_LEVEL,derivative,mpic_top,mpic64_top,$(VIEWS64_DIR),$(MPIC64_SETTINGS))
 
 # Pictures
 # OpenROAD draws each routed base level, the production top with the read-back and both levels of the
@@ -331,18 +336,18 @@ pictures: $(PICTURE_DIR)/mpic_part.png $(PICTURE_DIR)/mpic_top.png $(PICTURE_DIR
 	$(PICTURE_DIR)/mpic64_part.png $(PICTURE_DIR)/mpic64_top.png
 
 # Rebuild digests
-# runs/routed.sha256 holds the digests of the signed-off routed DEF and netlist of both levels and revisions,
-# and a rebuild from a clean checkout must give them again. The GDS files carry the time at which they were
-# written, so they are left out.
-ROUTED_FILES := $(foreach level,mpic_part mpic_top mpic_part_eco mpic_top_eco mpic_top_readback,\
+# runs/routed.sha256 holds the digests of the signed-off routed DEF and netlist of both levels of both revisions
+# and of the derivative, and a rebuild from a clean checkout must give them again. The GDS files carry the time
+# at which they were written, so they are left out.
+ROUTED_FILES := $(foreach level,mpic_part mpic_top mpic_part_eco mpic_top_eco mpic_top_readback mpic64_part mpic64_top,\
 	$(LAYOUT_DIR)/$(level)/final.def $(LAYOUT_DIR)/$(level)/final.v)
 
 .PHONY: routed-digests check-rebuild
-routed-digests: gds-part gds-top gds-part-eco gds-top-eco gds-top-readback
+routed-digests: gds-part gds-top gds-part-eco gds-top-eco gds-top-readback gds-part64 gds-top64
 	{ echo '# written by make routed-digests, checked by make check-rebuild'; sha256sum $(ROUTED_FILES); } \
 	    > runs/routed.sha256
 
-check-rebuild: gds-part gds-top gds-part-eco gds-top-eco gds-top-readback
+check-rebuild: gds-part gds-top gds-part-eco gds-top-eco gds-top-readback gds-part64 gds-top64
 	grep -v '^#' runs/routed.sha256 | sha256sum --check --strict -
 
 # Production revision
