@@ -825,6 +825,39 @@ drop of 2.29% on VDD and 2.13% on VSS, so the two levels together drop 2.61% and
 *First pass of the 64 GBd derivative*). All of these rest on the SRAMs' assumed 3 mW, so they are
 estimates.
 
+Cells as placed at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout adds far more cells at 8 lanes than at 6. Each partition copy places 54,250 cells and the top 79,219,
+so the die holds 513,219, fill and decap left out (``scripts/cell_origin.py`` on the routed layouts of the clean
+build of commit 24636ea):
+
+=============================== ================ ================
+cells                           ``mpic_part``    ``mpic_top``
+=============================== ================ ================
+from synthesis                  31,507           17,799
+taps                            2,661            12,614
+tie cells                       384              50
+clock tree                      434              670
+hold repair                     3,592            4,860
+repeaters on long nets          184              26,703
+port buffers                    248              1,406
+other timing repair             15,240           15,117
+=============================== ================ ================
+
+In the partition, 12,003 of the timing repair cells come from timing-driven placement, which repairs slew and
+load while the cells are only half spread and keeps those repairs (16.7% of the cell area, against 8.5% at 6
+lanes). Setup repair after the clock tree adds 2,143 buffers and 2,237 rebuilt gates for 193 endpoints, and
+hold repair adds 3,592 buffers, mostly for the flow's 10 ps hold margin. By unit the added cells sit in the point
+accumulators (5,243 cells, 457 um2), the lane fronts (5,942, 400 um2) and the point sums (3,557, 252 um2). At
+the top, repair after placement buffers 6,302 nets for slew and load, the symbol buses from the input bank to
+the far partitions among them, and setup repair adds 10,875 buffers at placement for 773 endpoints.
+
+A partition rebuilt without the kept placement repairs places 43,160 cells with the same slack in its own run,
+but the top on its views misses setup by 30.7 ps at SS on the paths from the input bank into the partitions, so
+release 1.2 keeps the signed-off layout. The figures and the trial are in run record *Repair cells of the 64
+GBd derivative*, as the base of a later area-recovery job.
+
 Phase loop gain at 8 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
