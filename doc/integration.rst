@@ -81,9 +81,10 @@ change, so the chip's floorplan, clocks and bumps stay as they are.
 Views
 -----
 
-``make handoff`` writes the hand-off views of both levels of both revisions from the routed databases into
-``build/handoff/REVISION/LEVEL/``, with each corner's Liberty and SPEF written in a session of its own. The
-README gives the commit and the sign-off run that each revision comes from.
+``make handoff`` writes the hand-off views of both levels of both revisions and of the 64 GBd derivative from the
+routed databases into ``build/handoff/REVISION/LEVEL/`` (``base``, ``production`` and ``derivative``), with each
+corner's Liberty and SPEF written in a session of its own. The README gives the commit and the sign-off run that
+each revision comes from.
 
 =========================== ===================================================================================
 view                        file
@@ -104,15 +105,40 @@ assumed SRAM power, so their arcs through the SRAMs are estimates. ``make`` also
 (``build/layout/LEVEL/`` for the base, ``build/layout/LEVEL_eco/`` for production) and the partition views that
 the top is built on (``build/views/`` and ``build/views_eco/``).
 
-In release 1.1 the views come from two commits:
+In release 1.2 the views come from three commits:
 
 =============================================== ========= =================================================
 views                                           release   commit
 =============================================== ========= =================================================
-base revision, both levels                      1.0       ae2c736, unchanged in release 1.1
-production partition                            1.0       ae2c736, unchanged in release 1.1
-production top with the table read-back         1.1       18c7d39 (design of 878c5fb)
+base revision, both levels                      1.0       ae2c736, unchanged in releases 1.1 and 1.2
+production partition                            1.0       ae2c736, unchanged in releases 1.1 and 1.2
+production top with the table read-back         1.1       18c7d39 (design of 878c5fb), unchanged in 1.2
+64 GBd derivative, both levels                  1.2       24636ea (RTL of 3cc5452), unchanged in 1.2
 =============================================== ========= =================================================
+
+The derivative's views keep the cell names ``mpic_part`` and ``mpic_top`` and every port name, so a chip that
+takes them in place of the production revision's must read them from their own folder. What differs:
+
+=============================== ============================== ==============================
+item                            production revision            derivative
+=============================== ============================== ==============================
+top symbol inputs, per pol.     576 bits (48 lanes)            768 bits (64 lanes)
+top symbol outputs, per pol.    768 bits                       1,024 bits
+partition ``sym_in_x``, ``_y``  72 bits each                   96 bits each
+partition ``sym_out_x``, ``_y`` 96 bits each                   128 bits each
+ID register                     ``0x4D504906``                 ``0x4D504908``
+partition outline               120.960 by 81.576 um           131.328 by 88.056 um
+top outline                     543.0 by 259.2 um              590.544 by 300.240 um
+power per partition (estimate)  32.9 mW                        38.3 mW
+line rate at 1.0 GHz            48 GBd                         64 GBd
+=============================== ============================== ==============================
+
+The partition's pins keep their edges and order, with the symbol inputs on the west edge (``sym_in_x`` from
+1.4 to 22.6 um and ``sym_in_y`` from 22.8 to 43.9 um), the outputs on the east edge (44.1 to 86.8 um) and the
+loop, table and control pins on the spine edge between 40.6 and 82.1 um. Every position moves with the larger
+outline, so a top built on the production partition's LEF does not fit the derivative's. The loop's delay,
+reset lengths, registers and cycle timing are the same as in the production revision, and the latency stays
+264 cycles.
 
 Hold at the partition boundary
 ------------------------------
