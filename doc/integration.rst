@@ -251,6 +251,86 @@ clock and data slews there. Both runs part the clock paths on the top's tree and
 pessimism on each path from a register (18.76 to 19.60 ps). The view's clock tree path arcs (71 to 134 ps) are
 not added to any slack.
 
+The 64 GBd derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative shows the same gap for the same reason. At FF in func mode flat timing reads hold of +1.53 ps and
+the top's sign-off +6.72 ps, and the 5.2 ps between them come from the port reference alone. The figures are
+from the sign-off runs of the derivative's clean build of commit 24636ea (run record *First pass of the 64 GBd
+derivative*, section Clean build), whose routed layouts equal those of the working build digest for digest. Flat
+timing read that build's sign-off outputs with the derivative's own-check settings.
+
+Hold at FF in func mode, in ps:
+
+======================================= ========================================== ===== ========
+start                                   end                                        flat  top
+                                                                                   check sign-off
+======================================= ========================================== ===== ========
+port ``sym_in_y[134]``                  ``u_sym_in.g_slice[1].y_q[38]$_DFF_P_/D``  +1.53 not read
+``u_sym_in.g_slice[5].y_q[35]$_DFF_P_`` ``u_sym_in.g_slice[4].x_q[73]$_DFF_P_/SI`` +6.72 +6.72
+worst of the design                                                                +1.53 +6.72
+======================================= ========================================== ===== ========
+
+The first path runs from a symbol input port into the input bank, and the second is a scan hop inside the input
+bank, which both runs read alike. The top's sign-off figure for the first path was not read. Shift mode reads the
+same two figures (+1.5 and +6.7 ps).
+
+The tree clocks the partitions' registers about 8 ps before the top's own, so in flat timing they pull the mean
+6.97 ps earlier, and the reference moves to a point accumulator count in ``g_part[0]``. Its early arrival lies
+7.77 ps before that of the sign-off reference (6.97 ps from the mean and 0.80 ps from its wider spread between
+early and late arrival). Every min path from an input port therefore launches 7.77 ps earlier in flat timing,
+and against the sign-off reference ``sym_in_y[134]`` reads +9.30 ps, above the scan hop.
+
+============================ ============================================== ======================================================================
+at FF                        top sign-off                                   flat check
+============================ ============================================== ======================================================================
+registers in the mean        7,171 of the top                               7,171 of the top, 44,632 in the partitions and their 48 SRAMs
+mean clock arrival           322.49 ps                                      315.52 ps (314.42 ps for the partitions' registers alone)
+reference pin                ``u_table_est.g_part[0].tree[85]$_DFF_P_/CLK`` ``g_part[0].u_part/point_acc.entry[21].total_count[4]$_SDFF_PP0_/CLK``
+early and late arrival there 300.78 and 344.21 ps                           293.01 and 338.03 ps
+============================ ============================================== ======================================================================
+
+The sign-off reference's early and late arrival are read in flat timing. The top's sign-off places that register
+at 322.50 ps, midway between them, which agrees with flat timing within 0.01 ps.
+
+With the constraints as the top's sign-off resolved them at FF, the flat check reads hold of +6.7 ps, equal to
+the top's sign-off. The reference therefore accounts for the whole 5.2 ps at FF, and nothing is left unexplained.
+At SS the flat check reads hold of +26.4 ps against +29.6 ps in the top's sign-off, whose worst path there is a
+scan hop in the output bank (``u_sym_out.g_slice[6].y_q[122]`` to ``u_sym_out.g_slice[5].y_q[76]``), and setup
+of +5.4 ps in both. The top's sign-off takes ``u_status.block_count_q[9]$_DFFE_PP_/CLK`` as the reference at SS.
+No flat run was made with it, so the 3.2 ps at SS are not traced. Shift mode reads the same figures at SS.
+
+The partition's views err as the production revision's do. With one reference in both runs, the worst hold paths
+across the partition pins read between 0.1 ps below and 1.3 ps above flat timing where a partition launches, and
+0.2 to 2.0 ps below it where a partition captures. Every path across a partition pin keeps at least 25 ps of hold.
+The table gives the worst path through each kind of pin with less than 60 ps at FF, and ``sym_in_valid`` for the
+largest difference. The other kinds (the loop correction, the table write, ``blk_start``, the configuration
+enables and ``scan_out``) have 70 ps or more in both runs.
+
+================================ ======================================= ================================================ ======= ======= =====
+partition pin                    start                                   end                                              flat    view    view
+                                                                                                                                          minus
+                                                                                                                                          flat
+================================ ======================================= ================================================ ======= ======= =====
+``g_part[7]`` ``sym_out_x[44]``  ``back[2].lane.lane_out[12]$_DFF_P_``   ``u_sym_out.g_slice[7].x_q[44]$_DFF_P_/D``       +25.17  +26.43  +1.26
+``g_part[5]`` ``stat_flips[4]``  ``flip_count.stat_flips[4]$_SDFF_PP0_`` ``u_status.flips_q[29]$_DFF_P_/D``               +27.35  +27.86  +0.51
+``g_part[5]`` ``acc_data[10]``   ``point_acc.acc_data[10]$_SDFF_PP0_``   ``u_table_est.word_q[70]$_DFF_P_/D``             +28.66  +28.89  +0.23
+``g_part[5]`` ``loop_pd[9]``     ``phase_sum.loop_pd[9]$_SDFF_PP0_``     ``u_phase_loop.pd_q[74]$_DFF_P_/D``              +38.51  +38.56  +0.05
+``g_part[7]`` ``sym_out_y[127]`` ``back[15].lane.lane_out[15]$_DFF_P_``  ``u_sym_out.g_slice[7].y_q[127]$_DFF_P_/D``      +25.40  +25.29  -0.11
+``g_part[0]`` ``scan_in[6]``     port ``scan_in[6]``                     ``point_acc.entry[4].total_i[14]$_SDFF_PP0_/SI`` +35.29  +34.97  -0.32
+``g_part[0]`` ``sym_in_y[26]``   ``u_sym_in.g_slice[0].y_q[26]$_DFF_P_`` ``front[10].lane.symbol[2]$_DFF_P_/D``           +57.57  +57.28  -0.29
+``g_part[4]`` ``sym_in_x[72]``   ``u_sym_in.g_slice[4].x_q[72]$_DFF_P_`` ``front[6].lane.symbol[0]$_DFF_P_/D``            +57.74  +56.85  -0.89
+``g_part[0]`` ``sym_in_valid``   ``u_sym_in.valid_q$_DFF_P_``            ``valid_in$_SDFF_PP0_/D``                        +156.00 +153.98 -2.02
+================================ ======================================= ================================================ ======= ======= =====
+
+We timed this comparison on the top of the derivative's first whole sign-off run (run record *First pass of the
+64 GBd derivative*, section First whole run of the top), against that run's reference
+``u_apb_regs.snap_data[58]$_DFF_P_/CLK`` both in flat timing and on the view. That top has the same partition and
+views and differs from the signed-off one in its last repair. The session on the view reads that run's worst
+hold of -16.76 ps exactly, so it times the top as that sign-off run did. Flat timing reads every path between registers in the table within 0.07 ps of the signed-off
+top, and the path from ``scan_in[6]`` moves with the reference's early arrival. How each difference splits into
+extraction, clock pin load and pin tables was not measured for the derivative.
+
 Release 1.2
 ~~~~~~~~~~~
 
