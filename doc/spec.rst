@@ -725,7 +725,11 @@ run (``+test=``)           what it shows
                            four LSB below it, so that a sum one lower on the step or one higher below
                            it moves the entry; large errors (-8 on the step, +6 below it) in every
                            guard and in every symbol while ``acc_en`` is 0 move an entry for a single
-                           symbol counted there
+                           symbol counted there. Last, a shortest ``rst_sym_n`` in mid-traffic while
+                           every open window holds symbols of error -8 (1,024 of entry 13 in each
+                           partition), then one block of error 0 and one that takes every ``Tf`` to
+                           that step, so that an accumulator word kept through the reset moves its
+                           entry
 ========================== ============================================================================
 
 ``line_gbd`` is the number of valid output symbols of one polarization divided by the time from the first to

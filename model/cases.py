@@ -1310,19 +1310,165 @@ def update_traps(run, n_run):
                                  f" of 0, odd entries on {TF_EDGE - 1} with a fraction of 2^14 - 1")
     run.note(first_close + 1536, f"block {block + 6} windows close, and the odd entries' at block {block + 7}:"
                                  " the same again")
-    run.note(stop, "input idle to the end")
-    for line in range(run.apb_now() + 2, run.apb_lines - 12, 30):
+    run.note(stop, "input idle")
+    for line in range(run.apb_now() + 2, (stop + 270) // 10, 30):
         run.read_snapshot(line)
 
     for k in range(8):
         run.run_to(n_run + 256 * (block + k) + 8 * 31 + 20)
         if not (run.model.est.tf == chains[:, k, None]).all():
             raise RuntimeError(f"tracking: an entry missed its Tf in window {k} of the update traps")
-    run.run_to(run.cycles)
     part = run.model.part
     entries = np.where(np.arange(32) % 2 == 0, -1, -2)
     if not ((part.table_i == entries).all() and (part.table_q == entries).all()):
         raise RuntimeError("tracking: a table entry is off its edge after the update traps")
+
+
+# Reset trap. A point accumulator whose clock gate stays shut through a symbol reset keeps its word and adds it
+# to the first window after the reset. Every window that is open at a shortest reset therefore holds symbols of
+# error -8, entry 13's more than 768 in each partition. The windows after the reset carry error 0, so the first
+# update leaves every Tf at 0, where entry 13's word alone would take the entry to -2. The windows after those
+# get CHARGE_SYMBOLS of error -8 and land every Tf on TF_EDGE, below which any word left over takes its entry.
+RESET_LAST_PHASE = 99
+RESET_ENTRY = 13
+RESET_WORD = 1024
+RESET_LENGTH = 30
+
+# The sums of the cycle three before rst_sym_n falls reach the accumulators at the partition's first edge in
+# reset and open the gate of every entry that they add to, which clears its word even without the reset term.
+RESET_GAP = 3
+
+
+def reset_word_traffic(rng, start, last, n_run, lanes):
+    """Points and errors from cycle start to last that leave a large word in every window open at the last
+    cycle, in every partition. Entry RESET_ENTRY takes RESET_WORD symbols first, and every other lane goes to
+    an open window with the fewest symbols. All these symbols carry error -8."""
+    count = last + 1 - start
+    points = np.zeros((count, 2, 8 * lanes), np.int64)
+    errors = np.full((count, 2, 8 * lanes), -8)
+    held = np.zeros((PARTS, 32), np.int64)
+    at_last = [entry_places(last, n_run, pol) for pol in range(2)]
+    for i in range(count):
+        for pol in range(2):
+            guard, block = entry_places(start + i, n_run, pol)
+            entries = 16 * pol + np.flatnonzero(~guard & ~at_last[pol][0] & (block == at_last[pol][1]))
+            for part in range(PARTS):
+                lanes_of = part * lanes + rng.permutation(lanes)
+                if not entries.size:
+                    points[i, pol, lanes_of] = rng.integers(0, 16, lanes)
+                    errors[i, pol, lanes_of] = 0
+                    continue
+                for lane in lanes_of:
+                    if RESET_ENTRY in entries and held[part, RESET_ENTRY] < RESET_WORD:
+                        t = RESET_ENTRY
+                    else:
+                        fewest = entries[held[part, entries] == held[part, entries].min()]
+                        t = int(rng.choice(fewest))
+                    points[i, pol, lane] = t % 16
+                    held[part, t] += 1
+    return points, errors
+
+
+def reset_charge(rng, points, errors, first, n_run, lanes):
+    """Puts CHARGE_SYMBOLS of error -8 into the block 1 window of every entry, from line first of the arrays on,
+    earliest close first. The other symbols keep their error of 0."""
+    width = 8 * lanes
+    need = np.full(32, CHARGE_SYMBOLS)
+    for i in range(first, len(points)):
+        for pol in range(2):
+            guard, block = entry_places(n_run + i, n_run, pol)
+            order = rng.permutation(width)
+            used = 0
+            for t in 16 * pol + np.flatnonzero(~guard & (block == 1)):
+                take = min(need[t], width - used)
+                lanes_used = order[used:used + take]
+                points[i, pol, lanes_used] = t % 16
+                errors[i, pol, lanes_used] = -8
+                need[t] -= take
+                used += take
+    if need.any():
+        raise RuntimeError(f"tracking: {int(need.sum())} charge symbols of the reset trap found no place")
+
+
+def reset_trap(run, n_run):
+    """A shortest symbol reset while every open window holds a large word, then the first windows after it with
+    error 0 and the next ones charged to TF_EDGE."""
+    rng = run.rng
+    model = run.model
+    if model.cfg.loop_en or (model.part.cos, model.part.sin) != (64, 0) or model.loop.phi:
+        raise RuntimeError("tracking: the rotator must pass its input through for the reset trap")
+
+    # large words in the open windows, up to the last valid cycle before the reset
+    age = (RESET_LAST_PHASE - 8 * RESET_ENTRY - 16) % 256
+    last = run.now + age + (RESET_LAST_PHASE - (run.now + age - n_run)) % 256
+    start = last - age
+    points, errors = reset_word_traffic(rng, start, last, n_run, run.lanes)
+    run.traffic(start, last + 1, *lattice_symbols(points, errors), 1)
+    run.note(start, f"reset trap: every cycle valid, error -8 in every window open at the reset, entry"
+                    f" {RESET_ENTRY} first with {RESET_WORD} symbols in each partition")
+
+    words = {}
+
+    def watch(run, cycle):
+        part = run.model.part
+        if last < cycle and part.rst == 0 and not words:
+            words["n"], words["i"], words["q"] = part.acc_n.copy(), part.acc_i.copy(), part.acc_q.copy()
+
+    run.watchers.append(watch)
+    reset = last + 1 + RESET_GAP
+    end = run.sym_reset(reset, RESET_LENGTH, f" (shortest), alone; input idle from cycle {last + 1}")
+    n_run = reset + RESET_LENGTH + 4
+
+    # error 0 in the windows of blocks 0 and 1 after the reset, every cycle valid
+    stop = n_run + 256 + 8 * 31
+    if stop + 270 > run.cycles:
+        raise RuntimeError("tracking: the reset trap runs past the end of the run")
+    points = rng.integers(0, 16, (stop - n_run, 2, run.width))
+    errors = np.zeros(points.shape, np.int64)
+    run.traffic(n_run, stop, *lattice_symbols(points, errors), 1)
+    run.note(n_run, "every cycle valid with error 0, so that the block 0 windows leave every Tf at 0")
+    if end - 3 < run.apb_next:
+        raise RuntimeError("tracking: the reset trap's accesses meet the update traps' snapshots")
+    run.read(ADDR_VALID_COUNT, end - 3)
+    run.read(ADDR_VALID_COUNT, end - 1)
+    run.read(ADDR_STATUS)
+    if run.wait_sym_reset_over() != end:
+        raise RuntimeError("tracking: the APB side sees the reset trap's reset end at another line")
+    run.wait_config()
+    if run.model.cfg.loop_en:
+        raise RuntimeError("tracking: the loop is on after the reset trap's reload")
+
+    # Symbols with an error move the loop's phase error, so the charge waits for the reload to open the loop.
+    first = run.now + 8
+    reset_charge(rng, points, errors, first - n_run, n_run, run.lanes)
+    run.traffic(first, stop, *lattice_symbols(points[first - n_run:], errors[first - n_run:]), 1)
+    run.note(first, f"configuration reloaded: {CHARGE_SYMBOLS} symbols of error -8 in the block 1 window of every"
+                    f" entry, which take Tf from 0 to {TF_EDGE} (entry -1); a word left from before the reset"
+                    " takes its entry to -2")
+    run.note(stop, "input idle to the end")
+    for line in range(run.apb_now() + 2, run.apb_lines - 12, 30):
+        run.read_snapshot(line)
+
+    # the words at the reset, then Tf after each block
+    run.run_to(n_run + 8 * 31 + 20)
+    run.watchers.remove(watch)
+    open_entries = (words["n"] > 0).all(axis=0)
+    if (words["n"][:, RESET_ENTRY] < RESET_WORD).any():
+        raise RuntimeError(f"tracking: entry {RESET_ENTRY} holds no large word at the reset trap's reset")
+    negative = (words["i"][:, open_entries] < 0).all() and (words["q"][:, open_entries] < 0).all()
+    if open_entries.sum() != 30 or not negative:
+        raise RuntimeError("tracking: an open window holds no word of error -8 at the reset trap's reset")
+    run.note(reset, f"words when the reset reaches the accumulators: {int(open_entries.sum())} windows open, each"
+                    f" with at least {int(words['n'][:, open_entries].min())} symbols of error -8 in every"
+                    f" partition, entry {RESET_ENTRY} with {int(words['n'][:, RESET_ENTRY].min())}")
+    if (run.model.est.tf != 0).any():
+        raise RuntimeError("tracking: an entry left 0 in the first windows after the reset trap's reset")
+    run.run_to(n_run + 256 + 8 * 31 + 20)
+    if (run.model.est.tf != TF_EDGE).any():
+        raise RuntimeError("tracking: an entry missed TF_EDGE in the reset trap's charge")
+    part = run.model.part
+    if not ((part.table_i == -1).all() and (part.table_q == -1).all()) or run.model.loop.phi:
+        raise RuntimeError("tracking: a table entry is off -1 or the loop has moved after the reset trap")
 
 
 # Full windows. Bit 10 of a point accumulator's count rises only when one partition adds 1,024 symbols of one
@@ -1608,7 +1754,7 @@ def full_windows(run, n_run, start):
 
 
 def run_tracking(seed):
-    run = CaseRun("tracking", 8600, seed)
+    run = CaseRun("tracking", 9500, seed)
     rng = run.rng
     n_run = start_run(run)
     loop = 0b100 if LOOP_GAIN_PARTS else 0
@@ -1664,10 +1810,12 @@ def run_tracking(seed):
 
     n_run = guard_traps(run, end)
     update_traps(run, n_run)
+    reset_trap(run, n_run)
     header = ("Interference that changes: one partition carries each point at a time, and every offset steps"
               " while accumulation is off. Then every entry on a rounding edge and then just below it, with"
               " large errors in every guard and while accumulation is off. Then update traps, which land every"
-              " Tf on the edge with the fraction of the update at its ends.")
+              " Tf on the edge with the fraction of the update at its ends. Then a shortest symbol reset while"
+              " every open window holds a large word, and the first two blocks of windows after it.")
     if LOOP_GAIN_PARTS:
         header += " The loop holds the channel phase in the first part, at the reset gains and then at kp = 3."
     return run, header
