@@ -109,7 +109,10 @@ column names the test or run that covers each finding.
      - Accumulators, send registers, table copies and each ``Tf`` have a synchronous reset, and their clock
        gates open during reset.
      - The model's test with random sums before a symbol reset; bench run ``min_resets``; the sign-off gate
-       simulation from random starts.
+       simulation from random starts. The last part of bench run ``tracking`` gives a shortest symbol reset with
+       no valid symbol while every open window holds a large word, so only the clock gates' reset term clears
+       them, and the first update after it must leave every ``Tf`` at 0. It kills the mutant that drops that
+       term, which the other runs left alive at 8 lanes.
    * - S3
      - With a pipelined reset tree, the top accepted symbols before the partitions left reset, and the output
        valid later marked stale data as good.
