@@ -258,7 +258,7 @@ for pid in $$pids; do wait $$pid || status=1; done;
 endef
 
 signoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-readback gds-part64 views-part64 gds-top64 \
-	$(MPIC64_CASES) equiv-part64 equiv-top64
+	mpic64-copy equiv-part64 equiv-top64
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(call SIGNOFF_SIDE_BY_SIDE,$(SIGNOFF_BLOCKS),$(SIGNOFF_THREADS)) \
