@@ -42,6 +42,8 @@ derivative-1        top 64    synthesis       -12 (est)  -         -         -  
 derivative-1        part 64   GDS, sign-off   +67.9      0         +14.3     0          0 / 0   6,482
 derivative-1, first top 64    GDS, sign-off   +5.4       0         -16.8     78 (adj.)  0 / 0   7,572
 derivative-1, clean top 64    GDS, sign-off   +5.4       0         +6.7      78 (adj.)  0 / 0   7,654
+derivative-2, trial part 64   GDS, flow       +33.6      0         +9.3      0          0 / -   7,638
+derivative-2, trial top 64    GDS, slack      -30.7      -109.5    +4.9      -          - / -   -
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``top RB`` is the production top with the table read-back (``mpic_top_readback``), and its flow figures are

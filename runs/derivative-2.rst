@@ -73,11 +73,17 @@ scripts, the top read setup +16.0 ps in the layout timer (+33.4 ps before), and 
 
 .. code-block:: text
 
+   FAIL  slack        41 of 42 items passed, 1418 s
+           fail setup/func/SS: -0.030678 ns (at least 0), u_sym_in.g_slice[7].y_q[40]$_DFF_P_/QN to
+           g_part[7].u_part/sym_in_y[40]; 10 of 16748 endpoints miss, by 0.1095 ns in all
+   figures: period_ns=1 setup_slack_ns=-0.030678 hold_slack_ns=0.004947
+
    -0.0307 u_sym_in.g_slice[7].y_q[40]$_DFF_P_ g_part[7].u_part
    -0.0229 u_sym_in.g_slice[3].y_q[28]$_DFF_P_ g_part[3].u_part
    -0.0203 u_sym_in.g_slice[3].y_q[13]$_DFF_P_ g_part[3].u_part
 
-The failing paths run from the input bank into the partitions' symbol pins. The rebuilt partition's view has
+Ten endpoints miss, by 109.5 ps in all, and hold at FF passes by 4.9 ps. The failing paths run from the input
+bank into the partitions' symbol pins. The rebuilt partition's view has
 setup arcs up to 25.5 ps longer at some ``sym_in`` pins and an earliest clock-tree path 10.2 ps shorter (144.3
 against 154.5 ps), so the top loses up to 36 ps on those paths. Closing the top on the rebuilt partition needs
 the partition's symbol input budgets and the top's bank-to-partition repair to be worked out again, which is
