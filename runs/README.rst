@@ -50,7 +50,9 @@ derivative-2, trial top 64    GDS, slack      -30.7      -109.5    +4.9      -  
 the layout timer's. ``part 64`` and ``top 64`` are the 64 GBd derivative's levels (``mpic64_part`` and
 ``mpic64_top``), whose first whole top run was stopped after its hold miss and its grid check (record
 *First pass of the 64 GBd derivative*). Their top's 78 global-route edges are over the router's adjusted
-capacity by one track each, with free tracks left and none short. ``signoff.csv`` holds the figures of the whole sign-off run that recorded each
+capacity by one track each, with free tracks left and none short. The ``derivative-2`` rows are a trial
+rebuild of the derivative partition without timing-driven placement's kept repairs, and of the top on it,
+which missed setup in sign-off's slack check and was not released (*Repair cells of the 64 GBd derivative*). ``signoff.csv`` holds the figures of the whole sign-off run that recorded each
 configuration, written by ``signoff run --record``: the base revision and ``mpic_part_eco`` from *Sign-off from a
 clean checkout*, ``mpic_top_eco`` from *Release run from a clean checkout*, and ``mpic_top_readback`` from
 *Release 1.1 call from a clean checkout*. *Release 1.1 release run from a clean checkout* recorded nothing and
