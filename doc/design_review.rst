@@ -265,8 +265,9 @@ column names the test or run that covers each finding.
        patch with the specification and the model, within the two spare cycles. None was needed.
      - The derivative top's setup at SS in sign-off and in the flat timing check, which prints the worst slack of
        each hop (run record *First pass of the 64 GBd derivative*: the table write +70.6 ps, ``acc_data`` +125.3 ps,
-       ``loop_pd`` +179.8 ps and the loop's correction +222.0 ps at SS), and the bench's cycle-exact
-       comparison with the model at 8 lanes.
+       ``loop_pd`` +179.8 ps and the loop's correction +222.0 ps at SS), found again in the release 1.2 call
+       (run record *Release 1.2 call from a clean checkout*), and the bench's cycle-exact comparison with the
+       model at 8 lanes.
    * - L4
      - At 6 lanes pairs 0 and 1 already carried 256 data wires each and pair 2 only 64, so at 8 lanes the growth
        is all in pair 2's channel (four times), 768 wires in all against 576, not twice.
@@ -282,4 +283,5 @@ column names the test or run that covers each finding.
      - The clock pin is placed 4 um inside P1's east edge, wherever P1 falls, and never at the die's centre. At 8
        lanes it stands at x = 278.656 um over P1 (151.296 to 282.624 um), and the die's centre line at 295.272 um.
      - The floorplan check's clock entry item (``clk_sym`` crosses the north row over a partition), and the top's
-       port skew and clock slew in sign-off (port skew 46.4 ps at SS against 50 ps, clock slew 25.0 ps at TT).
+       port skew and clock slew in sign-off (port skew 46.4 ps at SS against 50 ps, clock slew 25.0 ps at TT),
+       in the first pass and again in the release 1.2 call.

@@ -44,6 +44,12 @@ derivative-1, first top 64    GDS, sign-off   +5.4       0         -16.8     78 
 derivative-1, clean top 64    GDS, sign-off   +5.4       0         +6.7      78 (adj.)  0 / 0   7,654
 derivative-2, trial part 64   GDS, flow       +33.6      0         +9.3      0          0 / -   7,638
 derivative-2, trial top 64    GDS, slack      -30.7      -109.5    +4.9      -          - / -   -
+signoff-5           part      GDS, release    +85.6      0         +13.9     0          0 / 0   4,682
+signoff-5           top       GDS, release    +8.8       0         +11.1     0          0 / 0   5,999
+signoff-5           part ECO  GDS, release    +85.6      0         +8.9      0          0 / 0   4,682
+signoff-5           top RB    GDS, release    +9.7       0         +5.2      0          0 / 0   6,052
+signoff-5           part 64   GDS, release    +67.9      0         +14.3     0          0 / 0   6,482
+signoff-5           top 64    GDS, release    +5.4       0         +6.7      78 (adj.)  0 / 0   7,654
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``top RB`` is the production top with the table read-back (``mpic_top_readback``), and its flow figures are
@@ -56,7 +62,9 @@ which missed setup in sign-off's slack check and was not released (*Repair cells
 configuration, written by ``signoff run --record``: the base revision and ``mpic_part_eco`` from *Sign-off from a
 clean checkout*, ``mpic_top_eco`` from *Release run from a clean checkout*, and ``mpic_top_readback`` from
 *Release 1.1 call from a clean checkout*. *Release 1.1 release run from a clean checkout* recorded nothing and
-found every one of these figures again. ``mpic64_part`` was recorded by its first passing run in the working
+found every one of these figures again, and so did *Release 1.2 call from a clean checkout* (``signoff-5``)
+for all six configurations. ``mpic64_part`` was recorded by its first passing run in the working
 build and ``mpic64_top`` by its run in the clean build, both in *First pass of the 64 GBd derivative*. ``routed.sha256`` holds the digests of the signed-off
 routed DEF and netlist of every level and revision, written by ``make routed-digests``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``, the read-back's
-ECO in ``readback-1.rst``, and the 64 GBd derivative's bench at 8 lanes in ``bench64-1.rst``, and its first pass in ``derivative-1.rst``.
+ECO in ``readback-1.rst``, and the 64 GBd derivative's bench at 8 lanes in ``bench64-1.rst``, its first pass in ``derivative-1.rst``,
+its repair cells in ``derivative-2.rst``, and the release 1.2 call in ``signoff-5.rst``.
