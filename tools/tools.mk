@@ -185,7 +185,7 @@ place-part: floorplan-part
 # inputs changed.
 PART_LAYOUT := $(LAYOUT_DIR)/mpic_part
 PART_STAGE_INPUTS := $(addprefix flow/common/,platform.tcl pins.tcl scan_swap.tcl scan_stitch.tcl) flow/part/settings.tcl \
-	$(PART_SDC) $(addprefix tools/hooks/,after_sdc.tcl after_place.tcl after_route.tcl)
+	$(PART_SDC) $(addprefix tools/hooks/,after_sdc.tcl after_tree.tcl after_place.tcl after_route.tcl)
 
 $(eval $(call CONTENT_KEY,$(PART_LAYOUT)/place.odb,$(PART_NETLIST) flow/part/floorplan.tcl flow/part/place.tcl \
 	$(PART_STAGE_INPUTS)))

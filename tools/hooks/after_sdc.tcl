@@ -1,2 +1,7 @@
 # Router settings after the constraints are read
-set_signoff_aim
+# A level whose settings ask for the tables alone is timed as sign-off times it.
+if {[info exists ::timer_reading] && $::timer_reading eq "tables"} {
+    set_signoff_aim -placed
+} else {
+    set_signoff_aim
+}
