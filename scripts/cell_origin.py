@@ -59,6 +59,47 @@ def count(level, def_path, netlist):
     return counts, others[:5], cells
 
 
+def read_places(def_path):
+    """Placement point of each component, in microns."""
+    places, scale = {}, None
+    with open(def_path) as source:
+        for line in source:
+            found = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if found:
+                scale = float(found[1])
+            found = re.match(r"\s*-\s+(\S+)\s+\S+.*\+\s*(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if found:
+                places[found[1].replace("\\", "")] = (int(found[2]), int(found[3]))
+            if line.startswith("END COMPONENTS"):
+                break
+    if scale is None:
+        raise CannotRun(f"{def_path} gives no distance units")
+    return {name: (x / scale, y / scale) for name, (x, y) in places.items()}
+
+
+def read_box(text):
+    name, _, corners = text.partition("=")
+    try:
+        x0, y0, x1, y1 = (float(value) for value in corners.split(","))
+    except ValueError:
+        raise CannotRun(f"--area {text}: NAME=X0,Y0,X1,Y1 in microns expected")
+    if not name or x1 <= x0 or y1 <= y0:
+        raise CannotRun(f"--area {text}: a name and a box with X1 over X0 and Y1 over Y0 expected")
+    return name, (x0, y0, x1, y1)
+
+
+def in_area(cells, places, box):
+    x0, y0, x1, y1 = box
+    inside = []
+    for cell in cells:
+        if cell[0] not in places:
+            raise CannotRun(f"{cell[0]} is not placed")
+        x, y = places[cell[0]]
+        if x0 <= x < x1 and y0 <= y < y1:
+            inside.append(cell)
+    return inside
+
+
 def read_pins(lefs):
     """Output pins of each macro, and whether it holds state: a clock pin, or a block such as an SRAM."""
     pins = {}
@@ -314,6 +355,8 @@ class Cones:
         number = self.index.get(name)
         if number is None:
             raise CannotRun(f"the routed netlist has no cell {name}")
+        if self.sequential[number]:
+            return self.unit[number], "own name", "none"
         reached, direction = set(), "forward"
         for net in self.outputs[number]:
             reached |= self.cone(net, self.fanout, self.forward_memo)
@@ -332,12 +375,10 @@ class Cones:
         return "shared", "shared", direction
 
 
-def split_units(cells, netlist_path, lefs):
-    cones = Cones(Netlist(netlist_path), read_pins(lefs))
-    areas = read_areas(lefs)
+def split_units(cells, cones, areas, origins=ADDED):
     counts, area, rules = {}, {}, Counter()
     for name, master, origin in cells:
-        if origin not in ADDED:
+        if origin not in origins:
             continue
         if master not in areas:
             raise CannotRun(f"no LEF gives the size of {master}")
@@ -349,24 +390,35 @@ def split_units(cells, netlist_path, lefs):
     return counts, area, rules, cones.registers
 
 
-def print_units(netlist_path, counts, area, rules, registers):
-    print(f"  added cells by the unit that they serve, traced in {netlist_path} ({registers} registers, clock gates and macros)")
+def print_units(netlist_path, counts, area, rules, registers, origins=ADDED):
+    kind = "cells" if "synthesis" in origins else "added cells"
+    print(f"  {kind} by the unit that they serve, traced in {netlist_path} ({registers} registers, clock gates and macros)")
     print("  rule: a cell goes to the unit of the registers and output ports that its fanout reaches, or else of")
     print("  those that drive it, and to shared where no unit holds more than half of them")
     print(f"  {rules['one unit']} cells reached one unit, {rules['majority']} went to a majority, "
           f"{rules['shared']} are shared and {rules['nothing']} reached nothing, "
-          f"{rules['backward']} of them traced backward")
+          f"{rules['backward']} of them traced backward"
+          + (f", {rules['own name']} registers by their own name" if rules["own name"] else ""))
     units = sorted(counts, key=lambda unit: -sum(area[unit].values()))
-    header = f"  {'unit':28s}" + "".join(f"{origin.split()[0]:>10s}" for origin in ADDED) + f"{'total':>10s}"
+    header = f"  {'unit':28s}" + "".join(f"{origin.split()[0]:>10s}" for origin in origins) + f"{'total':>10s}"
     for title, table, form in (("cells", counts, "d"), ("area, um2", area, ".1f")):
         print(f"  {title}")
         print(header)
         for unit in units + ["all"]:
             if unit == "all":
-                row = [sum(table[each][origin] for each in units) for origin in ADDED]
+                row = [sum(table[each][origin] for each in units) for origin in origins]
             else:
-                row = [table[unit][origin] for origin in ADDED]
+                row = [table[unit][origin] for origin in origins]
             print(f"  {unit:28s}" + "".join(f"{value:>10{form}}" for value in row) + f"{sum(row):>10{form}}")
+
+
+def print_counts(title, counts, others):
+    total = sum(counts.values())
+    print(title)
+    for origin, number in counts.items():
+        print(f"  {origin:24s} {number:7d}  {100.0 * number / total if total else 0.0:5.1f}%")
+    if others:
+        print(f"  other cells such as {', '.join(others)}")
 
 
 def main():
@@ -377,9 +429,15 @@ def main():
                         help="split the added cells by the design unit they serve, from the routed netlist")
     parser.add_argument("--lef", type=Path, action="append", default=[],
                         help="cell or macro LEF, for the pins and sizes that --units needs")
+    parser.add_argument("--area", action="append", default=[],
+                        help="NAME=X0,Y0,X1,Y1 in microns: count the cells placed in this box as well")
     args = parser.parse_args()
     if args.units and not args.lef:
         parser.error("--units needs the LEF of every cell and macro (--lef)")
+    try:
+        boxes = [read_box(text) for text in args.area]
+    except CannotRun as error:
+        parser.error(str(error))
 
     failed = 0
     for level in args.level:
@@ -389,23 +447,35 @@ def main():
             if not Path(netlist).is_file():
                 raise CannotRun(f"no netlist {netlist}")
             counts, others, cells = count(name, def_path, Path(netlist))
+            areas = []
+            if boxes:
+                places = read_places(def_path)
+                for area, box in boxes:
+                    inside = in_area(cells, places, box)
+                    tally = Counter({origin: 0 for origin in counts})
+                    tally.update(origin for _, _, origin in inside)
+                    areas.append((area, box, inside, dict(tally)))
             if args.units:
                 routed = def_path.with_suffix(".v")
                 if not routed.is_file():
                     raise CannotRun(f"no netlist {routed} beside {def_path.name}")
-                units = split_units(cells, routed, args.lef)
+                cones = Cones(Netlist(routed), read_pins(args.lef))
+                sizes = read_areas(args.lef)
+                units = split_units(cells, cones, sizes)
+                area_units = [split_units(inside, cones, sizes, ("synthesis",) + ADDED) for _, _, inside, _ in areas]
         except (CannotRun, OSError) as error:
             print(f"FAIL  {name}: {error}")
             failed += 1
             continue
-        total = sum(counts.values())
-        print(f"{name}: {total} placed cells in {def_path}, fill and decap left out")
-        for origin, number in counts.items():
-            print(f"  {origin:24s} {number:7d}  {100.0 * number / total:5.1f}%")
-        if others:
-            print(f"  other cells such as {', '.join(others)}")
+        print_counts(f"{name}: {sum(counts.values())} placed cells in {def_path}, fill and decap left out",
+                     counts, others)
         if args.units:
             print_units(routed, *units)
+        for number, (area, box, inside, tally) in enumerate(areas):
+            corners = ", ".join(f"{value:g}" for value in box)
+            print_counts(f"{name} {area}: {len(inside)} cells placed in ({corners}) um", tally, [])
+            if args.units:
+                print_units(routed, *area_units[number], ("synthesis",) + ADDED)
     sys.exit(1 if failed else 0)
 
 
