@@ -120,7 +120,12 @@ ci:
 	test $$status -eq 0 && test "$$(cat build/ci-64.status)" = 0
 	@echo "ci passed"
 
-ci-release: model-test cases-check signoff-ci gates-part equiv-part-placed early floorplan-check
+ci-release: bench-lock model-test cases-check signoff-ci gates-part equiv-part-placed early floorplan-check
+
+# The test data, the reference model and the bench patches are locked with the bench by their digests.
+.PHONY: bench-lock
+bench-lock:
+	@sha256sum --check --strict --quiet tests/locked.sha256 && echo "locked test data: $$(grep -vc '^#' tests/locked.sha256) files equal"
 
 # Own sign-off checks
 # Each judges what the layout and sign-off runs left in build/ and builds nothing, so a missing input fails.
@@ -207,6 +212,13 @@ check-flat:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# Placed cells of the whole die, for the derivative's area target
+DIE_CELLS_MAX ?= 440000
+
+.PHONY: check-die-cells
+check-die-cells:
+	@python3 scripts/die_cells.py --part $(PART_CHECK_LAYOUT) --copies 8 --top $(TOP_CHECK_LAYOUT) --max $(DIE_CELLS_MAX)
+
 OWN_CHECKS := check-scan-part check-scan-top check-x-part check-x-top check-vt check-hold-share check-ir \
 	check-floorplan-final check-flat
 
@@ -242,7 +254,7 @@ SIGNOFF_LAST_THREADS := 14
 define SIGNOFF_ONE
 ( echo "$$(date +%H:%M) sign-off $(1) started, log $(SIGNOFF_LOGS)/$(1).log"; \
   /usr/bin/time -f "%e s, peak %M kB" -o $(SIGNOFF_LOGS)/$(1).time \
-      signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(1)) > $(SIGNOFF_LOGS)/$(1).log 2>&1; s=$$?; \
+      signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_VARS_$(1)) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(1)) > $(SIGNOFF_LOGS)/$(1).log 2>&1; s=$$?; \
   echo "$$(date +%H:%M) $(1): $$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log) ($$(cat $(SIGNOFF_LOGS)/$(1).time))"; \
   $(if $(2),echo "$$(date +%H:%M) $(2) started: log $(SIGNOFF_LOGS)/$(2).log"; \
       $(MAKE) --no-print-directory $(2) THREADS=$(3) > $(SIGNOFF_LOGS)/$(2).log 2>&1 || s=1; \
@@ -583,103 +595,166 @@ synth-part64: $(PART64_NETLIST)
 
 synth-top64: $(TOP64_NETLIST)
 
-# Derivative partition
-# The partition's scripts serve both products. The derivative's stages run with the production constraints
-# and MPIC_PRODUCT=mpic64, which selects its sizes in the settings.
-.PHONY: place-part64 cts-part64 route-part64 gds-part64 views-part64
+# Derivative layouts
+# The derivative has two layout revisions from the same netlists and constraints. r12 is the first layout,
+# signed off in release 1.2. r13 is its area and power recovery, laid out with MPIC_LAYOUT=recovery in
+# folders of their own, so that both revisions build side by side. The partition's scripts serve both products
+# and run with the production constraints and MPIC_PRODUCT=mpic64, which selects the derivative's sizes.
+# DERIVATIVE_LAYOUT selects the revision that sign-off, the own checks, the views and the pictures take.
+DERIVATIVE_LAYOUT ?= r12
+DERIVATIVE_REVISIONS := r12 r13
+ifeq ($(filter $(DERIVATIVE_LAYOUT),$(DERIVATIVE_REVISIONS)),)
+$(error DERIVATIVE_LAYOUT is $(DERIVATIVE_LAYOUT), one of $(DERIVATIVE_REVISIONS) expected)
+endif
 
-PART64_LAYOUT := $(LAYOUT_DIR)/mpic64_part
-VIEWS64_DIR := build/views64
-MPIC64_SETTINGS := MPIC_PRODUCT=mpic64 MPIC_REVISION=production VIEWS_DIR=$(VIEWS64_DIR)
+# $(1): layout revision; $(2): suffix of its folders; $(3): its flow settings
+define DERIVATIVE_LAYOUT_RULES
+PART64_LAYOUT_$(1) := $$(LAYOUT_DIR)/mpic64_part$(2)
+TOP64_LAYOUT_$(1) := $$(LAYOUT_DIR)/mpic64_top$(2)
+VIEWS64_DIR_$(1) := build/views64$(2)
+PART64_VIEWS_$(1) := build/views64$(2)/routed.stamp
+MPIC64_SETTINGS_$(1) := MPIC_PRODUCT=mpic64 MPIC_REVISION=production VIEWS_DIR=build/views64$(2) $(3)
+layout_netlist.mpic64_part$(2) = $$(PART64_NETLIST)
+layout_sdc.mpic64_part$(2) = $$(PART_SDC)
+layout_netlist.mpic64_top$(2) = $$(TOP64_NETLIST)
+layout_sdc.mpic64_top$(2) = $$(TOP_SDC)
 
-layout_netlist.mpic64_part = $(PART64_NETLIST)
-layout_sdc.mpic64_part = $(PART_SDC)
-layout_netlist.mpic64_top = $(TOP64_NETLIST)
-layout_sdc.mpic64_top = $(TOP_SDC)
+# Partition
+$$(eval $$(call CONTENT_KEY,$$(PART64_LAYOUT_$(1))/place.odb,$$(PART64_NETLIST) flow/part/floorplan.tcl \
+	flow/part/place.tcl $$(PART_STAGE_INPUTS)))
+$$(PART64_LAYOUT_$(1))/place.odb: $$(PART64_LAYOUT_$(1))/place.odb.key
+	$$(call PNR_RUN,mpic64_part$(2),flow/part/floorplan.tcl,$$(MPIC64_SETTINGS_$(1)),floorplan)
+	$$(call PNR_RUN,mpic64_part$(2),flow/part/place.tcl,$$(MPIC64_SETTINGS_$(1)),place)
 
-$(eval $(call CONTENT_KEY,$(PART64_LAYOUT)/place.odb,$(PART64_NETLIST) flow/part/floorplan.tcl flow/part/place.tcl \
-	$(PART_STAGE_INPUTS)))
-$(PART64_LAYOUT)/place.odb: $(PART64_LAYOUT)/place.odb.key
-	$(call PNR_RUN,mpic64_part,flow/part/floorplan.tcl,$(MPIC64_SETTINGS),floorplan)
-	$(call PNR_RUN,mpic64_part,flow/part/place.tcl,$(MPIC64_SETTINGS),place)
+$$(eval $$(call CONTENT_KEY,$$(PART64_LAYOUT_$(1))/cts.odb,$$(PART64_LAYOUT_$(1))/place.odb flow/part/cts.tcl \
+	$$(PART_STAGE_INPUTS)))
+$$(PART64_LAYOUT_$(1))/cts.odb: $$(PART64_LAYOUT_$(1))/cts.odb.key
+	$$(call PNR_RUN,mpic64_part$(2),flow/part/cts.tcl,$$(MPIC64_SETTINGS_$(1)),cts)
 
-$(eval $(call CONTENT_KEY,$(PART64_LAYOUT)/cts.odb,$(PART64_LAYOUT)/place.odb flow/part/cts.tcl $(PART_STAGE_INPUTS)))
-$(PART64_LAYOUT)/cts.odb: $(PART64_LAYOUT)/cts.odb.key
-	$(call PNR_RUN,mpic64_part,flow/part/cts.tcl,$(MPIC64_SETTINGS),cts)
+$$(eval $$(call CONTENT_KEY,$$(PART64_LAYOUT_$(1))/final.def,$$(PART64_LAYOUT_$(1))/cts.odb flow/part/route.tcl \
+	$$(PART_STAGE_INPUTS)))
+$$(PART64_LAYOUT_$(1))/final.def: $$(PART64_LAYOUT_$(1))/final.def.key
+	$$(call PNR_RUN,mpic64_part$(2),flow/part/route.tcl,$$(MPIC64_SETTINGS_$(1)),route)
 
-$(eval $(call CONTENT_KEY,$(PART64_LAYOUT)/final.def,$(PART64_LAYOUT)/cts.odb flow/part/route.tcl $(PART_STAGE_INPUTS)))
-$(PART64_LAYOUT)/final.def: $(PART64_LAYOUT)/final.def.key
-	$(call PNR_RUN,mpic64_part,flow/part/route.tcl,$(MPIC64_SETTINGS),route)
-
-$(eval $(call CONTENT_KEY,$(PART64_LAYOUT)/final.gds,$(PART64_LAYOUT)/final.def))
-$(PART64_LAYOUT)/final.gds: $(PART64_LAYOUT)/final.gds.key
-	$(call ECO_GDS,mpic_part,$(PART_LEFS),$(PART_CELL_GDS))
+$$(eval $$(call CONTENT_KEY,$$(PART64_LAYOUT_$(1))/final.gds,$$(PART64_LAYOUT_$(1))/final.def))
+$$(PART64_LAYOUT_$(1))/final.gds: $$(PART64_LAYOUT_$(1))/final.gds.key
+	$$(call ECO_GDS,mpic_part,$$(PART_LEFS),$$(PART_CELL_GDS))
 
 # Views for the derivative top, one session for each corner
-PART64_VIEWS := $(VIEWS64_DIR)/routed.stamp
+$$(eval $$(call CONTENT_KEY,$$(PART64_VIEWS_$(1)),$$(PART64_LAYOUT_$(1))/final.gds flow/part/abstract.tcl \
+	tools/hooks/before_views.tcl))
+$$(PART64_VIEWS_$(1)): $$(PART64_VIEWS_$(1)).key
+	$$(call PNR_RUN,mpic64_part$(2),flow/part/abstract.tcl,CORNER=SS ABSTRACT_STAGE=final $$(MPIC64_SETTINGS_$(1)),abstract_final_SS)
+	$$(call PNR_RUN,mpic64_part$(2),flow/part/abstract.tcl,CORNER=TT ABSTRACT_STAGE=final $$(MPIC64_SETTINGS_$(1)),abstract_final_TT)
+	$$(call PNR_RUN,mpic64_part$(2),flow/part/abstract.tcl,CORNER=FF ABSTRACT_STAGE=final $$(MPIC64_SETTINGS_$(1)),abstract_final_FF)
+	@cp $$(PART64_LAYOUT_$(1))/final.gds $$(VIEWS64_DIR_$(1))/mpic_part.gds
+	@cp $$< $$@
 
-$(eval $(call CONTENT_KEY,$(PART64_VIEWS),$(PART64_LAYOUT)/final.gds flow/part/abstract.tcl tools/hooks/before_views.tcl))
-$(PART64_VIEWS): $(PART64_VIEWS).key
-	$(call PNR_RUN,mpic64_part,flow/part/abstract.tcl,CORNER=SS ABSTRACT_STAGE=final $(MPIC64_SETTINGS),abstract_final_SS)
-	$(call PNR_RUN,mpic64_part,flow/part/abstract.tcl,CORNER=TT ABSTRACT_STAGE=final $(MPIC64_SETTINGS),abstract_final_TT)
-	$(call PNR_RUN,mpic64_part,flow/part/abstract.tcl,CORNER=FF ABSTRACT_STAGE=final $(MPIC64_SETTINGS),abstract_final_FF)
-	@cp $(PART64_LAYOUT)/final.gds $(VIEWS64_DIR)/mpic_part.gds
-	@cp $< $@
+# Top, built on the partition's routed views of the same revision
+# Its placement, tree and routing read the views' timing, which can change while the abstract stays the same.
+$$(VIEWS64_DIR_$(1))/mpic_part_SS.lib $$(VIEWS64_DIR_$(1))/mpic_part_FF.lib: $$(PART64_VIEWS_$(1))
+PART64_TIMING_$(1) := $$(VIEWS64_DIR_$(1))/mpic_part_SS.lib $$(VIEWS64_DIR_$(1))/mpic_part_FF.lib
 
-place-part64: $(PART64_LAYOUT)/place.odb
+$$(eval $$(call CONTENT_KEY,$$(TOP64_LAYOUT_$(1))/floorplan.odb,$$(TOP64_NETLIST) $$(PART64_VIEWS_$(1)) \
+	flow/top/floorplan.tcl $$(TOP_STAGE_INPUTS)))
+$$(TOP64_LAYOUT_$(1))/floorplan.odb: $$(TOP64_LAYOUT_$(1))/floorplan.odb.key
+	$$(call PNR_RUN,mpic64_top$(2),flow/top/floorplan.tcl,$$(MPIC64_SETTINGS_$(1)),floorplan)
 
-cts-part64: $(PART64_LAYOUT)/cts.odb
+$$(eval $$(call CONTENT_KEY,$$(TOP64_LAYOUT_$(1))/place.def,$$(TOP64_LAYOUT_$(1))/floorplan.odb flow/top/place.tcl \
+	flow/top/scan_order.tcl $$(PART64_TIMING_$(1)) $$(TOP_STAGE_INPUTS)))
+$$(TOP64_LAYOUT_$(1))/place.def: $$(TOP64_LAYOUT_$(1))/place.def.key
+	$$(call PNR_RUN,mpic64_top$(2),flow/top/place.tcl,$$(MPIC64_SETTINGS_$(1)),place)
 
-route-part64: $(PART64_LAYOUT)/final.def
+$$(eval $$(call CONTENT_KEY,$$(TOP64_LAYOUT_$(1))/cts.odb,$$(TOP64_LAYOUT_$(1))/place.def flow/top/cts.tcl \
+	$$(PART64_TIMING_$(1)) $$(TOP_STAGE_INPUTS)))
+$$(TOP64_LAYOUT_$(1))/cts.odb: $$(TOP64_LAYOUT_$(1))/cts.odb.key
+	$$(call PNR_RUN,mpic64_top$(2),flow/top/cts.tcl,$$(MPIC64_SETTINGS_$(1)),cts)
 
-gds-part64: $(PART64_LAYOUT)/final.gds
+$$(eval $$(call CONTENT_KEY,$$(TOP64_LAYOUT_$(1))/final.def,$$(TOP64_LAYOUT_$(1))/cts.odb flow/top/route.tcl \
+	tools/hooks/route_top.tcl tools/hooks/after_route_top.tcl $$(PART64_TIMING_$(1)) $$(TOP_STAGE_INPUTS)))
+$$(TOP64_LAYOUT_$(1))/final.def: $$(TOP64_LAYOUT_$(1))/final.def.key
+	$$(call PNR_RUN,mpic64_top$(2),flow/top/route.tcl,$$(MPIC64_SETTINGS_$(1)),route)
 
-views-part64: $(PART64_VIEWS)
+$$(eval $$(call CONTENT_KEY,$$(TOP64_LAYOUT_$(1))/final.gds,$$(TOP64_LAYOUT_$(1))/final.def $$(PART64_VIEWS_$(1))))
+$$(TOP64_LAYOUT_$(1))/final.gds: $$(TOP64_LAYOUT_$(1))/final.gds.key
+	$$(call ECO_GDS,mpic_top,$$(PART_LEFS) $$(VIEWS64_DIR_$(1))/mpic_part.lef,$$(PART_CELL_GDS) $$(VIEWS64_DIR_$(1))/mpic_part.gds)
 
-# Derivative top
-# The top is built on the derivative partition's routed views in build/views64.
-.PHONY: floorplan-top64 place-top64 cts-top64 route-top64 gds-top64 ir-estimate-top64
+.PHONY: place-part64-$(1) cts-part64-$(1) route-part64-$(1) gds-part64-$(1) views-part64-$(1) floorplan-top64-$(1) \
+	place-top64-$(1) cts-top64-$(1) route-top64-$(1) gds-top64-$(1)
+place-part64-$(1): $$(PART64_LAYOUT_$(1))/place.odb
+cts-part64-$(1): $$(PART64_LAYOUT_$(1))/cts.odb
+route-part64-$(1): $$(PART64_LAYOUT_$(1))/final.def
+gds-part64-$(1): $$(PART64_LAYOUT_$(1))/final.gds
+views-part64-$(1): $$(PART64_VIEWS_$(1))
+floorplan-top64-$(1): $$(TOP64_LAYOUT_$(1))/floorplan.odb
+place-top64-$(1): $$(TOP64_LAYOUT_$(1))/place.def
+cts-top64-$(1): $$(TOP64_LAYOUT_$(1))/cts.odb
+route-top64-$(1): $$(TOP64_LAYOUT_$(1))/final.def
+gds-top64-$(1): $$(TOP64_LAYOUT_$(1))/final.gds
+endef
 
-TOP64_LAYOUT := $(LAYOUT_DIR)/mpic64_top
+$(eval $(call DERIVATIVE_LAYOUT_RULES,r12,,))
+$(eval $(call DERIVATIVE_LAYOUT_RULES,r13,_r13,MPIC_LAYOUT=recovery))
 
-$(eval $(call CONTENT_KEY,$(TOP64_LAYOUT)/floorplan.odb,$(TOP64_NETLIST) $(PART64_VIEWS) flow/top/floorplan.tcl \
-	$(TOP_STAGE_INPUTS)))
-$(TOP64_LAYOUT)/floorplan.odb: $(TOP64_LAYOUT)/floorplan.odb.key
-	$(call PNR_RUN,mpic64_top,flow/top/floorplan.tcl,$(MPIC64_SETTINGS),floorplan)
+# The selected revision
+# Sign-off takes the revision's files from signoff/revisions.
+SIGNOFF_VARS_mpic64_part := -D revision=$(DERIVATIVE_LAYOUT)
+SIGNOFF_VARS_mpic64_top := -D revision=$(DERIVATIVE_LAYOUT)
+.PHONY: place-part64 cts-part64 route-part64 gds-part64 views-part64 floorplan-top64 place-top64 cts-top64 \
+	route-top64 gds-top64 ir-estimate-top64
+PART64_LAYOUT := $(PART64_LAYOUT_$(DERIVATIVE_LAYOUT))
+TOP64_LAYOUT := $(TOP64_LAYOUT_$(DERIVATIVE_LAYOUT))
+VIEWS64_DIR := $(VIEWS64_DIR_$(DERIVATIVE_LAYOUT))
+PART64_VIEWS := $(PART64_VIEWS_$(DERIVATIVE_LAYOUT))
+MPIC64_SETTINGS := $(MPIC64_SETTINGS_$(DERIVATIVE_LAYOUT))
 
-$(eval $(call CONTENT_KEY,$(TOP64_LAYOUT)/place.def,$(TOP64_LAYOUT)/floorplan.odb flow/top/place.tcl \
-	flow/top/scan_order.tcl $(TOP_STAGE_INPUTS)))
-$(TOP64_LAYOUT)/place.def: $(TOP64_LAYOUT)/place.def.key
-	$(call PNR_RUN,mpic64_top,flow/top/place.tcl,$(MPIC64_SETTINGS),place)
+place-part64: place-part64-$(DERIVATIVE_LAYOUT)
 
-$(eval $(call CONTENT_KEY,$(TOP64_LAYOUT)/cts.odb,$(TOP64_LAYOUT)/place.def flow/top/cts.tcl $(TOP_STAGE_INPUTS)))
-$(TOP64_LAYOUT)/cts.odb: $(TOP64_LAYOUT)/cts.odb.key
-	$(call PNR_RUN,mpic64_top,flow/top/cts.tcl,$(MPIC64_SETTINGS),cts)
+cts-part64: cts-part64-$(DERIVATIVE_LAYOUT)
 
-$(eval $(call CONTENT_KEY,$(TOP64_LAYOUT)/final.def,$(TOP64_LAYOUT)/cts.odb flow/top/route.tcl tools/hooks/route_top.tcl \
-	tools/hooks/after_route_top.tcl $(TOP_STAGE_INPUTS)))
-$(TOP64_LAYOUT)/final.def: $(TOP64_LAYOUT)/final.def.key
-	$(call PNR_RUN,mpic64_top,flow/top/route.tcl,$(MPIC64_SETTINGS),route)
+route-part64: route-part64-$(DERIVATIVE_LAYOUT)
 
-$(eval $(call CONTENT_KEY,$(TOP64_LAYOUT)/final.gds,$(TOP64_LAYOUT)/final.def $(PART64_VIEWS)))
-$(TOP64_LAYOUT)/final.gds: $(TOP64_LAYOUT)/final.gds.key
-	$(call ECO_GDS,mpic_top,$(PART_LEFS) $(VIEWS64_DIR)/mpic_part.lef,$(PART_CELL_GDS) $(VIEWS64_DIR)/mpic_part.gds)
+gds-part64: gds-part64-$(DERIVATIVE_LAYOUT)
 
-floorplan-top64: $(TOP64_LAYOUT)/floorplan.odb
+views-part64: views-part64-$(DERIVATIVE_LAYOUT)
 
-place-top64: $(TOP64_LAYOUT)/place.def
+floorplan-top64: floorplan-top64-$(DERIVATIVE_LAYOUT)
 
-cts-top64: $(TOP64_LAYOUT)/cts.odb
+place-top64: place-top64-$(DERIVATIVE_LAYOUT)
 
-route-top64: $(TOP64_LAYOUT)/final.def
+cts-top64: cts-top64-$(DERIVATIVE_LAYOUT)
 
-gds-top64: $(TOP64_LAYOUT)/final.gds
+route-top64: route-top64-$(DERIVATIVE_LAYOUT)
+
+gds-top64: gds-top64-$(DERIVATIVE_LAYOUT)
 
 ir-estimate-top64: $(TOP64_LAYOUT)/floorplan.odb
 	@LAYOUT_DIR=$(TOP64_LAYOUT) VIEWS_DIR=$(VIEWS64_DIR) MPIC_PRODUCT=mpic64 THREADS=$(THREADS) openroad -threads $(THREADS) \
 	    -exit flow/top/ir_estimate.tcl > $(TOP64_LAYOUT)/ir_estimate.log 2>&1 \
 	    || { tail -20 $(TOP64_LAYOUT)/ir_estimate.log; exit 1; }
 	@grep "^IR estimate" $(TOP64_LAYOUT)/ir_estimate.log
+
+# Gate of a new partition view
+# Before a top is built on the recovery's partition views, sign-off's slack check runs on release 1.2's routed
+# top with those views, and flat timing on that top with the recovery's partition, from the partition's own
+# sign-off run. A view that loses setup or flat hold there goes back to the partition. GATE64_TOP_OUT names
+# release 1.2's top sign-off run and GATE64_PART_OUT the recovery's partition run.
+GATE64_DIR := build/gate64
+GATE64_TOP_OUT ?= build/signoff/mpic64_top
+GATE64_PART_OUT ?= build/signoff/mpic64_part
+
+.PHONY: gate-views64
+gate-views64: views-part64-r13 gds-top64-r12 mpic64-copy
+	@mkdir -p $(GATE64_DIR)
+	@status=0; \
+	signoff run signoff/mpic64_top.toml -D revision=r12_r13views --only slack -j $(THREADS) \
+	    --out $(GATE64_DIR)/slack > $(GATE64_DIR)/slack.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL) ' $(GATE64_DIR)/slack.log; tail -n 1 $(GATE64_DIR)/slack.log; \
+	tail -n 1 $(GATE64_DIR)/slack.log | grep -q '^SIGNOFF PARTIAL' || status=1; \
+	grep -q '^PASS  slack' $(GATE64_DIR)/slack.log || status=1; \
+	$(MAKE) --no-print-directory check-flat MPIC_REVISION=production TOP_SIGNOFF_OUT=$(GATE64_TOP_OUT) \
+	    PART_SIGNOFF_OUT=$(GATE64_PART_OUT) CHECKS_DIR=$(GATE64_DIR) || status=1; \
+	exit $$status
 
 # Own checks of the derivative, on its layouts, netlists, sign-off runs, patched bench and limits
 MPIC64_CHECK_SETTINGS = MPIC_REVISION=production MPIC_PRODUCT=mpic64 CHECK_VIEWS_DIR=$(VIEWS64_DIR) \
@@ -695,13 +770,15 @@ MPIC64_CHECK_SETTINGS = MPIC_REVISION=production MPIC_PRODUCT=mpic64 CHECK_VIEWS
 
 .PHONY: own-checks-64 signoff-64
 own-checks-64: $(MPIC64_STAMP)
-	@$(MAKE) --no-print-directory own-checks $(MPIC64_CHECK_SETTINGS)
+	@$(MAKE) --no-print-directory own-checks $(MPIC64_CHECK_SETTINGS) OWN_CHECKS='$(OWN_CHECKS) check-die-cells'
 
 # Whole sign-off of the derivative alone
 signoff-64: gds-part64 views-part64 gds-top64 $(MPIC64_CASES) equiv-part64 equiv-top64
 	@status=0; \
-	signoff run signoff/mpic64_part.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic64_part) || status=1; \
-	signoff run signoff/mpic64_top.toml -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic64_top) || status=1; \
+	signoff run signoff/mpic64_part.toml -j $(THREADS) $(SIGNOFF_VARS_mpic64_part) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic64_part) \
+	    || status=1; \
+	signoff run signoff/mpic64_top.toml -j $(THREADS) $(SIGNOFF_VARS_mpic64_top) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_mpic64_top) \
+	    || status=1; \
 	$(MAKE) --no-print-directory own-checks-64 || status=1; \
 	exit $$status
 
@@ -711,10 +788,10 @@ signoff-64: gds-part64 views-part64 gds-top64 $(MPIC64_CASES) equiv-part64 equiv
 SIGNOFF_CI64_CHECKS := lock,design,bench
 
 signoff-ci-64: $(MPIC64_CASES)
-	$(call SIGNOFF_PARTIAL,signoff/mpic64_top.toml,mpic64_top,--only $(SIGNOFF_CI64_CHECKS))
+	$(call SIGNOFF_PARTIAL,signoff/mpic64_top.toml,mpic64_top,$(SIGNOFF_VARS_mpic64_top) --only $(SIGNOFF_CI64_CHECKS))
 
 early-64: place-part64
-	$(call SIGNOFF_PARTIAL,signoff/mpic64_part.toml,mpic64_part_early,--early $(PART64_LAYOUT)/place.def)
+	$(call SIGNOFF_PARTIAL,signoff/mpic64_part.toml,mpic64_part_early,$(SIGNOFF_VARS_mpic64_part) --early $(PART64_LAYOUT)/place.def)
 
 ci-64: signoff-ci-64 early-64 equiv-part64-placed
 

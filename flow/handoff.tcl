@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/common/platform.tcl
 
 set level $::env(LEVEL)
+source $flow_dir/[dict get {mpic_part part mpic_top top} $level]/settings.tcl
 set out_dir $::env(LAYOUT_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
@@ -43,6 +44,9 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 run_hook before_views
 set_propagated_clock [all_clocks]
+if {$extract_via_resistance} {
+    set_cut_resistance
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Parasitics and timing view of this corner

@@ -1,4 +1,4 @@
-include = "signoff/mpic64_part.limits.toml"
+include = ["signoff/mpic64_part.limits.toml", "signoff/revisions/mpic64_part_$revision.toml"]
 design = "build/mpic64/designs/mpic_part.json"
 
 # 64 GBd derivative, the production revision at LANES = 8
@@ -6,10 +6,9 @@ design = "build/mpic64/designs/mpic_part.json"
 # derivative/lanes8.patch. The flow meets the production figures itself, so there is no ECO and no
 # [frozen] table.
 
-[files]
-synth = "build/synth/mpic64_part/netlist.v"
-def = "build/layout/mpic64_part/final.def"
-gds = "build/layout/mpic64_part/final.gds"
+# The layout revision names its files (signoff/revisions). make passes the revision that it selects.
+[vars]
+revision = "r12"
 
 [[mode]]
 name = "func"
@@ -45,6 +44,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains after the floorplan"
+
+# Area and power of the recovery (release 1.3)
+# Sign-off counts placed cells without taps, and the 2,661 taps are fixed by the floorplan, so the target of
+# 45,000 cells per copy is 42,339 here. The cell area is 7% under release 1.2's 6,481.6 um2, and the logic
+# and clock power on the workload (all but the SRAMs) under release 1.2's 20.3 mW.
+[[goal]]
+figure = "placed_cells"
+max = 42339
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6027.9
+
+[[goal]]
+figure = "logic_clock_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.3
 
 [[allow]]
 what = "unread_input"

@@ -1,4 +1,4 @@
-include = "signoff/mpic64_top.limits.toml"
+include = ["signoff/mpic64_top.limits.toml", "signoff/revisions/mpic64_top_$revision.toml"]
 design = "build/mpic64/design.json"
 patience = 2
 
@@ -6,10 +6,10 @@ patience = 2
 # The design is the patched copy of the RTL, bench and model that make writes from eco/readback.patch and
 # derivative/lanes8.patch, and the top is laid out afresh on the derivative partition's views. The flow
 # meets the production figures itself, so there is no ECO and no [frozen] table.
-[files]
-synth = "build/synth/mpic64_top/netlist.v"
-def = "build/layout/mpic64_top/final.def"
-gds = "build/layout/mpic64_top/final.gds"
+# The layout revision names its files, the partition views that it is built on and the partitions' load
+# (signoff/revisions). make passes the revision that it selects.
+[vars]
+revision = "r12"
 
 [[mode]]
 name = "func"
@@ -25,12 +25,6 @@ vars = { MPIC_MODE = "shift", MPIC_REVISION = "production" }
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "mpic_part"
-lef = "build/views64/mpic_part.lef"
-gds = "build/views64/mpic_part.gds"
-lib = { slow = "build/views64/mpic_part_SS.lib", typical = "build/views64/mpic_part_TT.lib", fast = "build/views64/mpic_part_FF.lib" }
 
 # Resets
 # Test mode passes both reset pins around their synchronizers, so these entries hold in function only.
@@ -115,11 +109,14 @@ module = "mpic_sincos"
 text = ["default: quarter_wave = 7'd0;"]
 reason = "the quarter-wave index is angle[5:0] or 64 minus it, so it stays within 0..64, and each of those values has its own case item"
 
-# Power and IR drop
-# Each partition copy adds its own sign-off power on the workload, taken apart: 20.3 mW of logic and clock,
-# and its six SRAMs at 3 mW each. That run's 71.6 mW counts the SRAMs twice, once by their Liberty and once
-# by the 3 mW (51.2 mW together), so only the 3 mW is kept. The figure is an estimate.
-# The supply enters at the bumps, which the layout gives as the block pins of VDD and VSS on M9.
-[power]
-macro_mw.mpic_part = 38.3
+# Area and power of the recovery (release 1.3)
+# The top's own placed cells without its 12,614 taps, and the power of its own cells on the workload (all but
+# the partitions' fixed loads), no more than in release 1.2.
+[[goal]]
+figure = "placed_cells"
+max = 66605
 
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 54.2

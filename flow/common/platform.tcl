@@ -40,6 +40,17 @@ proc corner_lib_files {corner} {
 }
 set lib_files [corner_lib_files $corner]
 
+# Via resistance for extraction
+# The platform's setRC.tcl gives the vias' resistance to the estimates alone. The extraction reads it from the
+# technology, where the LEF leaves it at zero, and then read the partition's nets 45% lower in resistance than
+# sign-off (median). These are the same values, in ohms per cut, for a stage to set before it extracts.
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+proc set_cut_resistance {} {
+    foreach {layer ohms} $::cut_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
 # Cells kept out of repairs
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
+source $flow_dir/part/settings.tcl
 
 set out_dir $::env(LAYOUT_DIR)
 set views_dir $::env(VIEWS_DIR)
@@ -41,6 +42,9 @@ source $platform_dir/setRC.tcl
 run_hook before_views
 if {$routed} {
     set_propagated_clock [all_clocks]
+    if {$extract_via_resistance} {
+        set_cut_resistance
+    }
     # The timer sees the extracted wires only once they are read back, so the view's arcs carry them.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out_dir/abstract_${stage}_$corner.spef

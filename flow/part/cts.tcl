@@ -45,6 +45,7 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+run_hook after_tree
 
 write_db $out_dir/tree.odb
 

@@ -64,7 +64,11 @@ foreach area $eco_areas {
 # Global placement
 # The blockages go once the cells are spread, because taps lie under them and legalizing would
 # count those as misplaced.
-global_placement -timing_driven -density $place_density
+set place_options {}
+if {!$place_keeps_repairs} {
+    lappend place_options -keep_resize_below_overflow 0
+}
+global_placement -timing_driven -density $place_density {*}$place_options
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }

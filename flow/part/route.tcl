@@ -38,6 +38,13 @@ global_route -congestion_report_file $out_dir/reports/route_congestion.rpt -verb
 
 # Repair on global routes
 estimate_parasitics -global_routing
+if {$port_reference_on_wires} {
+    read_sdc $::env(DESIGN_SDC)
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    puts "Port budgets: clk_sym against [get_full_name [lindex [at_mean_arrival clk_sym] 3]]"
+}
 report_worst_slack -max
 report_worst_slack -min
 repair_design
@@ -79,7 +86,20 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
 # Extracted timing at both corners
+if {$extract_via_resistance} {
+    set_cut_resistance
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+if {$port_reference_on_wires} {
+    # The timer reads the extraction only from its file.
+    write_spef $out_dir/final.spef
+    read_spef $out_dir/final.spef
+    read_sdc $::env(DESIGN_SDC)
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    puts "Port budgets: clk_sym against [get_full_name [lindex [at_mean_arrival clk_sym] 3]]"
+}
 report_checks -path_delay max -scenes SS -group_path_count 5 -format end
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end
 report_tns -max

@@ -75,6 +75,11 @@ check_antennas -report_file $out_dir/reports/antenna_global.rpt
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer \
     -output_drc $out_dir/reports/route_drc.rpt
 
+# Every extraction from here on takes the vias' resistance, where the settings ask for it.
+if {$extract_via_resistance} {
+    set_cut_resistance
+}
+
 # Port budgets on the routed tree
 # The constraints take each port budget against the register nearest the mean clock arrival at the time they
 # are read. At the start of this stage the clock wires are estimated, and in the derivative that put the

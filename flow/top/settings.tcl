@@ -8,6 +8,25 @@ if {$product ni {mpic mpic64}} {
     error "MPIC_PRODUCT is $product, mpic or mpic64 expected"
 }
 
+# Layout revision
+# The derivative's area and power recovery (release 1.3) is laid out with MPIC_LAYOUT=recovery. Without it
+# every stage runs as for the first layouts of releases 1.0 to 1.2.
+set layout_revision first
+if {[info exists ::env(MPIC_LAYOUT)]} {
+    set layout_revision $::env(MPIC_LAYOUT)
+}
+if {$layout_revision ni {first recovery}} {
+    error "MPIC_LAYOUT is $layout_revision, first or recovery expected"
+}
+set recovery [expr {$layout_revision eq "recovery"}]
+
+# Timer
+# Sign-off reads the cell tables on one extraction and takes couplings as ground.
+set timer_reading [expr {$recovery ? "tables" : "crosstalk"}]
+
+# The recovery extracts with the vias' resistance, as sign-off does (flow/common/platform.tcl).
+set extract_via_resistance $recovery
+
 # Floorplan
 set partition_master mpic_part
 set partition_halo 1.0

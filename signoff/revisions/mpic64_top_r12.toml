@@ -1,0 +1,19 @@
+# Layout of release 1.2, on the partition views of that release
+[files]
+synth = "build/synth/mpic64_top/netlist.v"
+def = "build/layout/mpic64_top/final.def"
+gds = "build/layout/mpic64_top/final.gds"
+
+[[macro]]
+name = "mpic_part"
+lef = "build/views64/mpic_part.lef"
+gds = "build/views64/mpic_part.gds"
+lib = { slow = "build/views64/mpic_part_SS.lib", typical = "build/views64/mpic_part_TT.lib", fast = "build/views64/mpic_part_FF.lib" }
+
+# Power and IR drop
+# Each partition copy adds its own sign-off power on the workload, taken apart: 20.3 mW of logic and clock,
+# and its six SRAMs at 3 mW each. That run's 71.6 mW counts the SRAMs twice, once by their Liberty and once
+# by the 3 mW (51.2 mW together), so only the 3 mW is kept. The figure is an estimate.
+# The supply enters at the bumps, which the layout gives as the block pins of VDD and VSS on M9.
+[power]
+macro_mw.mpic_part = 38.3
