@@ -47,7 +47,7 @@ report_worst_slack -max
 report_worst_slack -min
 # Setup alone here, since hold waits for the extracted wires.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$route_setup_repair_options
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

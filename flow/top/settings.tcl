@@ -91,6 +91,11 @@ set setup_margin 10
 set hold_margin 2
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Options of the setup repair on the global routes, which a router hook may add to (route_top.tcl). In the
+# recovery it cuts the repair to steps of a few cells: at the first layouts it sized the whole design for a
+# 39 ps miss of the estimate and upsized 5,056 cells, which cost the top 2.7 mW of its own power.
+set route_setup_repair_options {}
+
 # Routing and fill
 set routing_adjustment 0.25
 set route_slack_allowance 100
