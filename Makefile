@@ -212,8 +212,10 @@ check-flat:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Placed cells of the whole die, for the derivative's area target
+# Placed cells of the whole die, for the area target of the derivative's recovery (layout r13)
 DIE_CELLS_MAX ?= 440000
+OWN_CHECKS_r12 :=
+OWN_CHECKS_r13 := check-die-cells
 
 .PHONY: check-die-cells
 check-die-cells:
@@ -770,7 +772,7 @@ MPIC64_CHECK_SETTINGS = MPIC_REVISION=production MPIC_PRODUCT=mpic64 CHECK_VIEWS
 
 .PHONY: own-checks-64 signoff-64
 own-checks-64: $(MPIC64_STAMP)
-	@$(MAKE) --no-print-directory own-checks $(MPIC64_CHECK_SETTINGS) OWN_CHECKS='$(OWN_CHECKS) check-die-cells'
+	@$(MAKE) --no-print-directory own-checks $(MPIC64_CHECK_SETTINGS) OWN_CHECKS='$(OWN_CHECKS) $(OWN_CHECKS_$(DERIVATIVE_LAYOUT))'
 
 # Whole sign-off of the derivative alone
 signoff-64: gds-part64 views-part64 gds-top64 $(MPIC64_CASES) equiv-part64 equiv-top64

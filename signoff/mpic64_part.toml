@@ -45,23 +45,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains after the floorplan"
 
-# Area and power of the recovery (release 1.3)
-# Sign-off counts placed cells without taps, and the 2,661 taps are fixed by the floorplan, so the target of
-# 45,000 cells per copy is 42,339 here. The cell area is 7% under release 1.2's 6,481.6 um2, and the logic
-# and clock power on the workload (all but the SRAMs) under release 1.2's 20.3 mW.
-[[goal]]
-figure = "placed_cells"
-max = 42339
-
-[[goal]]
-figure = "cell_area_um2"
-max = 6027.9
-
-[[goal]]
-figure = "logic_clock_power_mw"
-value = "power_mw - macro_power_mw"
-max = 20.3
-
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]

@@ -108,15 +108,3 @@ reason = "test_mode is tied to 0 in function, so the pin bypass is selected only
 module = "mpic_sincos"
 text = ["default: quarter_wave = 7'd0;"]
 reason = "the quarter-wave index is angle[5:0] or 64 minus it, so it stays within 0..64, and each of those values has its own case item"
-
-# Area and power of the recovery (release 1.3)
-# The top's own placed cells without its 12,614 taps, and the power of its own cells on the workload (all but
-# the partitions' fixed loads), no more than in release 1.2.
-[[goal]]
-figure = "placed_cells"
-max = 66605
-
-[[goal]]
-figure = "own_power_mw"
-value = "power_mw - macro_power_mw"
-max = 54.2

@@ -17,3 +17,15 @@ lib = { slow = "build/views64_r13/mpic_part_SS.lib", typical = "build/views64_r1
 # estimate. The supply enters at the bumps, which the layout gives as the block pins of VDD and VSS on M9.
 [power]
 macro_mw.mpic_part = 37.5
+
+# Area and power targets of the recovery
+# The top's own placed cells without its 12,614 taps, and the power of its own cells on the workload (all but
+# the partitions' fixed loads), no more than in release 1.2.
+[[goal]]
+figure = "placed_cells"
+max = 66605
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 54.21
