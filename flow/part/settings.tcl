@@ -63,7 +63,8 @@ set port_buffer BUFx2_ASAP7_75t_R
 
 # The builder left the recovery's input register branches up to 7 ps early against its longest path, and so
 # lengthened the setup arcs that the top closes against by up to 13.6 ps at 17 symbol pins. The recovery's
-# tree is evened out to this skew once it is built (ps, 0 for none), which leaves one pin over 3 ps.
+# tree is evened out to this skew once it is built (ps, 0 for none), which leaves sym_in_valid and one
+# sym_in_y pin over 3 ps.
 set tree_even_skew [expr {$recovery ? 20 : 0}]
 
 # Repair
@@ -74,8 +75,8 @@ set setup_margin 10
 set hold_margin [expr {$recovery ? 5 : 10}]
 
 # Port budgets count from the register nearest to the mean clock arrival. The recovery chooses it again on
-# the global routes and on the extracted wires, as sign-off does, where the first layouts kept the register
-# chosen on the tree step's estimates.
+# the global routes and on the extracted wires, as sign-off does. The first layouts' routing stage chose it
+# before any wire was estimated, 38 ps early on the extracted wires.
 set port_reference_on_wires $recovery
 
 # Routing and fill
