@@ -8,8 +8,9 @@ case that broke the plan as it stood, the fix that the plan or the specification
 that covers it. Rows R1 to R9 come from the first review and S1 to S4 from the second. G1 is the sign-off result
 that led to the new grid, and G2 onward come from the review of it. D1 to D5 come from the review of the
 production revision's table read-back of release 1.1, made in the same way from the requirements and the
-specification with its new section, and L1 onward from the review of the 64 GBd derivative of release 1.2. The last
-column names the test or run that covers each finding.
+specification with its new section, L1 onward from the review of the 64 GBd derivative of release 1.2, and A1
+to A4 from the review of the derivative's area and power recovery (layout r13). The last column names the test or
+run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +286,52 @@ column names the test or run that covers each finding.
      - The floorplan check's clock entry item (``clk_sym`` crosses the north row over a partition), and the top's
        port skew and clock slew in sign-off (port skew 46.4 ps at SS against 50 ps, clock slew 25.0 ps at TT),
        in the first pass and again in the release 1.2 call.
+   * - A1
+     - A partition rebuilt without its kept repairs passed its own run at +33.6 ps, and the top on its views
+       missed setup by 30.7 ps at SS on the input bank's paths into ``sym_in``, which had about 5 ps before. Its
+       arcs there were up to 25.5 ps longer, the partition's 350 ps inside the port budget hid that, and the
+       top's layout timer read those paths at least 47 ps too kindly.
+     - high
+     - Each ``sym_in`` setup arc at SS, against the longest clock path, is held within 3 ps of release 1.2's
+       view (``scripts/view_window.py``), and before a top is built on a new view sign-off's slack check runs on
+       release 1.2's routed top with it (``make gate-views64``). The correlation of the layout timer with
+       sign-off is measured per path class, with partition pins a class of their own
+       (``scripts/timer_correlation.py``).
+     - Run record *Area and power recovery of the 64 GBd derivative*: r13's view keeps every ``sym_in_x`` pin
+       and all but one ``sym_in_y`` pin in the window and misses it at ``sym_in_valid`` (+23.8 ps), the slack
+       check of release 1.2's top on it kept setup at +5.4 ps and hold at +6.7 ps, and the new top's partition pins read 2.7 ps pessimistic at
+       the worst, from -39.6 to +34.3 ps by endpoint.
+   * - A2
+     - The hold margin was to grow from the 5.2 ps by which flat timing reads below the top, but that gap comes
+       from the top's port reference register, and a larger margin on ``sym_in`` would cost the top setup. Flat
+       hold (+1.5 ps) follows the partitions' mean clock arrival, so a tree whose mean falls 1.8 ps earlier
+       against its longest path fails it.
+     - medium
+     - The partition's hold margin is derived from its own correlation at FF (5 ps, which covers the 4.4 ps by
+       which the recovery's timer can read hold too kindly), with no extra margin on ``sym_in``. The mean
+       register clock arrival against the longest clock path is to stay within 1 ps of release 1.2's, and flat
+       timing runs on each new view before a top is routed.
+     - ``make gate-views64`` and ``make check-flat`` on the new top (run record *Area and power recovery of the
+       64 GBd derivative*): release 1.2's top with r13's partition holds flat hold at FF by 0.5 ps (1.5 ps with
+       release 1.2's partition), and r13's top with its partition by 2.4 ps. The mean register clock arrival fell
+       2.0 ps against the longest clock path, so its window is missed.
+   * - A3
+     - ``make check-rebuild`` compares the derivative's routed digests, so a re-implementation under the same
+       paths fails it at its first trial, and release 1.2's layout could no longer be rebuilt as a fallback.
+     - medium
+     - The recovery is layout revision r13 in folders of its own (``DERIVATIVE_LAYOUT``), release 1.2's r12
+       stays the default until both new levels pass sign-off, and ``make check-rebuild`` then also rebuilds r12
+       by digest.
+     - ``make check-rebuild`` on a clean clone of commit 26a4025, with the recovery's scripts in place, and in
+       the working build with those of commit c64157c: all 14 digests of r12 and the 6-lane revisions found
+       again.
+   * - A4
+     - The top's 360.6 mW is eight fixed partition loads of 38.3 mW plus about 54 mW of its own cells, so a
+       saving in the partition could not show, and the same fixed load feeds the top's IR check.
+     - low
+     - The target is the partition's logic and clock power, split into internal, switching and leakage from its
+       own run, and the top's own cells' power, both goals of their configurations. The partition load is
+       derived again from the new partition's run (37.5 mW) before the top's power and IR runs.
+     - The partition's sign-off run on r13 (19.47 mW: 11.25 internal, 8.21 switching, 0.0108 leakage, against
+       20.34 mW) and the top's run on r13 (51.80 mW of its own cells, against 54.21 mW, with a load of 37.5 mW
+       for each partition copy).

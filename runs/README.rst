@@ -50,6 +50,10 @@ signoff-5           part ECO  GDS, release    +85.6      0         +8.9      0  
 signoff-5           top RB    GDS, release    +9.7       0         +5.2      0          0 / 0   6,052
 signoff-5           part 64   GDS, release    +67.9      0         +14.3     0          0 / 0   6,482
 signoff-5           top 64    GDS, release    +5.4       0         +6.7      78 (adj.)  0 / 0   7,654
+derivative-3, part  part 64   GDS, sign-off   +32.0      0         +10.4     2 (adj.)   0 / 0   5,708
+derivative-3, gate  top 64    GDS, slack      +5.4       0         +6.7      -          - / -   -
+derivative-3, first top 64    GDS, sign-off   +56.5      0         +5.5      8 (adj.)   0 / 0   7,444
+derivative-3, top   top 64    GDS, sign-off   +72.3      0         +3.4      8 (adj.)   0 / 0   7,083
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``top RB`` is the production top with the table read-back (``mpic_top_readback``), and its flow figures are
@@ -58,7 +62,11 @@ the layout timer's. ``part 64`` and ``top 64`` are the 64 GBd derivative's level
 *First pass of the 64 GBd derivative*). Their top's 78 global-route edges are over the router's adjusted
 capacity by one track each, with free tracks left and none short. The ``derivative-2`` rows are a trial
 rebuild of the derivative partition without timing-driven placement's kept repairs, and of the top on it,
-which missed setup in sign-off's slack check and was not released (*Repair cells of the 64 GBd derivative*). ``signoff.csv`` holds the figures of the whole sign-off run that recorded each
+which missed setup in sign-off's slack check and was not released (*Repair cells of the 64 GBd derivative*). The
+``derivative-3`` rows are the derivative's layout revision r13, its area and power recovery, in the working
+build: the partition, release 1.2's routed top on r13's partition views (the gate), the first r13 top and the
+r13 top with its cut setup repair (*Area and power recovery of the 64 GBd derivative*). Their record check
+fails, since ``signoff.csv`` holds release 1.2's figures. ``signoff.csv`` holds the figures of the whole sign-off run that recorded each
 configuration, written by ``signoff run --record``: the base revision and ``mpic_part_eco`` from *Sign-off from a
 clean checkout*, ``mpic_top_eco`` from *Release run from a clean checkout*, and ``mpic_top_readback`` from
 *Release 1.1 call from a clean checkout*. *Release 1.1 release run from a clean checkout* recorded nothing and
@@ -67,4 +75,5 @@ for all six configurations. ``mpic64_part`` was recorded by its first passing ru
 build and ``mpic64_top`` by its run in the clean build, both in *First pass of the 64 GBd derivative*. ``routed.sha256`` holds the digests of the signed-off
 routed DEF and netlist of every level and revision, written by ``make routed-digests``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``, the read-back's
 ECO in ``readback-1.rst``, and the 64 GBd derivative's bench at 8 lanes in ``bench64-1.rst``, its first pass in ``derivative-1.rst``,
-its repair cells in ``derivative-2.rst``, and the release 1.2 call in ``signoff-5.rst``.
+its repair cells in ``derivative-2.rst``, the release 1.2 call in ``signoff-5.rst``, and its area and power
+recovery in ``derivative-3.rst``, with the picture of the r13 top in ``derivative-3.png``.

@@ -119,7 +119,7 @@ figure                                      release 1.2     r13
 =========================================== =============== ===============
 longest clock-tree path                     209.9 ps        208.2 ps
 shortest clock-tree path                    136.1 ps        117.3 ps
-mean register clock arrival (sign-off, SS)  193.9 ps        TBD
+mean register clock arrival (sign-off, SS)  193.9 ps        190.0 ps
 ``sym_in_x`` largest setup arc              21.4 ps         -1.7 ps
 ``sym_in_y`` largest setup arc              49.5 ps         19.7 ps
 ``sym_in_valid`` setup arc                  43.6 ps         69.1 ps
@@ -155,3 +155,97 @@ The gate (``make gate-views64``) on r13's views, with release 1.2's routed top:
 Release 1.2's top keeps its setup (+5.4 ps) and hold (+6.7 ps) on the new views to the tenth of a picosecond,
 and flat hold at FF passes by 0.5 ps, 1.0 ps less than with release 1.2's partition. The view before the tree was
 evened out failed flat hold there by 0.5 ps and went back to the partition.
+
+The top, r13
+------------
+
+The top is built afresh on r13's partition views with the tables-only timer and without the crosstalk cures.
+Its first layout placed 69,971 cells, and sign-off's whole run on it passed 27 checks and failed three:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mpic_part: build/signoff/mpic64_part/report.json says FAIL
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail own_power_mw: 54.535 (at most 54.2)
+   FAIL  record       13 of 16 items passed, 0 s
+   figures: ... cell_area_um2=7443.7 ... power_mw=354.54 period_ns=1 setup_slack_ns=0.056454
+   hold_slack_ns=0.005494 ...
+
+The partition's run fails only its record, which holds release 1.2's figures, and the top's levels check follows
+it. The top's own cells spent 54.54 mW against release 1.2's 54.21 mW: 23.62 mW internal, 30.90 mW switching and
+0.0225 mW leakage, with 62% in the repair cells and repeaters of the symbol buses. Its setup repair on the global
+routes had sized the whole design for a 39 ps miss of the estimate, and upsized 5,056 cells. Cut to steps of a
+few cells, the same repair resized 183 and closed the estimate at +10.7 ps, and sign-off's power check of that
+trial layout read 51.80 mW of own power (351.80 mW with the partitions' 300.0 mW). The recovery keeps the cut
+repair, and its layout is r13's top.
+
+Sign-off's whole run on r13's top (``signoff run signoff/mpic64_top.toml -D revision=r13``, 7 threads beside
+other runs, 7,760 s, peak 26.1 GB):
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mpic_part: build/signoff/mpic64_part/report.json says FAIL
+   FAIL  record       12 of 16 items passed, 0 s
+           fail setup_slack_ns: 0.072348, recorded as 0.005362 (within 0.02)
+   figures: bench_line_gbd=64 synth_cells=17946 die_area_um2=1.773e+05 core_area_um2=1.7523e+05
+   cell_area_um2=7082.5 wire_length_um=1.2687e+06 power_mw=351.8 period_ns=1 setup_slack_ns=0.072348
+   hold_slack_ns=0.003406 timed_endpoints=37699 exceptions=7 excepted_endpoints=934 max_delays_ns=7
+   own_power_mw=51.801
+   SIGNOFF FAIL mpic64_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen,
+   antenna, rebuilt, faults
+
+Every other check passes, the goals among them (57,453 own cells without taps, 51.80 mW of own power: 22.08
+internal, 29.70 switching, 0.0207 leakage). Setup at SS is +72.3 ps against release 1.2's +5.4 ps, hold +3.4 ps
+at FF and +28.6 ps at SS, port skew 43.3 ps and the IR drop 2.24% (2.56% with the partition's). The levels check
+fails only because the partition's run fails its record.
+
+Against its sign-off run the layout timer reads the r13 top as follows, setup at SS and hold at FF, in ps:
+
+========================= =============== =============== =======================================
+class                     setup, worst    hold, worst     setup by endpoint near the worst
+========================= =============== =============== =======================================
+register to register      -23.2           +1.2            -28.2 to -7.5 (median -10.6)
+input ports               +1.2            -0.9            -6.3 to +2.3 (median -1.1)
+output ports              -32.2           -30.7           -51.5 to -11.4 (median -36.5)
+clock gate enables        -14.7           +1.0            -14.7 to -9.0 (median -10.7)
+partition pins            -2.7            +1.1            -39.6 to +34.3 (median -10.7)
+========================= =============== =============== =======================================
+
+Own checks on r13 (``make own-checks-64 DERIVATIVE_LAYOUT=r13``), run beside the top's sign-off: 9 of 10
+passed, among them flat timing (hold at FF +2.4 ps, setup at SS +32.0 ps) and the die's cells (400,595). The
+IR sum failed there because the top's run had not yet written its report, and ``make check-ir`` alone passed
+once it had (VDD 0.321% and 2.237%, 2.559% of 3%).
+
+Targets
+-------
+
+=================================================== ================ ================ ===================
+item                                                release 1.2      r13              target
+=================================================== ================ ================ ===================
+placed cells per partition copy (fill, decap out)   54,250           41,316           at most 45,000
+placed cells, whole die                             513,219          400,595          at most 440,000
+partition cell area (sign-off)                      6,481.6 um2      5,708.3 um2      at least 7% less
+top's own placed cells                              79,219           70,067           no more
+partition logic and clock power (TT, workload)      20.34 mW         19.47 mW         less
+top's own cells' power (TT, workload)               54.21 mW         51.80 mW         no more
+layout timer against sign-off, setup at SS          see above        see above        within 10 ps
+=================================================== ================ ================ ===================
+
+What failed or was not checked
+------------------------------
+
+* The symbol-input window misses at ``sym_in_valid`` (+23.8 ps) and one ``sym_in_y`` pin, and the mean register
+  clock arrival against the longest clock path falls 2.0 ps behind release 1.2's, where 1 ps was allowed. The
+  gate that these windows stand for passes, and so does flat timing on the new top.
+* The layout timer reads the top's partition pins from 42 ps pessimistic to 33 ps optimistic by endpoint, the
+  output ports 25 to 57 ps pessimistic at both levels, and four endpoints of the partition's point accumulators
+  up to 31 ps pessimistic. None of these is corrected.
+* r13's records are not written: ``runs/signoff.csv`` holds release 1.2's figures, so every r13 run fails its
+  record check and the top's levels check with it. Recording r13 and making it the default is the release step,
+  with the release call on a clean checkout, which has not been run.
+* ``make check-rebuild`` found the 14 digests of the 6-lane revisions and of r12 again, in a clean clone of
+  commit 26a4025 (15 min 52 s) and in the working build with the scripts of commit c64157c. r13's digests are
+  not in ``runs/routed.sha256`` yet.
+* No hand-off views of r13 were written, and the integration notes still describe release 1.2's derivative.
