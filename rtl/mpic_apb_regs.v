@@ -1,7 +1,8 @@
 // APB3 register file with the configuration and snapshot crossings. Configuration writes land in the
 // APB registers at once and move to the symbol domain by a toggle handshake whose data register is
 // held while the toggle is in flight. Once per block the symbol side takes a snapshot of the counters
-// and the loop state, and sends it back to the APB side by a second toggle handshake.
+// and the loop state, and sends it back to the APB side by a second toggle handshake. A sender keeps
+// its toggle and data through a reset of its own domain, so that a transfer in flight lands whole.
 module mpic_apb_regs #(
   parameter LANES = 6
 ) (
@@ -60,6 +61,7 @@ module mpic_apb_regs #(
   wire snap_req_sync;
   wire snap_ack_sync;
   wire run_sync;
+  wire apb_run_sync;
 
   mpic_sync u_cfg_req_sync (
     .clk (clk_sym),
@@ -91,6 +93,12 @@ module mpic_apb_regs #(
     .q   (run_sync)
   );
 
+  mpic_sync u_apb_run_sync (
+    .clk (clk_sym),
+    .d   (rst_apb_n),
+    .q   (apb_run_sync)
+  );
+
   // address decode
   wire [9:0] word;
   wire       access;
@@ -118,15 +126,14 @@ module mpic_apb_regs #(
   assign start = pend && cfg_ack_sync == cfg_req && !sym_reset;
   assign cfg_pending = pend || cfg_ack_sync != cfg_req;
 
-  // While the symbol side is also in reset, req and the snapshot last-seen flop restart from 0
-  // instead of following the other side. Otherwise the two toggles of a handshake chase each other
-  // through the synchronizers, and from power-up they never leave X in a four-state simulation.
+  // req and cfg_data hold through an APB reset alone, so a transfer in flight lands as it was sent.
+  // While the symbol side is also in reset, req restarts from 0, which is the only way out of X for
+  // the toggles in a four-state simulation of power-up.
   always @(posedge apb_pclk) begin
     if (!rst_apb_n) begin
       cfg_q <= CFG_RESET;
-      cfg_data <= CFG_RESET;
       pend <= 1'b1;
-      cfg_req <= cfg_ack_sync && !sym_reset;
+      cfg_req <= cfg_req && !sym_reset;
     end else begin
       if (write_ok && word == WORD_CTRL)
         cfg_q[2:0] <= apb_pwdata[2:0];
@@ -238,11 +245,12 @@ module mpic_apb_regs #(
   wire snap_take;
   wire snap_sym_clk;
 
-  assign snap_take = block_zero && snap_ack_sync == snap_req;
+  assign snap_take = rst_sym_n && block_zero && snap_ack_sync == snap_req;
 
+  // req holds through a symbol reset alone and restarts from 0 only while the APB side is in reset too.
   always @(posedge clk_sym) begin
     if (!rst_sym_n)
-      snap_req <= snap_ack_sync;
+      snap_req <= snap_req && apb_run_sync;
     else if (snap_take)
       snap_req <= !snap_req;
   end
