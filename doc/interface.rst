@@ -107,12 +107,12 @@ address   name           access fields
 
 Reset values are in parentheses. STATUS bits:
 
-* ``sym_reset`` is the APB side's synchronized copy of the symbol domain's busy flag. It is 1 from two or three
-  APB cycles after ``rst_sym_n`` falls until two or three APB cycles after the first cycle is accepted.
-  ``cfg_pending`` stays 1 through that time and until the reload has landed.
+* ``sym_reset`` is the APB side's synchronized copy of the symbol domain's busy flag. It is 1 from the second or
+  third APB edge after ``rst_sym_n`` falls until the first or second APB edge after the first cycle is accepted.
+  ``cfg_pending`` rises one APB cycle after ``sym_reset`` and stays 1 until the reload has landed.
 * ``cfg_pending`` is 1 while a configuration transfer is pending or in flight, that is while ``pend`` is set or the
   synchronized acknowledge differs from ``req``. Once it reads 0 after a write, the symbol domain runs with the
-  written values.
+  written values, unless a symbol reset has begun.
 * ``snap_valid`` is 1 once a snapshot has arrived since the APB reset.
 
 Table read-back registers
@@ -207,10 +207,12 @@ through a symbol reset, and are sent again once it ends. Reads of ID, CTRL, LOOP
 
 An access while the APB domain is in reset. The APB side ignores the bus until ``apb_presetn`` has left its
 synchronizer, and ``apb_pslverr`` and ``apb_prdata`` are 0 meanwhile. The first access after the reset is
-answered normally.
+answered normally. An access whose access phase comes after ``apb_presetn`` has left its synchronizer is answered
+normally, whatever the cycle of its setup phase.
 
 Both resets at once. The configuration transfer after them carries the reset values. Writes are refused with
-PSLVERR until the symbol reset has ended.
+PSLVERR until the symbol reset has ended. Resets that overlap must be asserted together for at least the shortest
+``rst_sym_n`` pulse (*Chinchilla-MPIC specification*, section Resets).
 
 The production revision adds the cases below, in which a TBL_SEL write, the capture of the selected entry and the
 snapshot meet each other or a reset. In the base revision both addresses answer PSLVERR in every one of them.
@@ -246,7 +248,8 @@ reset. It lands before ``cfg_pending`` can read 0 after the reload, so software 
 as it does to read an entry, never takes the old value.
 
 An APB reset against the read-back. TBL_SEL returns to 0 with the other APB registers, and the reset values are
-sent once, so the applied index becomes 0 when that transfer lands. This clears ``fresh`` unless the applied index
+sent once, after a transfer in flight has landed as it was sent, so the applied index becomes 0 when the transfer
+of the reset values lands. This clears ``fresh`` unless the applied index
 was 0 already. The capture register keeps working on the symbol side meanwhile. TBL_ENTRY, like every snapshot
 register, reads 0 until a snapshot has landed after the reset.
 

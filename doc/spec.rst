@@ -315,7 +315,8 @@ is captured at the top at ``n_t(b) + 11``, the merge and the update take the edg
 write is broadcast from a register beside each pair of partitions at ``n_t(b) + 17`` and is registered at the
 partition's pins at ``n_t(b) + 18``. The window of entry ``t`` in block ``b`` closes with the cycle
 ``n_t(b) - 1``, whose sums are accumulated at ``n_t(b) + 5``, so the estimator's latency is 14 cycles against the
-16 of the guard.
+16 of the guard. The update of entry ``t`` in block ``b`` uses the ``leak_sel`` that the configuration register
+holds at ``n_t(b) + 11``.
 
 Every symbol of the window (cycles ``n_t(b) - 240`` to ``n_t(b) - 1``) is looked up at ``n_t(b) + 22`` or later
 and so is corrected by that window's own entry, and every symbol of the previous window is looked up by
@@ -343,7 +344,9 @@ Clocks and modes
 ----------------
 
 ``clk_sym`` runs at 1.0 GHz and ``apb_pclk`` at 100 MHz, asynchronous to each other. The partition sees only
-``clk_sym``.
+``clk_sym``. The two clocks may run at any ratio, and the figures here are for the rated frequencies. A block
+start at which the snapshot handshake is still busy passes without a snapshot, which at 1.0 GHz happens with
+``apb_pclk`` below about 12 MHz.
 
 ======== ============= =========== =========== ============
 mode     ``test_mode`` ``scan_en`` ``clk_sym`` ``apb_pclk``
@@ -381,8 +384,10 @@ A symbol reset, alone, does the following:
 
 * The valid bits of every stage, ``sym_out_valid`` and its 264-cycle delay, the per-lane phase errors, the
   per-point sums and counts, the point accumulators, the send registers, ``acc_data``, the table copies, every loop register, the estimator's ``Tf``, the block timer, the
-  status counters and the symbol side of both handshakes are reset. ``sym_out_valid`` is therefore 0 for the 264
+  status counters and the configuration receiver are reset. ``sym_out_valid`` is therefore 0 for the 264
   cycles after ``n_run``, and the first valid output is the symbol accepted at ``n_run`` or later.
+* No snapshot is taken until ``n_run``. A snapshot already in flight keeps its toggle and data register and lands
+  on the APB side during the reset, so the handshake is idle again at ``n_run``.
 * The SRAMs and the data registers keep their contents. They are never marked valid again.
 * The symbol side's configuration returns to its reset values and is reloaded from the APB registers (see below),
   so the datapath runs with the APB values again without software action.
@@ -392,20 +397,29 @@ The reset reaches the top's logic at the second edge after ``rst_sym_n`` falls (
 synchronizer output into the top register), so ``sym_out_valid`` after the first edge still follows the 264-cycle
 rule and is 0 from the second edge on. The output bank does not load at that second edge.
 
-The shortest ``rst_sym_n`` pulse is 30 ``clk_sym`` cycles and three ``apb_pclk`` cycles, whichever is longer.
-That lets the tree reach every partition, and lets the APB side sample the symbol reset at least twice, so that it
-sees the reset start and end and asks for the reload.
+The shortest ``rst_sym_n`` pulse is 30 ``clk_sym`` cycles, and at least five ``clk_sym`` cycles plus four
+``apb_pclk`` cycles, which is 45 ns at the rated clocks. The 30 cycles let the tree reach every partition. The
+second figure comes from the snapshot in flight. Its toggle can leave at the first edge after ``rst_sym_n`` falls
+and lands on the APB side within four ``apb_pclk`` cycles (two synchronizer flops, one edge at which the first
+flop may miss the toggle, and the landing edge). Its acknowledge then passes the symbol side's synchronizer within
+three ``clk_sym`` cycles, which is by ``r0 + 3`` for a pulse of one ``clk_sym`` cycle plus four ``apb_pclk``
+cycles, so the handshake is idle at ``n_run`` and the snapshot of that edge is taken. Four more ``clk_sym`` cycles
+cover resets together (below). Either figure also lets the APB side sample the symbol reset at least twice, so
+that it sees the reset start and end and asks for the reload.
 
 APB reset
 ~~~~~~~~~
 
-``apb_presetn`` resets the APB registers to their reset values and the APB side of both handshakes, and marks one
-configuration transfer as pending, so the reset values are sent to the symbol side once. The symbol domain keeps
-running, and its configuration changes only when that transfer lands. The snapshot registers read 0 until the
-next snapshot arrives. The shortest ``apb_presetn`` pulse is three ``apb_pclk`` cycles.
+``apb_presetn`` resets the APB registers to their reset values and the snapshot receiver, and marks one
+configuration transfer as pending, so the reset values are sent to the symbol side once. A transfer that is in
+flight when the reset begins keeps its toggle and data register and lands as it was sent, and the transfer of the
+reset values starts after the reset, once that one is acknowledged. The symbol domain keeps running, and its
+configuration changes only when these transfers land. The snapshot registers read 0 until the next snapshot
+arrives. The shortest ``apb_presetn`` pulse is three ``apb_pclk`` cycles.
 
 Both resets together leave every register at its reset value, and the configuration transfer after them carries
-the reset values.
+the reset values. Where the two resets overlap, both must be asserted together for at least the shortest
+``rst_sym_n`` pulse, so that both handshakes have settled at 0 (section Crossings) before either reset ends.
 
 Crossings
 ---------
@@ -422,10 +436,10 @@ Configuration (APB to symbol domain). On the APB side:
 * A transfer starts at an APB edge with ``pend`` set, the handshake idle (the synchronized acknowledge equals
   ``req``) and the synchronized busy flag low. It loads the data register from the APB registers as they were
   before the edge, toggles ``req`` and clears ``pend``.
-* ``req`` is reset to the synchronized acknowledge, or to 0 while the synchronized busy flag is 1, and the data
-  register to the reset values. The snapshot's last-seen flop on the APB side is reset the same way. The 0 in a
-  reset of both domains stops the two toggles of a handshake from chasing each other through the synchronizers,
-  which would otherwise keep them unknown in a four-state simulation.
+* In the APB reset, ``req`` keeps its value while the synchronized busy flag is 0, so a transfer in flight lands
+  as it was sent. While the busy flag is 1 the symbol side is in reset too, and ``req`` is reset to 0. That 0 is
+  what brings the toggles out of the unknown state of power-up, when both domains are reset together. The data
+  register has no reset and is loaded only by a transfer start.
 
 On the symbol side, when the synchronized ``req`` differs from the last-seen flop, the configuration register
 takes the data register and the last-seen flop takes the synchronized ``req``. The configuration register is
@@ -437,10 +451,17 @@ register at ``m + 3`` and ``cfg_acc_en`` at the accumulators at ``m + 3``.
 The symbol side's busy flag is the inverse of ``run``. The APB side synchronizes it for the STATUS register, for
 PSLVERR and for the reload request.
 
-Snapshot (symbol to APB domain). On the symbol side, at an edge with ``beta = 0`` and the synchronized
-acknowledge equal to ``req``, the data register takes the snapshot and ``req`` toggles. ``req`` is reset to the
-synchronized acknowledge. On the APB side, when the synchronized ``req`` differs from the last-seen flop, the five
-snapshot registers take the data register and the valid flag is set.
+Snapshot (symbol to APB domain). On the symbol side, at an edge out of reset with ``beta = 0`` and the
+synchronized acknowledge equal to ``req``, the data register takes the snapshot and ``req`` toggles. In the symbol
+reset ``req`` keeps its value, unless the APB domain is in reset too, which a third synchronizer shows on the
+symbol side. ``req`` is then reset to 0. On the APB side, when the synchronized ``req`` differs from the last-seen
+flop, the five snapshot registers take the data register and the valid flag is set. In the APB reset the
+last-seen flop takes the synchronized ``req``, or 0 while the synchronized busy flag is 1.
+
+In both directions the data register is loaded only at the edge that toggles ``req``, and not again before the
+acknowledge of that toggle has returned. The receiver's synchronizer needs two of its edges after the toggle, so
+a landing takes the data register at least two periods of the receiving clock after it was loaded, whatever
+either reset does. A toggle that reaches a receiver in reset is acknowledged without a landing.
 
 Table read-back (production revision)
 -------------------------------------
@@ -516,13 +537,13 @@ A symbol reset clears the capture register (entry, index and ``fresh``) and ``a`
 register of the top. The APB register TBL_SEL keeps its value and is reloaded with the rest of the
 configuration once the reset ends, and the reload is a change unless TBL_SEL is 0. After the reset the estimator
 broadcasts one write of entry 31 with value 0 at ``n_run + 9``, which no capture can take because ``a`` is still
-0, and then no entry before entry 0 at ``n_0(0) + 17``. The snapshot taken at ``n_run`` therefore reads 0 in all
-22 bits. ``a`` is 0 until the reload lands, so entry 0 may be captured at ``n_0(0) + 18`` with ``fresh`` 1, and the
+0, and then no entry before entry 0 at ``n_0(0) + 17``. The snapshot handshake is idle at ``n_run`` (section Symbol
+reset), so a snapshot is taken there, and it reads 0 in all 22 bits. ``a`` is 0 until the reload lands, so entry 0 may be captured at ``n_0(0) + 18`` with ``fresh`` 1, and the
 reload then clears ``fresh`` again. The reload lands a few APB cycles after ``n_run``, long before the snapshot of
 block 1, so no snapshot shows that capture.
 
-An APB reset returns TBL_SEL to 0 with the other APB registers and sends the reset values once, so ``a`` becomes 0
-when that transfer lands, which is a change unless ``a`` was 0. Until then the capture register goes on working
+An APB reset returns TBL_SEL to 0 with the other APB registers and sends the reset values once, after any transfer
+in flight has landed as it was sent, so ``a`` becomes 0 when the transfer of the reset values lands, which is a change unless ``a`` was 0. Until then the capture register goes on working
 with the old ``a``. The APB side's snapshot registers, TBL_ENTRY included, read 0 until the next snapshot lands.
 
 Both resets together leave TBL_SEL, ``a`` and the capture register at 0. The transfer after them carries
