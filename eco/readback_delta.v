@@ -72,16 +72,17 @@ module mpic_readback_delta (
   assign start = ~pend_qn & (cfg_ack_sync_qn == cfg_req_qn) & ~sym_reset;
   assign pend_next = pend_next_base | write_sel;
 
+  // cfg_data has no reset, so a transfer in flight keeps its word through an APB reset.
   always @(posedge clk_apb) begin
-    if (!rst_apb_n) begin
+    if (!rst_apb_n)
       cfg_q <= 5'd0;
-      cfg_data <= 5'd0;
-    end else begin
-      if (write_sel)
-        cfg_q <= apb_pwdata;
-      if (start)
-        cfg_data <= cfg_q;
-    end
+    else if (write_sel)
+      cfg_q <= apb_pwdata;
+  end
+
+  always @(posedge clk_apb) begin
+    if (rst_apb_n && start)
+      cfg_data <= cfg_q;
   end
 
   // applied index
