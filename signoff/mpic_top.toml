@@ -51,7 +51,7 @@ reason = "the configuration request toggle"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.cfg_data*"]
-reason = "configuration word, held from the toggle until its acknowledge returns"
+reason = "configuration word, loaded only at the edge that toggles the request and held until its acknowledge returns, through an APB reset as well"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -67,7 +67,7 @@ reason = "the snapshot request toggle"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.snap_data*"]
-reason = "snapshot, held from the toggle until its acknowledge returns"
+reason = "snapshot, loaded only out of reset at the edge that toggles the request and held until its acknowledge returns, through a symbol reset as well"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -78,6 +78,12 @@ reason = "the snapshot acknowledge toggle"
 scheme = "synchroniser"
 from = ["u_sym_in.run_q*"]
 reason = "run flag, a level that the APB side reads as the symbol reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset_sync.second*"]
+modes = ["func"]
+reason = "APB reset, a level that the snapshot sender reads to restart its request from 0 in a reset of both domains"
 
 # Scan and structure
 [[inserted]]
