@@ -106,13 +106,6 @@ set reset_bound [dict get {func 1000 shift 6000} $mpic_mode]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_sym_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_sym_n apb_presetn}]
 
-# In function test_mode holds the bypass off, so apb_presetn reaches the APB outputs only through the
-# synchronizer's asynchronous clear. Synthesis can fold the bypass multiplexer into the read logic, where case
-# analysis no longer blocks the pin, and the timer would then hold that dead path to the 4.5 ns output budget.
-if {$mpic_mode eq "func"} {
-    set_false_path -from [get_ports apb_presetn] -to [get_ports {apb_prdata[*] apb_pslverr}]
-}
-
 # Clock crossings
 # Configuration goes from APB to the symbol clock in a toggle handshake whose data register is held until
 # the toggle is seen, so the path is bounded to one symbol cycle instead of timed.

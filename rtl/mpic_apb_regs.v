@@ -93,9 +93,16 @@ module mpic_apb_regs #(
     .q   (run_sync)
   );
 
+  // The APB reset crosses from a register, because the synchronizer must not sample the reset
+  // synchronizer's test bypass.
+  reg apb_run;
+
+  always @(posedge apb_pclk)
+    apb_run <= rst_apb_n;
+
   mpic_sync u_apb_run_sync (
     .clk (clk_sym),
-    .d   (rst_apb_n),
+    .d   (apb_run),
     .q   (apb_run_sync)
   );
 

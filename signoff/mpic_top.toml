@@ -81,9 +81,8 @@ reason = "run flag, a level that the APB side reads as the symbol reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_reset_sync.second*"]
-modes = ["func"]
-reason = "APB reset, a level that the snapshot sender reads to restart its request from 0 in a reset of both domains"
+from = ["u_apb_regs.apb_run*"]
+reason = "APB reset as a registered level, which the snapshot sender reads to restart its request from 0 in a reset of both domains"
 
 # Scan and structure
 [[inserted]]
