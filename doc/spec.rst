@@ -453,8 +453,8 @@ PSLVERR and for the reload request.
 
 Snapshot (symbol to APB domain). On the symbol side, at an edge out of reset with ``beta = 0`` and the
 synchronized acknowledge equal to ``req``, the data register takes the snapshot and ``req`` toggles. In the symbol
-reset ``req`` keeps its value, unless the APB domain is in reset too, which a third synchronizer shows on the
-symbol side. ``req`` is then reset to 0. On the APB side, when the synchronized ``req`` differs from the last-seen
+reset ``req`` keeps its value, unless the APB domain is in reset too, which the symbol side sees through a
+register that follows the APB reset and a third synchronizer. ``req`` is then reset to 0. On the APB side, when the synchronized ``req`` differs from the last-seen
 flop, the five snapshot registers take the data register and the valid flag is set. In the APB reset the
 last-seen flop takes the synchronized ``req``, or 0 while the synchronized busy flag is 1.
 
