@@ -58,9 +58,10 @@ lint: build/lint/kit.vlt
 # Bench
 bench: bench-verilator sim-bench
 
+# RTL_PROBES turns on the bench's checks inside the register file, which only the RTL has by those names.
 build/bench/verilator/Vmpic_tb: $(BENCH_FILES) build/lint/kit.vlt
 	mkdir -p $(@D)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module mpic_tb -Mdir $(@D) \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module mpic_tb -DRTL_PROBES -Mdir $(@D) \
 	    build/lint/kit.vlt $(BENCH_FILES) > build/bench/verilator.log 2>&1 \
 	    || { tail -30 build/bench/verilator.log; exit 1; }
 

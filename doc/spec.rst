@@ -707,7 +707,8 @@ and PSLVERR on every access, with files that the reference model writes into ``t
 both clocks with ``clk_sym`` rising at whole nanoseconds and ``apb_pclk`` rising at ``10j + 0.5`` ns, which the
 bench reproduces. Values that depend on the power-up state are marked as free in the files. The bench's own
 assertions add that every valid input leaves exactly 264 cycles later, that no control output is unknown after
-reset, and the phase-step timing. The run
+reset, and the phase-step timing. On the RTL they also hold every landing of the two crossings to a data
+register that has not changed for two periods of the receiving clock (section Crossings). The run
 ``handshake_resets`` reads no files. It drives the pins itself and checks the outcome from the rules of the
 sections Resets and Crossings. The runs ``min_resets``, ``tracking`` and ``handshake_resets`` start the simulator
 from random register and SRAM contents with a fixed seed, so that a register whose reset is lost starts from
