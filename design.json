@@ -71,7 +71,8 @@
       "+test=sym_reset",
       "+test=apb_reset",
       "+test=min_resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=tracking +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=tracking +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=handshake_resets +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",
