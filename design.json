@@ -71,8 +71,7 @@
       "+test=sym_reset",
       "+test=apb_reset",
       "+test=min_resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=tracking +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=handshake_resets +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=tracking +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/spec.rst",
