@@ -16,12 +16,11 @@ TOP_PARAMETERS :=
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES := tb/mpic_tb.sv $(sort $(wildcard tb/models/*.v)) $(RTL) $(CELL_MODELS)
 BENCH_RUNS := workload gaps rare offsets_min offsets_max half concentrate phase_step sym_reset apb_reset min_resets \
-	tracking handshake_resets
+	tracking
 
-# Three runs start from random register and SRAM contents, seeded as in design.json.
+# Two runs start from random register and SRAM contents, seeded as in design.json.
 BENCH_ARGS_min_resets := +verilator+rand+reset+2 +verilator+seed+5
 BENCH_ARGS_tracking := +verilator+rand+reset+2 +verilator+seed+8
-BENCH_ARGS_handshake_resets := +verilator+rand+reset+2 +verilator+seed+11
 
 include tools/tools.mk
 

@@ -709,8 +709,8 @@ bench reproduces. Values that depend on the power-up state are marked as free in
 assertions add that every valid input leaves exactly 264 cycles later, that no control output is unknown after
 reset, and the phase-step timing. On the RTL they also hold every landing of the two crossings to a data
 register that has not changed for two periods of the receiving clock (section Crossings). The run
-``handshake_resets`` reads no files. It drives the pins itself and checks the outcome from the rules of the
-sections Resets and Crossings. The runs ``min_resets``, ``tracking`` and ``handshake_resets`` start the simulator
+``min_resets`` ends with a part that reads no files. It drives the pins itself and checks the outcome from the
+rules of the sections Resets and Crossings. The runs ``min_resets`` and ``tracking`` start the simulator
 from random register and SRAM contents with a fixed seed, so that a register whose reset is lost starts from
 garbage.
 
@@ -740,7 +740,16 @@ run (``+test=``)           what it shows
                            offsets on every point (R5), and learning at leak 15 after the last reset
 ``apb_reset``              the same for ``apb_presetn``, which also returns the leak from 16 to 14
 ``min_resets``             both resets at their shortest, alone and together, from a random start state,
-                           and ``rst_sym_n`` falling in each cycle of a configuration transfer
+                           and ``rst_sym_n`` falling in each cycle of a configuration transfer. Its
+                           last part, from its own stimulus: the shortest ``rst_sym_n`` in each cycle
+                           from 1 to 40 after the start of block 1, with ``clk_sym`` rising at ``k + 0.5`` ns and ``apb_pclk`` at
+                           ``10j`` and at ``10j + 6.75`` ns. Once STATUS reads ``sym_reset`` and
+                           ``cfg_pending`` 0, BLOCK_COUNT reads 0. Then ``apb_presetn`` for 3 and for
+                           20 cycles, starting 0.5 to 5.5 ns after a configuration transfer with
+                           ``cancel_en`` 0 starts, at ``clk_sym`` periods of 1 and 4 ns, with entries
+                           learned from offsets of 2.5 and -1.5 LSB on every point. Every output lane
+                           shows the uncorrected symbol up to the earliest edge at which the transfer
+                           after the reset can take effect, and the corrected one once it has landed
 ``tracking``               each point carried by the lanes of one partition at a time, so every
                            partition's sums must reach every entry; offsets of 4 to 6.5 LSB that change
                            sign while ``acc_en`` is 0 for four blocks, in which the entries hold, and
@@ -755,15 +764,6 @@ run (``+test=``)           what it shows
                            partition), then one block of error 0 and one that takes every ``Tf`` to
                            that step, so that an accumulator word kept through the reset moves its
                            entry
-``handshake_resets``       the shortest ``rst_sym_n`` in each cycle from 1 to 40 after the start of
-                           block 1, with ``clk_sym`` rising at ``k + 0.5`` ns and ``apb_pclk`` at
-                           ``10j`` and at ``10j + 6.75`` ns. Once STATUS reads ``sym_reset`` and
-                           ``cfg_pending`` 0, BLOCK_COUNT reads 0. Then ``apb_presetn`` for 3 and for
-                           20 cycles, starting 0.5 to 5.5 ns after a configuration transfer with
-                           ``cancel_en`` 0 starts, at ``clk_sym`` periods of 1 and 4 ns, with entries
-                           learned from offsets of 2.5 and -1.5 LSB on every point. Every output lane
-                           shows the uncorrected symbol up to the earliest edge at which the transfer
-                           after the reset can take effect, and the corrected one once it has landed
 ========================== ============================================================================
 
 ``line_gbd`` is the number of valid output symbols of one polarization divided by the time from the first to
