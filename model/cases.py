@@ -2,6 +2,7 @@
 
 import argparse
 import copy
+import itertools
 import pathlib
 import sys
 
@@ -162,6 +163,9 @@ class CaseRun:
                 line = tuple(int(v) for v in self.apb[i // 10])
                 self.apb_out[i // 10] = model.apb_response(line)
                 model.apb_edge(line)
+            # The next APB line drives apb_presetn half a cycle before its edge.
+            if i % 10 == 5 and i // 10 + 1 < self.apb_lines:
+                model.apb_pin(tuple(int(v) for v in self.apb[i // 10 + 1]))
             model.sym_edge(int(self.rst_n[i]), int(self.valid[i]), self.sym_i[i], self.sym_q[i])
             valid, checked, lanes, care = model.outputs()
             self.out_valid[i], self.out_checked[i] = valid, checked
@@ -250,9 +254,10 @@ class CaseRun:
         return line
 
     def settle(self):
-        """Run until the configuration handshake no longer depends on the power-up state."""
+        """Run until the configuration handshake no longer depends on the power-up state and the APB side
+        sees the symbol reset over, so that a write is taken."""
         line = self.apb_now()
-        while len(self.model.cfg_hs.possible) > 1:
+        while len(self.model.cfg_hs.possible) > 1 or self.model.cfg_hs.actual.busy2:
             line += 1
             self.run_to_apb(line)
         self.note(10 * line, "configuration handshake free of the power-up state")
@@ -279,13 +284,33 @@ class CaseRun:
                 model.apb_edge(line)
                 if model.cfg_hs.actual.req != before:
                     return i // 10
+            # The next APB line drives apb_presetn half a cycle before its edge.
+            if i % 10 == 5 and i // 10 + 1 < self.apb_lines:
+                model.apb_pin(tuple(int(v) for v in self.apb[i // 10 + 1]))
             model.sym_edge(int(self.rst_n[i]), int(self.valid[i]), self.sym_i[i], self.sym_q[i])
         return None
 
     # files
 
+    def check_resets(self):
+        """Every reset pulse at least its shortest length, and overlapping pulses low together long enough."""
+        sym = low_pulses(self.rst_n, 0.5, 1.0)
+        apb = low_pulses(self.apb[:, 0], -4.5, 10.0)
+        for begin, end in sym:
+            if end - begin < SHORTEST_SYM_RESET and end < self.cycles:
+                raise RuntimeError(f"run {self.name}: rst_sym_n low for {end - begin:g} ns from {begin:g} ns")
+        for begin, end in apb:
+            if end - begin < 10 * SHORTEST_APB_RESET and end < 10 * self.apb_lines - 4.5:
+                raise RuntimeError(f"run {self.name}: apb_presetn low for {end - begin:g} ns from {begin:g} ns")
+        for (sym_begin, sym_end), (apb_begin, apb_end) in itertools.product(sym, apb):
+            together = min(sym_end, apb_end) - max(sym_begin, apb_begin)
+            if 0 < together < SHORTEST_SYM_RESET:
+                raise RuntimeError(f"run {self.name}: the resets are low together for only {together:g} ns"
+                                   f" from {max(sym_begin, apb_begin):g} ns")
+
     def finish(self, folder, header):
         self.run_to(self.cycles)
+        self.check_resets()
         folder.mkdir(parents=True, exist_ok=True)
         sym_ctl = (self.rst_n.astype(np.int64) << 1) | self.valid
         out_ctl = (self.out_checked.astype(np.int64) << 1) | (self.out_valid & self.out_checked)
@@ -334,7 +359,21 @@ class CaseRun:
         return size
 
 
-def start_run(run, sym_length=40, apb_length=4):
+# Shortest reset pulses. rst_sym_n must last 30 clk_sym cycles and also five clk_sym cycles plus four apb_pclk
+# cycles, which is 45 ns. Where the two resets overlap, both stay low together for at least that long, so with
+# both falling at one instant apb_presetn needs five APB lines.
+SHORTEST_SYM_RESET = 45
+SHORTEST_APB_RESET = 3
+SHORTEST_JOINT_APB_RESET = 5
+
+
+def low_pulses(levels, start, period):
+    """(begin, end) in ns of every run of low lines, line k driven at start + k * period."""
+    edges = np.flatnonzero(np.diff(np.r_[1, levels, 1]))
+    return [(max(0.0, start + period * a), start + period * b) for a, b in zip(edges[::2], edges[1::2])]
+
+
+def start_run(run, sym_length=50, apb_length=6):
     """Both resets from the first line; returns n_run."""
     run.rst_n[:sym_length] = 0
     run.apb[:apb_length, 0] = 0
@@ -700,7 +739,7 @@ def run_sym_reset(seed):
     # second write (even), then a symbol reset in mid-traffic
     run.write(ADDR_CTRL, 0b011, 100)
     run.wait_config()
-    end = run.sym_reset(1250, 35, ", after two configuration writes (even), loop off")
+    end = run.sym_reset(1250, 50, ", after two configuration writes (even), loop off")
     run.read(ADDR_BLOCK_COUNT, 127)
     run.write(ADDR_CTRL, 0b011, end - 1)
     run.read(ADDR_BLOCK_COUNT)
@@ -711,7 +750,7 @@ def run_sym_reset(seed):
     # third write (odd), and a symbol reset while its transfer is in flight
     line = run.write(ADDR_CTRL, 0b111, 185)
     run.run_to_apb(line + 1)
-    end = run.sym_reset(10 * (line + 1) + 1, 32, ", in mid-handshake of the third configuration write (odd)")
+    end = run.sym_reset(10 * (line + 1) + 1, 47, ", in mid-handshake of the third configuration write (odd)")
     run.read(ADDR_PHASE, line + 3)
     run.read(ADDR_FREQ, end)
     assert run.wait_sym_reset_over() == end
@@ -783,14 +822,15 @@ def run_apb_reset(seed):
 
 
 def run_min_resets(seed):
-    run = CaseRun("min_resets", 3300, seed)
+    run = CaseRun("min_resets", 15000, seed)
     rng = run.rng
-    start_run(run, 30, 3)
+    start_run(run, SHORTEST_SYM_RESET, SHORTEST_JOINT_APB_RESET)
     count = run.cycles
     sym_i, sym_q = symbols(rng, uniform_points(rng, count, run.width), np.full(count, 0.15), offset_table({}), 0.6)
     valid = bursts(rng, count, 30, 5)
     run.traffic(0, count, sym_i, sym_q, valid)
-    run.note(0, "both resets at their shortest from a random start state; valid bursts; channel phase 0.15 rad")
+    run.note(0, "both resets at their shortest together from a random start state; valid bursts; channel phase"
+                " 0.15 rad")
 
     # configuration that every reload must restore
     run.write(ADDR_CTRL, 0b011, run.settle())
@@ -798,17 +838,17 @@ def run_min_resets(seed):
 
     # each reset alone and both together, at the shortest length
     run.run_to(300)
-    end = run.sym_reset(300, 30, " (shortest), alone")
+    end = run.sym_reset(300, SHORTEST_SYM_RESET, " (shortest), alone")
     run.read(ADDR_VALID_COUNT, end - 1)
     run.wait_config()
-    first = run.apb_reset(45, 3, " (shortest), alone")
+    first = run.apb_reset(run.apb_now() + 2, SHORTEST_APB_RESET, " (shortest), alone")
     run.read(ADDR_CTRL, first - 1)
     run.read(ADDR_STATUS)
     run.write(ADDR_CTRL, 0b011)
     run.wait_config()
     line = run.apb_now() + 2
-    run.apb_reset(line, 3, " (shortest), together with rst_sym_n")
-    end = run.sym_reset(10 * line, 30, " (shortest), together with apb_presetn")
+    run.apb_reset(line, SHORTEST_JOINT_APB_RESET, ", together with rst_sym_n for the shortest 45 ns")
+    end = run.sym_reset(10 * line, SHORTEST_SYM_RESET, " (shortest), together with apb_presetn")
     run.read(ADDR_STATUS, line + 1)
     run.write(ADDR_CTRL, 0b011, end - 1)
     run.wait_config()
@@ -819,15 +859,45 @@ def run_min_resets(seed):
         line = run.next_transfer_start()
         cycle = 10 * line + offset
         run.note(cycle, f"configuration transfer starts at APB line {line}; rst_sym_n falls {offset} cycles after")
-        run.sym_reset(cycle, 30, " (shortest)")
-        run.run_to(cycle + 30)
+        run.sym_reset(cycle, SHORTEST_SYM_RESET, " (shortest)")
+        run.run_to(cycle + SHORTEST_SYM_RESET)
+
+    # rst_sym_n asserted in each cycle of a snapshot transfer in turn, that of block 1 after the reset before.
+    # The symbol side sees it acknowledged 20 to 31 cycles after it is taken. The snapshot of n_run, all zero,
+    # must then land in place of it.
+    n_run = cycle + SHORTEST_SYM_RESET + 4
+    for offset in range(33):
+        cycle = n_run + 256 + offset
+        end = run.sym_reset(cycle, SHORTEST_SYM_RESET, f" (shortest), {offset} cycles after block 1 starts")
+        run.read(ADDR_BLOCK_COUNT, end + 1)
+        run.read(ADDR_VALID_COUNT)
+        n_run = cycle + SHORTEST_SYM_RESET + 4
+        run.run_to(n_run)
+        req = run.model.snap_hs.actual.req
+        run.run_to(n_run + 1)
+        if run.model.snap_hs.actual.req == req:
+            raise RuntimeError(f"min_resets: the symbol side takes no snapshot at n_run {n_run}")
     run.wait_sym_reset_over()
     run.wait_config()
     run.read(ADDR_STATUS)
     run.read(ADDR_CTRL)
+    run.read_snapshot()
+
+    # apb_presetn asserted in each APB cycle of a configuration transfer in turn, and the configuration restored
+    for offset in range(4):
+        run.write(ADDR_CTRL, 0b001 | (offset & 1) << 2)
+        line = run.next_transfer_start()
+        run.note(10 * line, f"configuration transfer starts at APB line {line}")
+        first = run.apb_reset(line + offset, SHORTEST_APB_RESET, f" (shortest), {offset} APB cycles after")
+        run.read(ADDR_STATUS, first)
+        run.wait_config()
+        run.read(ADDR_CTRL)
+        run.write(ADDR_CTRL, 0b011)
+        run.wait_config()
     for line in range(run.apb_now() + 20, run.apb_lines - 16, 25):
         run.read_snapshot(line)
-    return run, "Both resets at their shortest, alone and together, and rst_sym_n in each cycle of a transfer."
+    return run, ("Both resets at their shortest, alone and together, rst_sym_n in each cycle of a configuration"
+                 " and of a snapshot transfer, and apb_presetn in each APB cycle of a configuration transfer.")
 
 
 def owned_points(rng, count, start, n_run, lanes):
@@ -950,8 +1020,8 @@ def guard_traps(run, start):
     """Entries held on TF_EDGE and then just below it, with large errors in every guard, and then a block
     with accumulation off; returns n_run of its symbol reset."""
     rng = run.rng
-    run.sym_reset(start, 40, ", entries and Tf back to 0")
-    n_run = start + 44
+    run.sym_reset(start, 50, ", entries and Tf back to 0")
+    n_run = start + 54
     run.wait_sym_reset_over()
     ready = 10 * run.wait_config()
     run.note(ready, "configuration reloaded: loop off, accumulation on, leak 14")
@@ -1332,7 +1402,7 @@ def update_traps(run, n_run):
 RESET_LAST_PHASE = 99
 RESET_ENTRY = 13
 RESET_WORD = 1024
-RESET_LENGTH = 30
+RESET_LENGTH = SHORTEST_SYM_RESET
 
 # The sums of the cycle three before rst_sym_n falls reach the accumulators at the partition's first edge in
 # reset and open the gate of every entry that they add to, which clears its word even without the reset term.

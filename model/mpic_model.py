@@ -643,16 +643,16 @@ def random_config(rng):
 
 
 ConfigState = namedtuple("ConfigState", "req ack1 ack2 pend data busy1 busy2 req1 req2 seen cfg")
-SnapshotState = namedtuple("SnapshotState", "req ack1 ack2 data sync1 sync2 seen regs valid")
+SnapshotState = namedtuple("SnapshotState", "req ack1 ack2 apb_run1 apb_run2 data sync1 sync2 seen regs valid")
 
 
 def config_apb_step(s, reset, busy, regs, write):
     """One apb_pclk edge of the configuration handshake and the busy synchronizer."""
     synced = dict(ack1=s.seen, ack2=s.ack1, busy1=busy, busy2=s.busy1)
     if reset:
-        # req restarts from 0 while the symbol side is also in reset, so that the two toggles
-        # cannot chase each other through the synchronizers
-        return s._replace(req=int(s.ack2 and not s.busy2), pend=1, data=CONFIG_RESET, **synced), False
+        # req and data hold, so that a transfer in flight lands as it was sent. req restarts from 0
+        # only while the symbol side is in reset too.
+        return s._replace(req=int(s.req and not s.busy2), pend=1, **synced), False
     accepted = bool(write and not s.busy2)
     start = int(s.pend and s.ack2 == s.req and not s.busy2)
     return s._replace(
@@ -672,13 +672,14 @@ def config_sym_step(s, reset):
     return s._replace(req1=s.req, req2=s.req1)
 
 
-def snapshot_sym_step(s, reset, phase, values):
-    """One clk_sym edge of the snapshot handshake."""
+def snapshot_sym_step(s, reset, apb_run, phase, values):
+    """One clk_sym edge of the snapshot handshake and the APB reset synchronizer; apb_run is rst_apb_n."""
+    synced = dict(ack1=s.seen, ack2=s.ack1, apb_run1=apb_run, apb_run2=s.apb_run1)
     if reset:
-        return s._replace(req=s.ack2, ack1=s.seen, ack2=s.ack1)
+        return s._replace(req=int(s.req and s.apb_run2), **synced)
     if phase == 0 and s.ack2 == s.req:
-        return s._replace(req=s.req ^ 1, data=values, ack1=s.seen, ack2=s.ack1)
-    return s._replace(ack1=s.seen, ack2=s.ack1)
+        return s._replace(req=s.req ^ 1, data=values, **synced)
+    return s._replace(**synced)
 
 
 def snapshot_apb_step(s, reset, busy):
@@ -695,8 +696,9 @@ class Handshake:
 
     The simulated state drives the rest of the model. The set of possible states decides what is
     known: a value that differs between them depends on the power-up state. The set collapses to
-    one state once the resets and the toggle ring have flushed the power-up values. The APB side
-    restarts req from 0 during a symbol reset, so a reset of both domains does collapse it.
+    one state once the resets and the toggle ring have flushed the power-up values. A sender keeps
+    req through a reset of its own domain and restarts it from 0 only while it sees the other domain
+    in reset too, so only a reset of both domains collapses the set.
     """
 
     def __init__(self, actual, possible):
@@ -721,11 +723,11 @@ def config_handshake(rng):
 
 
 def snapshot_handshake(rng):
-    bits = [int(v) for v in rng.integers(0, 2, 7)]
+    bits = [int(v) for v in rng.integers(0, 2, 9)]
     values = tuple(int(v) for v in rng.integers(0, 1 << 24, 5))
-    actual = SnapshotState(*bits[:3], values, *bits[3:6], values, bits[6])
+    actual = SnapshotState(*bits[:5], values, *bits[5:8], values, bits[8])
     data, regs = Unknown(), Unknown()
-    possible = (SnapshotState(*b[:3], data, *b[3:6], regs, b[6]) for b in itertools.product((0, 1), repeat=7))
+    possible = (SnapshotState(*b[:5], data, *b[5:8], regs, b[8]) for b in itertools.product((0, 1), repeat=9))
     return Handshake(actual, possible)
 
 
@@ -833,6 +835,10 @@ class Mpic:
     def apb_response(self, line):
         return self.apb.response(line, self.cfg_hs, self.snap_hs)
 
+    def apb_pin(self, line):
+        """apb_presetn as driven half a cycle before its APB edge; a low level asserts the synchronizer at once."""
+        self.apb.rsync.pin(line[0])
+
     def apb_edge(self, line):
         presetn, psel, penable, pwrite, paddr, pwdata = line
         apb = self.apb
@@ -926,14 +932,16 @@ class Mpic:
         self.cfg_part = (CONFIG_RESET.cancel_en, CONFIG_RESET.acc_en) if reset else (cfg.cancel_en, cfg.acc_en)
         resets = (reset,) if self.rst_top[1] else (True, False)
         self.cfg_hs.step(config_sym_step, (reset,), [(r,) for r in resets])
-        self.snap_hs.actual = snapshot_sym_step(self.snap_hs.actual, reset, phase, snapshot)
+        apb_sync = self.apb.rsync
+        apb_runs = (apb_sync.ff2,) if apb_sync.known2 else (0, 1)
+        self.snap_hs.actual = snapshot_sym_step(self.snap_hs.actual, reset, apb_sync.ff2, phase, snapshot)
         # Before the first symbol reset the block phase is unknown too, so both a phase of 0 and
         # any other phase are followed.
         values = snapshot if ctl else Unknown()
         phases = (phase,) if ctl else (0, 1)
         self.snap_hs.possible = {
-            snapshot_sym_step(s, r, p, values)
-            for s in self.snap_hs.possible for r in resets for p in phases
+            snapshot_sym_step(s, r, a, p, values)
+            for s in self.snap_hs.possible for r in resets for a in apb_runs for p in phases
         }
 
         # reset tree
@@ -965,6 +973,9 @@ def simulate(model, rst_n, valid, sym_i, sym_q, apb_lines, probe=None):
             line = apb_lines[i // 10]
             apb_out[i // 10] = model.apb_response(line)
             model.apb_edge(line)
+        # The next APB line drives apb_presetn half a cycle before its edge.
+        if i % 10 == 5 and i // 10 + 1 < n_apb:
+            model.apb_pin(apb_lines[i // 10 + 1])
         model.sym_edge(int(rst_n[i]), int(valid[i]), sym_i[i], sym_q[i])
         out_valid[i], out_valid_known[i], out_lanes[i], out_care[i] = model.outputs()
         if probe is not None:
