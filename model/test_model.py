@@ -5,7 +5,10 @@ import unittest
 from unittest import mock
 
 import numpy as np
-from cases import FRACTION, RUNS, entry_places, residual_watch, update_trap_plans, update_trap_traffic
+from cases import (
+    FRACTION, RUNS, SHORTEST_APB_RESET, SHORTEST_JOINT_APB_RESET, SHORTEST_SYM_RESET, entry_places, residual_watch,
+    update_trap_plans, update_trap_traffic,
+)
 from loop_stability import FREQUENCY, STEP, settling
 
 import mpic_model
@@ -168,8 +171,8 @@ class AccumulatorTest(unittest.TestCase):
         part.acc_n = rng.integers(0, 2000, part.acc_n.shape)
         part.table_i = rng.integers(-128, 128, part.table_i.shape)
         est.tf = rng.integers(-(1 << 24), 1 << 24, est.tf.shape)
-        run.sym_reset(1200, 30)
-        run.run_to(1236)
+        run.sym_reset(1200, SHORTEST_SYM_RESET)
+        run.run_to(1200 + SHORTEST_SYM_RESET + 6)
         self.assertFalse(part.acc_i.any() or part.acc_q.any() or part.acc_n.any())
         self.assertFalse(part.table_i.any() or part.table_q.any() or est.tf.any())
         self.assertFalse(part.send.any() or part.acc_data.any())
@@ -177,15 +180,15 @@ class AccumulatorTest(unittest.TestCase):
     def test_power_up_sums_never_reach_the_table(self):
         for seed in range(4):
             model = Mpic(8, seed)
-            cycles = 40 + 2 * 256
+            cycles = 55 + 2 * 256
             rst_n = np.ones(cycles, np.uint8)
-            rst_n[:30] = 0
-            apb = [(int(j >= 3), 0, 0, 0, 0, 0) for j in range(apb_line_count(cycles))]
+            rst_n[:SHORTEST_SYM_RESET] = 0
+            apb = [(int(j >= SHORTEST_JOINT_APB_RESET), 0, 0, 0, 0, 0) for j in range(apb_line_count(cycles))]
             zeros = np.zeros((cycles, 2, model.width), np.int64)
             written = []
 
             def watch(model, cycle):
-                if cycle > 34 and (model.part.table_i.any() or model.part.table_q.any()):
+                if cycle > SHORTEST_SYM_RESET + 4 and (model.part.table_i.any() or model.part.table_q.any()):
                     written.append(cycle)
 
             simulate(model, rst_n, np.zeros(cycles, np.uint8), zeros, zeros, apb, watch)
@@ -362,10 +365,10 @@ class TimingTest(unittest.TestCase):
         self.assertTrue(((lanes & 15) == 0b1110).all())
 
     def test_cycles_offered_before_n_run_are_never_marked_valid(self):
-        for length in (30, 37, 44):
+        for length in (SHORTEST_SYM_RESET, SHORTEST_SYM_RESET + 7, SHORTEST_SYM_RESET + 14):
             run = CaseRun("test", 700, 8)
             run.rst_n[:length] = 0
-            run.apb[:3, 0] = 0
+            run.apb[:SHORTEST_JOINT_APB_RESET, 0] = 0
             run.valid[:] = 1
             cycle = np.arange(run.cycles)
             run.sym_i[:] = (16 * (cycle % 4) - 24)[:, None, None]
@@ -493,10 +496,10 @@ class ResetTest(unittest.TestCase):
         settle_config(run, writes)
         run.run_to(700)
         if domain == "sym":
-            run.sym_reset(700, 30)
+            run.sym_reset(700, SHORTEST_SYM_RESET)
             run.wait_sym_reset_over()
         else:
-            run.apb_reset(run.apb_now() + 1, 3)
+            run.apb_reset(run.apb_now() + 1, SHORTEST_APB_RESET)
             run.run_to_apb(run.apb_now() + 6)
         run.wait_config()
         return run.model
@@ -522,7 +525,7 @@ class ResetTest(unittest.TestCase):
         for seed in (21, 22, 23):
             run = CaseRun("test", 1200, seed)
             run.rng = np.random.default_rng(5)
-            start_run(run, 30, 3)
+            start_run(run, SHORTEST_SYM_RESET, SHORTEST_JOINT_APB_RESET)
             count = run.cycles
             sym_i, sym_q = symbols(run.rng, uniform_points(run.rng, count, run.width), np.full(count, 0.1),
                                    offset_table({(0, 2): (2, 1)}), 0.6)
