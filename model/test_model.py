@@ -1,5 +1,6 @@
 """Properties that the reference model must show."""
 
+import copy
 import math
 import unittest
 from unittest import mock
@@ -541,6 +542,216 @@ class ResetTest(unittest.TestCase):
             for first, second in zip(results[0], other):
                 np.testing.assert_array_equal(first, second)
         self.assertGreater(results[0][4][:, 0].sum(), 10)
+
+
+class Loaded(tuple):
+    """A snapshot word that is told apart from an equal one loaded at another edge."""
+
+
+class HandshakeLog:
+    """Toggles, data register loads and landings of the simulated state of both handshakes.
+
+    Every edge of either side counts one tick. A load puts a new object into the data register, so a
+    landing names the load that it takes. Only a transfer start or a snapshot take makes a load that a
+    landing may take, so a load in reset is left without a tick.
+    """
+
+    STEPS = ("config_apb_step", "config_sym_step", "snapshot_sym_step", "snapshot_apb_step")
+
+    def __init__(self, model):
+        self.model = model
+        self.tick = 0
+        self.loads = {}
+        self.toggles = {"config": [], "snapshot": []}
+        self.samples = {"config": [], "snapshot": []}
+        self.landings = []
+        self.steps = {name: getattr(mpic_model, name) for name in self.STEPS}
+        self.patches = [mock.patch.object(mpic_model, name, getattr(self, name)) for name in self.STEPS]
+
+    def __enter__(self):
+        for patch in self.patches:
+            patch.start()
+        return self
+
+    def __exit__(self, *error):
+        for patch in self.patches:
+            patch.stop()
+
+    @staticmethod
+    def fresh(kind, data):
+        return mpic_model.Config(*data) if kind == "config" else Loaded(data)
+
+    def send(self, kind, before, after, fresh, reset):
+        self.tick += 1
+        if after.data is not before.data:
+            if after.data is not fresh:
+                after = after._replace(data=self.fresh(kind, after.data))
+            self.loads[id(after.data)] = (None if reset else self.tick, after.data)
+        if after.req != before.req:
+            self.toggles[kind].append(self.tick)
+        return after
+
+    def receive(self, kind, before, landing):
+        """A landing belongs to the last toggle before the edge at which its synchronizer sampled req."""
+        self.tick += 1
+        self.samples[kind].append(self.tick)
+        if not landing:
+            return
+        toggle = None
+        if len(self.samples[kind]) > 2:
+            made = [tick for tick in self.toggles[kind] if tick < self.samples[kind][-3]]
+            toggle = made[-1] if made else None
+        load = self.loads.get(id(before.data), (None,))[0]
+        self.landings.append((kind, self.tick, toggle, load))
+
+    def config_apb_step(self, s, reset, busy, regs, write):
+        step = self.steps["config_apb_step"]
+        if s is not self.model.cfg_hs.actual:
+            return step(s, reset, busy, regs, write)
+        fresh = self.fresh("config", regs)
+        after, accepted = step(s, reset, busy, fresh, write)
+        return self.send("config", s, after, fresh, reset), accepted
+
+    def config_sym_step(self, s, reset):
+        if s is self.model.cfg_hs.actual:
+            self.receive("config", s, not reset and s.req2 != s.seen)
+        return self.steps["config_sym_step"](s, reset)
+
+    def snapshot_sym_step(self, s, *args):
+        step = self.steps["snapshot_sym_step"]
+        if s is not self.model.snap_hs.actual:
+            return step(s, *args)
+        fresh = self.fresh("snapshot", args[-1])
+        return self.send("snapshot", s, step(s, *args[:-1], fresh), fresh, args[0])
+
+    def snapshot_apb_step(self, s, reset, busy):
+        if s is self.model.snap_hs.actual:
+            self.receive("snapshot", s, not reset and s.sync2 != s.seen)
+        return self.steps["snapshot_apb_step"](s, reset, busy)
+
+    def checked(self, since):
+        """Landings after a tick whose toggle was made after the log began."""
+        return [landing for landing in self.landings if landing[1] > since and landing[2] is not None]
+
+
+def apb_pending(state):
+    return bool(state.pend or state.ack2 != state.req)
+
+
+class HandshakeTest(unittest.TestCase):
+    def test_symbol_reset_in_a_snapshot_transfer_lands_it_once_and_takes_the_next_snapshot_at_n_run(self):
+        run = CaseRun("test", 1300, 13)
+        n_run = start_run(run)
+        settle_config(run, [(ADDR_CTRL, CTRL_LOOP_OFF)])
+        block = n_run + 2 * mpic_model.BLOCK
+        run.run_to(block)
+        for delay in range(40):
+            with self.subTest(delay=delay):
+                trial = copy.deepcopy(run)
+                start = block + delay
+                restart = start + SHORTEST_SYM_RESET + 4
+                trial.sym_reset(start, SHORTEST_SYM_RESET)
+                states = {}
+
+                def watch(run, cycle):
+                    states[cycle] = (run.model.snap_hs.actual, run.model.cfg_hs.actual)
+
+                watch(trial, trial.now - 1)
+                trial.watchers.append(watch)
+                trial.run_to(restart + 150)
+
+                # one landing at most while the reset lasts
+                seen = [states[cycle][0].seen for cycle in range(start - 1, restart + 1)]
+                self.assertLessEqual(sum(a != b for a, b in zip(seen, seen[1:])), 1)
+
+                # the snapshot of n_run, with block_count 0
+                taken, before = states[restart][0], states[restart - 1][0]
+                self.assertNotEqual(taken.req, before.req)
+                self.assertEqual(taken.data[2], 0)
+
+                # landed by the first edge at which STATUS shows the reload done
+                done = min(cycle for cycle in states if cycle > restart and not apb_pending(states[cycle][1]))
+                snapshot = states[done][0]
+                self.assertEqual((snapshot.valid, snapshot.regs), (1, taken.data))
+
+    def test_apb_reset_after_a_transfer_start_lands_the_word_in_flight_and_then_the_reset_values(self):
+        word = CONFIG_RESET._replace(loop_en=0, kp=6, ki=9)
+        for offset in (1, 2, 3):
+            with self.subTest(offset=offset):
+                run = CaseRun("test", 900, 14)
+                start_run(run)
+                settle_config(run, [(ADDR_CTRL, CTRL_LOOP_OFF)])
+                run.write(ADDR_LOOP, 6 | (9 << 8))
+                line = run.next_transfer_start()
+                run.apb_reset(line + offset, SHORTEST_APB_RESET)
+                states = []
+                run.watchers.append(lambda run, cycle: states.append(run.model.cfg_hs.actual))
+                run.run_to(run.cycles)
+                landed = [after.cfg for before, after in zip(states, states[1:]) if after.seen != before.seen]
+                changes = sum(after.cfg != before.cfg for before, after in zip(states, states[1:]))
+                self.assertEqual(landed, [word, CONFIG_RESET])
+                self.assertLessEqual(changes, 2)
+                self.assertEqual(run.model.apb.regs, CONFIG_RESET)
+
+    def test_every_landing_takes_the_data_loaded_with_its_toggle(self):
+        for seed in range(3):
+            with self.subTest(seed=seed):
+                run = CaseRun("test", 3000, 30 + seed)
+                rng = np.random.default_rng(seed)
+                count = run.cycles
+                sym_i, sym_q = symbols(rng, uniform_points(rng, count, run.width), np.zeros(count),
+                                       offset_table({}), 0.6)
+                run.traffic(0, count, sym_i, sym_q, 1)
+                with HandshakeLog(run.model) as log:
+                    n_run = start_run(run)
+                    settle_config(run, [(ADDR_CTRL, CTRL_LOOP_OFF)])
+                    since = log.tick
+
+                    # APB reset with a configuration transfer in flight
+                    run.write(ADDR_LOOP, 6 | (9 << 8))
+                    run.apb_reset(run.next_transfer_start() + 1, SHORTEST_APB_RESET)
+                    run.wait_config()
+
+                    # symbol reset with a snapshot transfer in flight
+                    block = n_run + mpic_model.BLOCK * (run.now // mpic_model.BLOCK + 1)
+                    end = run.sym_reset(block + int(rng.integers(32)), SHORTEST_SYM_RESET)
+                    run.run_to_apb(end)
+                    run.wait_config()
+
+                    # symbol reset with a configuration transfer in flight
+                    run.write(ADDR_CTRL, 0b111)
+                    line = run.next_transfer_start()
+                    run.sym_reset(10 * line + int(rng.integers(-2, 24)), SHORTEST_SYM_RESET)
+                    run.wait_sym_reset_over()
+                    run.wait_config()
+
+                    # both resets together, with a snapshot due
+                    line = run.apb_now() + 4
+                    run.apb_reset(line, SHORTEST_JOINT_APB_RESET)
+                    run.sym_reset(10 * line, SHORTEST_SYM_RESET)
+                    run.wait_sym_reset_over()
+                    run.wait_config()
+                    for line in range(run.apb_now() + 2, run.apb_lines - 12, 20):
+                        run.read_snapshot(line)
+                    run.run_to(count)
+                checked = log.checked(since)
+                self.assertGreater(len(checked), 8)
+                self.assertEqual([landing for landing in checked if landing[3] != landing[2]], [])
+
+    def test_both_resets_from_power_up_collapse_the_possible_states(self):
+        # (rst_sym_n first line and length, apb_presetn first line and length), low together for 45 to 50 ns
+        resets = ((0, SHORTEST_SYM_RESET, 0, SHORTEST_JOINT_APB_RESET), (20, SHORTEST_SYM_RESET, 0, 7),
+                  (0, 60, 2, 5), (5, 50, 0, 6))
+        for seed in range(4):
+            for sym_start, sym_length, apb_start, apb_length in resets:
+                with self.subTest(seed=seed, resets=(sym_start, apb_start)):
+                    run = CaseRun("test", 300, 40 + seed)
+                    run.rst_n[sym_start:sym_start + sym_length] = 0
+                    run.apb[apb_start:apb_start + apb_length, 0] = 0
+                    run.run_to(run.cycles)
+                    self.assertEqual(len(run.model.cfg_hs.possible), 1)
+                    self.assertEqual(len(run.model.snap_hs.possible), 1)
+                    self.assertEqual(run.model.cfg, CONFIG_RESET)
 
 
 class ApbTest(unittest.TestCase):
