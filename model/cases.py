@@ -293,7 +293,7 @@ class CaseRun:
     # files
 
     def check_resets(self):
-        """Every reset pulse at least its shortest length, and overlapping pulses low together long enough."""
+        """Every reset pulse at least its shortest length, overlapping pulses low together long enough, others apart."""
         sym = low_pulses(self.rst_n, 0.5, 1.0)
         apb = low_pulses(self.apb[:, 0], -4.5, 10.0)
         for begin, end in sym:
@@ -307,6 +307,9 @@ class CaseRun:
             if 0 < together < SHORTEST_SYM_RESET:
                 raise RuntimeError(f"run {self.name}: the resets are low together for only {together:g} ns"
                                    f" from {max(sym_begin, apb_begin):g} ns")
+            if -SHORTEST_SYM_RESET < together <= 0:
+                raise RuntimeError(f"run {self.name}: the resets are only {-together:g} ns apart"
+                                   f" at {min(sym_end, apb_end):g} ns")
 
     def finish(self, folder, header):
         self.run_to(self.cycles)

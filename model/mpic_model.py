@@ -673,7 +673,7 @@ def config_sym_step(s, reset):
 
 
 def snapshot_sym_step(s, reset, apb_run, phase, values):
-    """One clk_sym edge of the snapshot handshake and the APB reset synchronizer; apb_run is rst_apb_n."""
+    """One clk_sym edge of the snapshot handshake and the APB reset synchronizer; apb_run is the APB side's run register."""
     synced = dict(ack1=s.seen, ack2=s.ack1, apb_run1=apb_run, apb_run2=s.apb_run1)
     if reset:
         return s._replace(req=int(s.req and s.apb_run2), **synced)
@@ -737,6 +737,8 @@ class ApbRegs:
     def __init__(self, lanes, rng):
         self.lanes = lanes
         self.rsync = ResetSync(rng)
+        # apb_run follows rst_apb_n at every APB edge and is what the symbol side synchronizes
+        self.run = (0, False)
         self.ctl_known = False
         self.regs = random_config(rng)
 
@@ -864,6 +866,8 @@ class Mpic:
 
         self.snap_hs.step(snapshot_apb_step, (reset, busy_seen), [(r, b) for r in resets for b in busies_seen])
 
+        apb.run = (int(not reset), reset_known)
+
         # register file
         if reset:
             apb.regs = CONFIG_RESET
@@ -932,9 +936,9 @@ class Mpic:
         self.cfg_part = (CONFIG_RESET.cancel_en, CONFIG_RESET.acc_en) if reset else (cfg.cancel_en, cfg.acc_en)
         resets = (reset,) if self.rst_top[1] else (True, False)
         self.cfg_hs.step(config_sym_step, (reset,), [(r,) for r in resets])
-        apb_sync = self.apb.rsync
-        apb_runs = (apb_sync.ff2,) if apb_sync.known2 else (0, 1)
-        self.snap_hs.actual = snapshot_sym_step(self.snap_hs.actual, reset, apb_sync.ff2, phase, snapshot)
+        apb_run, apb_run_known = self.apb.run
+        apb_runs = (apb_run,) if apb_run_known else (0, 1)
+        self.snap_hs.actual = snapshot_sym_step(self.snap_hs.actual, reset, apb_run, phase, snapshot)
         # Before the first symbol reset the block phase is unknown too, so both a phase of 0 and
         # any other phase are followed.
         values = snapshot if ctl else Unknown()
