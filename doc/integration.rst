@@ -21,7 +21,7 @@ chip may drive it from any source. ``rst_sym_n`` must stay low for at least 30 `
 five ``clk_sym`` cycles plus four ``apb_pclk`` cycles (45 ns at the rated clocks), so that a snapshot in flight can
 finish before the first accepted cycle. ``apb_presetn`` must stay low for at least three ``apb_pclk`` cycles.
 Either reset may be applied alone at any time. Where the two overlap, both must be low together for at least the
-shortest ``rst_sym_n`` pulse. The equalizer does not need to stop its traffic for a symbol reset: cycles offered
+shortest ``rst_sym_n`` pulse, and where they do not, one must begin at least 45 ns after the other has ended. The equalizer does not need to stop its traffic for a symbol reset: cycles offered
 before the first accepted one are discarded.
 
 After ``rst_sym_n`` is released, software should wait until STATUS reads ``sym_reset`` 0 and ``cfg_pending`` 0

@@ -212,7 +212,8 @@ normally, whatever the cycle of its setup phase.
 
 Both resets at once. The configuration transfer after them carries the reset values. Writes are refused with
 PSLVERR until the symbol reset has ended. Resets that overlap must be asserted together for at least the shortest
-``rst_sym_n`` pulse (*Chinchilla-MPIC specification*, section Resets).
+``rst_sym_n`` pulse, and resets that do not must lie at least that long apart (*Chinchilla-MPIC specification*,
+section Resets).
 
 The production revision adds the cases below, in which a TBL_SEL write, the capture of the selected entry and the
 snapshot meet each other or a reset. In the base revision both addresses answer PSLVERR in every one of them.

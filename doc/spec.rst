@@ -420,6 +420,11 @@ arrives. The shortest ``apb_presetn`` pulse is three ``apb_pclk`` cycles.
 Both resets together leave every register at its reset value, and the configuration transfer after them carries
 the reset values. Where the two resets overlap, both must be asserted together for at least the shortest
 ``rst_sym_n`` pulse, so that both handshakes have settled at 0 (section Crossings) before either reset ends.
+Where they do not overlap, one must begin at least that long after the other has ended. Each side sees the
+other's reset through a synchronizer, and the symbol side's view of the APB reset ends up to four ``apb_pclk``
+cycles and three ``clk_sym`` cycles after ``apb_presetn`` rises (43 ns), so a reset of one domain that began
+sooner would still take the other for in reset and restart ``req`` from 0 while that side runs. The APB side's
+view of the symbol reset ends up to 35 ns after ``rst_sym_n`` rises.
 
 Crossings
 ---------
@@ -740,7 +745,9 @@ run (``+test=``)           what it shows
                            offsets on every point (R5), and learning at leak 15 after the last reset
 ``apb_reset``              the same for ``apb_presetn``, which also returns the leak from 16 to 14
 ``min_resets``             both resets at their shortest, alone and together, from a random start state,
-                           and ``rst_sym_n`` falling in each cycle of a configuration transfer. Its
+                           ``rst_sym_n`` falling in each cycle of a configuration transfer and of a
+                           snapshot transfer, with the counters read after each, and ``apb_presetn``
+                           falling in each APB cycle of a configuration transfer. Its
                            last part, from its own stimulus: the shortest ``rst_sym_n`` in each cycle
                            from 1 to 40 after the start of block 1, with ``clk_sym`` rising at ``k + 0.5`` ns and ``apb_pclk`` at
                            ``10j`` and at ``10j + 6.75`` ns. Once STATUS reads ``sym_reset`` and
