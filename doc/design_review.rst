@@ -9,8 +9,10 @@ that covers it. Rows R1 to R9 come from the first review and S1 to S4 from the s
 that led to the new grid, and G2 onward come from the review of it. D1 to D5 come from the review of the
 production revision's table read-back of release 1.1, made in the same way from the requirements and the
 specification with its new section, L1 onward from the review of the 64 GBd derivative of release 1.2, and A1
-to A4 from the review of the derivative's area and power recovery (layout r13). The last column names the test or
-run that covers each finding.
+to A4 from the review of the derivative's area and power recovery (layout r13). H1 to H4 come from the mended
+handshakes after a reset of one domain (section Crossings of the specification): H1 from the reference model's
+work on them, H2 to H4 from a review of the change made in the same way. The last column names the test or run
+that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +337,38 @@ run that covers each finding.
      - The partition's sign-off run on r13 (19.47 mW: 11.25 internal, 8.21 switching, 0.0108 leakage, against
        20.34 mW) and the top's run on r13 (51.80 mW of its own cells, against 54.21 mW, with a load of 37.5 mW
        for each partition copy).
+   * - H1
+     - Two resets that do not overlap but come within about 20 ns of each other: each side still takes the
+       other for in reset and restarts ``req`` from 0 while that side runs. An APB reset 10 ns after
+       ``rst_sym_n`` rose landed a stale configuration word on the running symbol side, and a symbol reset
+       5 ns after ``apb_presetn`` rose landed the snapshot from before it with ``snap_valid`` 1.
+     - medium
+     - Resets that do not overlap must lie at least the shortest ``rst_sym_n`` pulse (45 ns) apart, which
+       covers the 43 and 35 ns by which each side's view of the other's reset lags.
+     - The case generator refuses resets that neither overlap by 45 ns nor lie 45 ns apart, and every run keeps
+       70 ns or more between such resets. The model run at 10 and 5 ns apart shows the stale landings.
+   * - H2
+     - ``apb_pclk`` stopped during a symbol reset, as the integration notes allowed outside the APB reset: the
+       APB side never sees the reset, sends no reload, and STATUS reads ``cfg_pending`` 0 while the datapath
+       runs with the reset configuration. The snapshot handshake is still busy at ``n_run``, so its snapshot
+       is not taken.
+     - high
+     - Both clocks must run while either reset is asserted and for the shortest ``rst_sym_n`` pulse after it
+       ends. A clock may stop only outside both resets.
+     - The rule in the integration notes, section Clocks and resets. No test, because the design cannot tell a
+       stopped clock from a slow one; every bench run keeps both clocks running.
+   * - H3
+     - Power-up with one reset alone in a four-state simulation: ``req`` restarts from 0 only while both
+       domains are in reset, so ``cfg_req``, ``cfg_seen``, ``snap_req`` and ``snap_seen`` stay unknown,
+       ``cfg_pending`` reads 1 for good and no write reaches the datapath. Silicon is not affected.
+     - low
+     - The first reset after power-up must be both resets together, low together for at least the shortest
+       ``rst_sym_n`` pulse.
+     - ``make check-x-top``, whose four-state bench holds both resets low together for 45 ns.
+   * - H4
+     - The STATUS edges of ``sym_reset`` hold only near the rated clocks: at 10 ns for both clocks it rises at
+       the fourth APB edge after ``rst_sym_n`` falls, and at 10 ns ``clk_sym`` against 2.5 ns ``apb_pclk`` it
+       falls before the first accepted cycle.
+     - low
+     - The interface states those edges for the rated clocks.
+     - The bench's STATUS reads at the rated clocks in ``sym_reset``, ``apb_reset`` and ``min_resets``.

@@ -13,15 +13,19 @@ Clocks and resets
 has no phase relation to ``clk_sym``. The two clocks may run at any ratio, and the figures here are for the rated
 frequencies. A block start at which the snapshot handshake is still busy passes without a snapshot, which at
 1.0 GHz happens with ``apb_pclk`` below about 12 MHz. Both clocks must run while their reset is asserted, because
-every control register has a synchronous reset. Either clock may stop outside its reset and start again. A
-transfer in flight then waits, and block starts pass without a snapshot while ``apb_pclk`` is stopped.
+every control register has a synchronous reset. Either clock may stop outside both resets and start again, as
+long as both run while either reset is asserted and for 45 ns after it ends, since each domain must see the
+other's reset. A transfer in flight then waits, and block starts pass without a snapshot while ``apb_pclk`` is
+stopped.
 
 Each reset pin is asserted asynchronously and released through a two-flop synchronizer in its own domain, so the
 chip may drive it from any source. ``rst_sym_n`` must stay low for at least 30 ``clk_sym`` cycles, and for at least
 five ``clk_sym`` cycles plus four ``apb_pclk`` cycles (45 ns at the rated clocks), so that a snapshot in flight can
 finish before the first accepted cycle. ``apb_presetn`` must stay low for at least three ``apb_pclk`` cycles.
 Either reset may be applied alone at any time. Where the two overlap, both must be low together for at least the
-shortest ``rst_sym_n`` pulse, and where they do not, one must begin at least 45 ns after the other has ended. The equalizer does not need to stop its traffic for a symbol reset: cycles offered
+shortest ``rst_sym_n`` pulse, and where they do not, one must begin at least 45 ns after the other has ended.
+The first reset after power-up must be both resets together, because only that brings the handshakes' toggles
+out of their unknown power-up state in a four-state simulation. The equalizer does not need to stop its traffic for a symbol reset: cycles offered
 before the first accepted one are discarded.
 
 After ``rst_sym_n`` is released, software should wait until STATUS reads ``sym_reset`` 0 and ``cfg_pending`` 0

@@ -107,8 +107,9 @@ address   name           access fields
 
 Reset values are in parentheses. STATUS bits:
 
-* ``sym_reset`` is the APB side's synchronized copy of the symbol domain's busy flag. It is 1 from the second or
-  third APB edge after ``rst_sym_n`` falls until the first or second APB edge after the first cycle is accepted.
+* ``sym_reset`` is the APB side's synchronized copy of the symbol domain's busy flag. At the rated clocks it is 1
+  from the second or third APB edge after ``rst_sym_n`` falls until the first or second APB edge after the first
+  cycle is accepted.
   ``cfg_pending`` rises one APB cycle after ``sym_reset`` and stays 1 until the reload has landed.
 * ``cfg_pending`` is 1 while a configuration transfer is pending or in flight, that is while ``pend`` is set or the
   synchronized acknowledge differs from ``req``. Once it reads 0 after a write, the symbol domain runs with the

@@ -420,7 +420,9 @@ arrives. The shortest ``apb_presetn`` pulse is three ``apb_pclk`` cycles.
 Both resets together leave every register at its reset value, and the configuration transfer after them carries
 the reset values. Where the two resets overlap, both must be asserted together for at least the shortest
 ``rst_sym_n`` pulse, so that both handshakes have settled at 0 (section Crossings) before either reset ends.
-Where they do not overlap, one must begin at least that long after the other has ended. Each side sees the
+Where they do not overlap, one must begin at least that long after the other has ended. Both clocks must run
+while either reset is asserted and for that long after it ends, and the first reset after power-up must be both
+resets together, which is the only way out of the toggles' unknown power-up state. Each side sees the
 other's reset through a synchronizer, and the symbol side's view of the APB reset ends up to four ``apb_pclk``
 cycles and three ``clk_sym`` cycles after ``apb_presetn`` rises (43 ns), so a reset of one domain that began
 sooner would still take the other for in reset and restart ``req`` from 0 while that side runs. The APB side's

@@ -84,7 +84,7 @@ change. The change is made as a late change is made before tapeout:
   routed production top and whose outputs take over the drivers that the change rewires (``pend``'s D pin, the
   read data bits 0 to 20 and 24, and PSLVERR). Flops are read at their QN pins, so no inverter is needed to reach
   them, and the delta's flops carry the register names of the patched RTL. It is synthesized alone
-  (``readback_delta.sdc``) into 287 cells, 81 of them flops.
+  (``readback_delta.sdc``) into 286 cells, 81 of them flops.
 * ``flow/top/readback.tcl`` writes the delta into the routed production top, and ``flow/top/readback_repair.tcl``
   repairs what moved on the extracted wires.
 
