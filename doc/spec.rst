@@ -337,7 +337,7 @@ counter          update
 ================ =================================================================================
 
 A snapshot of ``valid_count``, ``flip_count``, ``block_count``, ``phi`` and ``nu`` is taken at every edge ``n``
-with ``beta(n) = 0`` at which the snapshot handshake is idle. It holds the values that the registers had before
+with ``beta(n) = 0`` out of reset at which the snapshot handshake is idle. It holds the values that the registers had before
 that edge, so the snapshot of block ``b`` shows ``block_count = b``. The APB side reads only whole snapshots.
 
 Clocks and modes
@@ -529,7 +529,7 @@ Snapshot
 ~~~~~~~~
 
 The snapshot data register grows by the capture register's 22 bits. They are taken at the same edge as the rest,
-an edge ``n`` with ``beta(n) = 0`` at which the snapshot handshake is idle, and hold the capture register's value
+an edge ``n`` with ``beta(n) = 0`` out of reset at which the snapshot handshake is idle, and hold the capture register's value
 from before that edge. The APB side's snapshot registers grow by the same 22 bits and land with the other five
 words, so TBL_ENTRY always comes from the same block start as the counters.
 
@@ -545,13 +545,17 @@ register of the top. The APB register TBL_SEL keeps its value and is reloaded wi
 configuration once the reset ends, and the reload is a change unless TBL_SEL is 0. After the reset the estimator
 broadcasts one write of entry 31 with value 0 at ``n_run + 9``, which no capture can take because ``a`` is still
 0, and then no entry before entry 0 at ``n_0(0) + 17``. The snapshot handshake is idle at ``n_run`` (section Symbol
-reset), so a snapshot is taken there, and it reads 0 in all 22 bits. ``a`` is 0 until the reload lands, so entry 0 may be captured at ``n_0(0) + 18`` with ``fresh`` 1, and the
-reload then clears ``fresh`` again. The reload lands a few APB cycles after ``n_run``, long before the snapshot of
-block 1, so no snapshot shows that capture.
+reset), so a snapshot is taken there, and it reads 0 in all 22 bits. A snapshot that was in flight when the reset
+began lands during the reset with the capture register from before it, so TBL_ENTRY shows that old entry until the
+snapshot of ``n_run`` lands, which is before ``cfg_pending`` can read 0 after the reload. ``a`` is 0 until the
+reload lands, so entry 0 may be captured at ``n_0(0) + 18`` with ``fresh`` 1, and the reload then clears
+``fresh`` again. The reload lands a few APB cycles after ``n_run``, long before the snapshot of block 1, so no
+snapshot shows that capture.
 
-An APB reset returns TBL_SEL to 0 with the other APB registers and sends the reset values once, after any transfer
-in flight has landed as it was sent, so ``a`` becomes 0 when the transfer of the reset values lands, which is a change unless ``a`` was 0. Until then the capture register goes on working
-with the old ``a``. The APB side's snapshot registers, TBL_ENTRY included, read 0 until the next snapshot lands.
+An APB reset returns TBL_SEL to 0 with the other APB registers and sends the reset values once. A transfer in
+flight when the reset begins lands first, as it was sent, and its ``tbl_sel`` may itself change ``a``. ``a``
+becomes 0 when the transfer of the reset values lands, which is a change unless ``a`` is 0 by then. Until then the
+capture register goes on working with the ``a`` that it holds. The APB side's snapshot registers, TBL_ENTRY included, read 0 until the next snapshot lands.
 
 Both resets together leave TBL_SEL, ``a`` and the capture register at 0. The transfer after them carries
 ``tbl_sel`` 0, which is no change, so the first capture of entry 0 at ``n_0(0) + 18`` sets ``fresh``.
@@ -559,8 +563,8 @@ Both resets together leave TBL_SEL, ``a`` and the capture register at 0. The tra
 Cost and implementation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back's delta holds 81 flops and 206 other cells, and the layout adds a port buffer for
-``apb_pwdata[4]``, which nothing read before, and 87 buffers and delay cells of its repairs:
+The read-back's delta holds 81 flops and 205 other cells, and the layout adds a port buffer for
+``apb_pwdata[4]``, which nothing read before, and 62 buffers of its repairs:
 
 ========================================= ============== =======
 register                                  clock          flops
