@@ -121,7 +121,7 @@ ci:
 	test $$status -eq 0 && test "$$(cat build/ci-64.status)" = 0
 	@echo "ci passed"
 
-ci-release: bench-lock model-test cases-check signoff-ci gates-part equiv-part-placed early floorplan-check
+ci-release: bench-lock model-test cases-check bench-verilator signoff-ci gates-part equiv-part-placed early floorplan-check
 
 # The test data, the reference model and the bench patches are locked with the bench by their digests.
 .PHONY: bench-lock
