@@ -53,19 +53,19 @@ mpic_part_eco,synth_cells,25022
 mpic_part_eco,timed_endpoints,20782
 mpic_part_eco,wire_length_um,165389
 mpic_top,bench_line_gbd,48
-mpic_top,cell_area_um2,5999.01
+mpic_top,cell_area_um2,5990.54
 mpic_top,core_area_um2,139024
 mpic_top,die_area_um2,140752
-mpic_top,excepted_endpoints,802
+mpic_top,excepted_endpoints,808
 mpic_top,exceptions,7
-mpic_top,hold_slack_ns,0.011133
+mpic_top,hold_slack_ns,0.01068
 mpic_top,max_delays_ns,7
 mpic_top,period_ns,1
-mpic_top,power_mw,302.692
-mpic_top,setup_slack_ns,0.008752
-mpic_top,synth_cells,15882
-mpic_top,timed_endpoints,31999
-mpic_top,wire_length_um,903001
+mpic_top,power_mw,303.279
+mpic_top,setup_slack_ns,0.105058
+mpic_top,synth_cells,15841
+mpic_top,timed_endpoints,32011
+mpic_top,wire_length_um,900800
 mpic_top_eco,bench_line_gbd,48
 mpic_top_eco,cell_area_um2,5999.12
 mpic_top_eco,core_area_um2,139024
@@ -81,17 +81,17 @@ mpic_top_eco,synth_cells,15882
 mpic_top_eco,timed_endpoints,31999
 mpic_top_eco,wire_length_um,903000
 mpic_top_readback,bench_line_gbd,48
-mpic_top_readback,cell_area_um2,6051.59
+mpic_top_readback,cell_area_um2,6041.24
 mpic_top_readback,core_area_um2,139024
 mpic_top_readback,die_area_um2,140752
-mpic_top_readback,excepted_endpoints,936
+mpic_top_readback,excepted_endpoints,942
 mpic_top_readback,exceptions,7
-mpic_top_readback,hold_slack_ns,0.005247
+mpic_top_readback,hold_slack_ns,0.005072
 mpic_top_readback,max_delays_ns,7
 mpic_top_readback,period_ns,1
-mpic_top_readback,power_mw,302.794
-mpic_top_readback,readback_share_pct,0.74883
-mpic_top_readback,setup_slack_ns,0.009691
-mpic_top_readback,synth_cells,16170
-mpic_top_readback,timed_endpoints,32324
-mpic_top_readback,wire_length_um,909978
+mpic_top_readback,power_mw,303.371
+mpic_top_readback,readback_share_pct,0.723054
+mpic_top_readback,setup_slack_ns,0.098313
+mpic_top_readback,synth_cells,16128
+mpic_top_readback,timed_endpoints,32336
+mpic_top_readback,wire_length_um,906811
