@@ -23,10 +23,10 @@ chip may drive it from any source. ``rst_sym_n`` must stay low for at least 30 `
 five ``clk_sym`` cycles plus four ``apb_pclk`` cycles (45 ns at the rated clocks), so that a snapshot in flight can
 finish before the first accepted cycle. ``apb_presetn`` must stay low for at least three ``apb_pclk`` cycles.
 Either reset may be applied alone at any time. Where the two overlap, both must be low together for at least the
-shortest ``rst_sym_n`` pulse, and where they do not, one must begin at least 45 ns after the other has ended.
-The first reset after power-up must be both resets together, because only that brings the handshakes' toggles
-out of their unknown power-up state in a four-state simulation. The equalizer does not need to stop its traffic for a symbol reset: cycles offered
-before the first accepted one are discarded.
+shortest ``rst_sym_n`` pulse, and where they do not, one must begin at least 45 ns after the other has ended. The
+first reset after power-up must be both resets together, because only that brings the handshakes' toggles out of
+their unknown power-up state in a four-state simulation. The equalizer does not need to stop its traffic for a
+symbol reset: cycles offered before the first accepted one are discarded.
 
 After ``rst_sym_n`` is released, software should wait until STATUS reads ``sym_reset`` 0 and ``cfg_pending`` 0
 before it relies on the configuration in the datapath. Writes during a symbol reset are refused with PSLVERR and
@@ -114,16 +114,19 @@ assumed SRAM power, so their arcs through the SRAMs are estimates. ``make`` also
 (``build/layout/LEVEL/`` for the base, ``build/layout/LEVEL_eco/`` for production) and the partition views that
 the top is built on (``build/views/`` and ``build/views_eco/``).
 
-In release 1.2 the views come from three commits:
+After the handshake repair the partitions' views are those of their releases, and the tops' views come from
+the layouts that the repair's RTL (commit 83fec19) gave with release 1.2's scripts:
 
-=============================================== ========= =================================================
-views                                           release   commit
-=============================================== ========= =================================================
-base revision, both levels                      1.0       ae2c736, unchanged in releases 1.1 and 1.2
-production partition                            1.0       ae2c736, unchanged in releases 1.1 and 1.2
-production top with the table read-back         1.1       18c7d39 (design of 878c5fb), unchanged in 1.2
-64 GBd derivative, both levels                  1.2       24636ea (RTL of 3cc5452), unchanged in 1.2
-=============================================== ========= =================================================
+=============================================== ========================= =================================
+views                                           release                   commit
+=============================================== ========================= =================================
+base partition                                  1.0                       ae2c736, unchanged since
+production partition                            1.0                       ae2c736, unchanged since
+64 GBd derivative's partition                   1.2                       24636ea (RTL of 3cc5452)
+base top                                        handshake repair          RTL of 83fec19
+production top with the table read-back         handshake repair          RTL of 83fec19
+64 GBd derivative's top                         handshake repair          RTL of 83fec19
+=============================================== ========================= =================================
 
 The derivative's views keep the cell names ``mpic_part`` and ``mpic_top`` and every port name, so a chip that
 takes them in place of the production revision's must read them from their own folder. What differs:
@@ -157,7 +160,8 @@ timing (``make check-flat``) times the same routed netlists with the sign-off pa
 register of every copy is in place. In the production revision at FF in func mode, flat timing reads hold of
 +0.8 ps and the top's sign-off +6.1 ps. The 5.3 ps between them does not come from the partition's view. Neither
 worst path crosses a partition pin, and the gap comes from the register that the two runs take as the reference
-of the port budgets.
+of the port budgets. The table below is from release 1.2's layouts. On the production top of the handshake
+repair the same class of paths reads -0.4 ps flat and +5.1 ps in the top's sign-off, a miss that is still open.
 
 Hold at FF in func mode, in ps:
 

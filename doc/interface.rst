@@ -252,8 +252,8 @@ as it does to read an entry, never takes the old value.
 An APB reset against the read-back. TBL_SEL returns to 0 with the other APB registers, and the reset values are
 sent once. A transfer in flight when the reset begins lands first, as it was sent, and may itself change the
 applied index and clear ``fresh``. The applied index becomes 0 when the transfer of the reset values lands, which
-clears ``fresh`` unless the applied index is 0 by then. The capture register keeps working on the symbol side meanwhile. TBL_ENTRY, like every snapshot
-register, reads 0 until a snapshot has landed after the reset.
+clears ``fresh`` unless the applied index is 0 by then. The capture register keeps working on the symbol side
+meanwhile. TBL_ENTRY, like every snapshot register, reads 0 until a snapshot has landed after the reset.
 
 Both resets at once, against the read-back. TBL_SEL, the applied index and the capture register all return to 0,
 and the transfer after the resets carries index 0, which leaves ``fresh`` alone. TBL_SEL reads 0 as soon as the

@@ -337,8 +337,9 @@ counter          update
 ================ =================================================================================
 
 A snapshot of ``valid_count``, ``flip_count``, ``block_count``, ``phi`` and ``nu`` is taken at every edge ``n``
-with ``beta(n) = 0`` out of reset at which the snapshot handshake is idle. It holds the values that the registers had before
-that edge, so the snapshot of block ``b`` shows ``block_count = b``. The APB side reads only whole snapshots.
+with ``beta(n) = 0`` out of reset at which the snapshot handshake is idle. It holds the values that the registers
+had before that edge, so the snapshot of block ``b`` shows ``block_count = b``. The APB side reads only whole
+snapshots.
 
 Clocks and modes
 ----------------
@@ -417,16 +418,16 @@ reset values starts after the reset, once that one is acknowledged. The symbol d
 configuration changes only when these transfers land. The snapshot registers read 0 until the next snapshot
 arrives. The shortest ``apb_presetn`` pulse is three ``apb_pclk`` cycles.
 
-Both resets together leave every register at its reset value, and the configuration transfer after them carries
-the reset values. Where the two resets overlap, both must be asserted together for at least the shortest
-``rst_sym_n`` pulse, so that both handshakes have settled at 0 (section Crossings) before either reset ends.
-Where they do not overlap, one must begin at least that long after the other has ended. Both clocks must run
-while either reset is asserted and for that long after it ends, and the first reset after power-up must be both
-resets together, which is the only way out of the toggles' unknown power-up state. Each side sees the
-other's reset through a synchronizer, and the symbol side's view of the APB reset ends up to four ``apb_pclk``
-cycles and three ``clk_sym`` cycles after ``apb_presetn`` rises (43 ns), so a reset of one domain that began
-sooner would still take the other for in reset and restart ``req`` from 0 while that side runs. The APB side's
-view of the symbol reset ends up to 35 ns after ``rst_sym_n`` rises.
+Both resets together leave every register at its reset value, and the configuration transfer after them carries the
+reset values. Where the two resets overlap, both must be asserted together for at least the shortest ``rst_sym_n``
+pulse, so that both handshakes have settled at 0 (section Crossings) before either reset ends. Where they do not
+overlap, one must begin at least that long after the other has ended. Both clocks must run while either reset is
+asserted and for that long after it ends, and the first reset after power-up must be both resets together, which is
+the only way out of the toggles' unknown power-up state. Each side sees the other's reset through a synchronizer,
+and the symbol side's view of the APB reset ends up to four ``apb_pclk`` cycles and three ``clk_sym`` cycles after
+``apb_presetn`` rises (43 ns), so a reset of one domain that began sooner would still take the other for in reset
+and restart ``req`` from 0 while that side runs. The APB side's view of the symbol reset ends up to 35 ns after
+``rst_sym_n`` rises.
 
 Crossings
 ---------
@@ -458,12 +459,12 @@ register at ``m + 3`` and ``cfg_acc_en`` at the accumulators at ``m + 3``.
 The symbol side's busy flag is the inverse of ``run``. The APB side synchronizes it for the STATUS register, for
 PSLVERR and for the reload request.
 
-Snapshot (symbol to APB domain). On the symbol side, at an edge out of reset with ``beta = 0`` and the
-synchronized acknowledge equal to ``req``, the data register takes the snapshot and ``req`` toggles. In the symbol
-reset ``req`` keeps its value, unless the APB domain is in reset too, which the symbol side sees through a
-register that follows the APB reset and a third synchronizer. ``req`` is then reset to 0. On the APB side, when the synchronized ``req`` differs from the last-seen
-flop, the five snapshot registers take the data register and the valid flag is set. In the APB reset the
-last-seen flop takes the synchronized ``req``, or 0 while the synchronized busy flag is 1.
+Snapshot (symbol to APB domain). On the symbol side, at an edge out of reset with ``beta = 0`` and the synchronized
+acknowledge equal to ``req``, the data register takes the snapshot and ``req`` toggles. In the symbol reset ``req``
+keeps its value, unless the APB domain is in reset too, which the symbol side sees through a register that follows
+the APB reset and a third synchronizer. ``req`` is then reset to 0. On the APB side, when the synchronized ``req``
+differs from the last-seen flop, the five snapshot registers take the data register and the valid flag is set. In
+the APB reset the last-seen flop takes the synchronized ``req``, or 0 while the synchronized busy flag is 1.
 
 In both directions the data register is loaded only at the edge that toggles ``req``, and not again before the
 acknowledge of that toggle has returned. The receiver's synchronizer needs two of its edges after the toggle, so
@@ -528,10 +529,10 @@ from its window in block ``b`` is captured in phase 2 of block ``b + 1`` with ``
 Snapshot
 ~~~~~~~~
 
-The snapshot data register grows by the capture register's 22 bits. They are taken at the same edge as the rest,
-an edge ``n`` with ``beta(n) = 0`` out of reset at which the snapshot handshake is idle, and hold the capture register's value
-from before that edge. The APB side's snapshot registers grow by the same 22 bits and land with the other five
-words, so TBL_ENTRY always comes from the same block start as the counters.
+The snapshot data register grows by the capture register's 22 bits. They are taken at the same edge as the rest, an
+edge ``n`` with ``beta(n) = 0`` out of reset at which the snapshot handshake is idle, and hold the capture
+register's value from before that edge. The APB side's snapshot registers grow by the same 22 bits and land with
+the other five words, so TBL_ENTRY always comes from the same block start as the counters.
 
 The snapshot of block ``b + 1`` (``block_count = b + 1``) shows a selected entry ``t`` up to 29 as updated from
 its window in block ``b``. For ``t`` = 30 or 31 it shows the update from the window in block ``b - 1``, because
@@ -555,7 +556,8 @@ snapshot shows that capture.
 An APB reset returns TBL_SEL to 0 with the other APB registers and sends the reset values once. A transfer in
 flight when the reset begins lands first, as it was sent, and its ``tbl_sel`` may itself change ``a``. ``a``
 becomes 0 when the transfer of the reset values lands, which is a change unless ``a`` is 0 by then. Until then the
-capture register goes on working with the ``a`` that it holds. The APB side's snapshot registers, TBL_ENTRY included, read 0 until the next snapshot lands.
+capture register goes on working with the ``a`` that it holds. The APB side's snapshot registers, TBL_ENTRY
+included, read 0 until the next snapshot lands.
 
 Both resets together leave TBL_SEL, ``a`` and the capture register at 0. The transfer after them carries
 ``tbl_sel`` 0, which is no change, so the first capture of entry 0 at ``n_0(0) + 18`` sets ``fresh``.

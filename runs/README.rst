@@ -54,6 +54,9 @@ derivative-3, part  part 64   GDS, sign-off   +32.0      0         +10.4     2 (
 derivative-3, gate  top 64    GDS, slack      +5.4       0         +6.7      -          - / -   -
 derivative-3, first top 64    GDS, sign-off   +56.5      0         +5.5      8 (adj.)   0 / 0   7,444
 derivative-3, top   top 64    GDS, sign-off   +72.3      0         +3.4      8 (adj.)   0 / 0   7,083
+handshake-1         top       GDS, sign-off   +105.1     0         +10.7     61 (adj.)  0 / 0   5,991
+handshake-1         top RB    GDS, sign-off   +98.3      0         +5.1      -          0 / 0   6,041
+handshake-1         top 64    GDS, sign-off   -21.5      -55       +4.8      65 (adj.)  0 / 0   7,609
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``top RB`` is the production top with the table read-back (``mpic_top_readback``), and its flow figures are
@@ -76,4 +79,7 @@ build and ``mpic64_top`` by its run in the clean build, both in *First pass of t
 routed DEF and netlist of every level and revision, written by ``make routed-digests``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``, the read-back's
 ECO in ``readback-1.rst``, and the 64 GBd derivative's bench at 8 lanes in ``bench64-1.rst``, its first pass in ``derivative-1.rst``,
 its repair cells in ``derivative-2.rst``, the release 1.2 call in ``signoff-5.rst``, and its area and power
-recovery in ``derivative-3.rst``, with the picture of the r13 top in ``derivative-3.png``.
+recovery in ``derivative-3.rst``, with the picture of the r13 top in ``derivative-3.png``. The ``handshake-1``
+rows are the three tops laid out again for the handshake repair, in the working build (*Handshake repair*,
+``handshake-1.rst``, with the picture of the base top in ``handshake-1.png``); their runs recorded the tops'
+figures in ``signoff.csv``, and ``routed.sha256`` holds their digests.
