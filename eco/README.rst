@@ -23,6 +23,13 @@ constraints, and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sp
 #. hold, with the delay cells allowed;
 #. setup on the paths that hold repair moved, by sizing and buffering only.
 
+At the top, the hold repair takes the symbol inputs 17 ps earlier than their budget. Flat timing takes the port
+budgets against a register inside a partition and reads every path from an input port 6.2 ps harder at FF than
+the top's sign-off (*Chinchilla-MPIC integration notes*, section Hold at the partition boundary), and the ECO's
+timer, on its own extraction and reference register, reads the same paths on the base top 4.5 to 9.1 ps easier
+than sign-off. The margin is the sum of the two, with 1 ps to spare. It adds delay cells at the input bank
+only, where the paths from the symbol ports had 241 ps or more of setup at SS on the base top.
+
 Unchanged cells are locked while the new and resized cells are legalized. Every net whose pins or cells changed
 loses its wires and is routed again incrementally, and the fill and supply connections are restored. The log
 gives the violations of each class before and after, counted at SS for setup and at SS and FF for hold, and the

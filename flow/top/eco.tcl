@@ -123,9 +123,23 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 5
 set_case_analysis [dict get {func 0 shift 1} $mpic_mode] [get_ports test_mode]
 
+# Hold from the symbol inputs
+# Flat timing takes the port reference from the whole die's mean clock arrival, which lies in a partition, and
+# reads every path from an input port 6.2 ps harder at FF than the top's own sign-off. This timer, on its own
+# extraction and reference, reads the same paths on the base top 4.5 to 9.1 ps easier than sign-off. So the
+# hold repair sees the symbol inputs 17 ps ahead of their budget (6.2 + 9.1 + 1 ps to spare), and the budget is
+# set back afterwards.
+if {![info exists ::sym_outside]} {
+    error "the constraints left no port reference of clk_sym (sym_outside)"
+}
+set symbol_hold_margin 17
+set symbol_inputs [get_ports {sym_in_valid sym_in_x* sym_in_y*}]
+set_input_delay {*}$::sym_outside -min -$symbol_hold_margin $symbol_inputs
+
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin -0.1
 set_dont_use $hold_cells
+set_input_delay {*}$::sym_outside -min 0 $symbol_inputs
 
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp
 
