@@ -354,15 +354,17 @@ pictures: $(PICTURE_DIR)/mpic_part.png $(PICTURE_DIR)/mpic_top.png $(PICTURE_DIR
 # runs/routed.sha256 holds the digests of the signed-off routed DEF and netlist of both levels of both revisions
 # and of the derivative, and a rebuild from a clean checkout must give them again. The GDS files carry the time
 # at which they were written, so they are left out.
-ROUTED_FILES := $(foreach level,mpic_part mpic_top mpic_part_eco mpic_top_eco mpic_top_readback mpic64_part mpic64_top,\
-	$(LAYOUT_DIR)/$(level)/final.def $(LAYOUT_DIR)/$(level)/final.v)
+ROUTED_FILES := $(foreach level,mpic_part mpic_top mpic_part_eco mpic_top_eco mpic_top_readback mpic64_part mpic64_top \
+	mpic64_part_r13 mpic64_top_r13,$(LAYOUT_DIR)/$(level)/final.def $(LAYOUT_DIR)/$(level)/final.v)
+ROUTED_LAYOUTS := gds-part gds-top gds-part-eco gds-top-eco gds-top-readback gds-part64-r12 gds-top64-r12 gds-part64-r13 \
+	gds-top64-r13
 
 .PHONY: routed-digests check-rebuild
-routed-digests: gds-part gds-top gds-part-eco gds-top-eco gds-top-readback gds-part64 gds-top64
+routed-digests: $(ROUTED_LAYOUTS)
 	{ echo '# written by make routed-digests, checked by make check-rebuild'; sha256sum $(ROUTED_FILES); } \
 	    > runs/routed.sha256
 
-check-rebuild: gds-part gds-top gds-part-eco gds-top-eco gds-top-readback gds-part64 gds-top64
+check-rebuild: $(ROUTED_LAYOUTS)
 	grep -v '^#' runs/routed.sha256 | sha256sum --check --strict -
 
 # Production revision
@@ -604,7 +606,7 @@ synth-top64: $(TOP64_NETLIST)
 # folders of their own, so that both revisions build side by side. The partition's scripts serve both products
 # and run with the production constraints and MPIC_PRODUCT=mpic64, which selects the derivative's sizes.
 # DERIVATIVE_LAYOUT selects the revision that sign-off, the own checks, the views and the pictures take.
-DERIVATIVE_LAYOUT ?= r12
+DERIVATIVE_LAYOUT ?= r13
 DERIVATIVE_REVISIONS := r12 r13
 ifeq ($(filter $(DERIVATIVE_LAYOUT),$(DERIVATIVE_REVISIONS)),)
 $(error DERIVATIVE_LAYOUT is $(DERIVATIVE_LAYOUT), one of $(DERIVATIVE_REVISIONS) expected)

@@ -8,7 +8,7 @@ design = "build/mpic64/designs/mpic_part.json"
 
 # The layout revision names its files (signoff/revisions). make passes the revision that it selects.
 [vars]
-revision = "r12"
+revision = "r13"
 
 [[mode]]
 name = "func"

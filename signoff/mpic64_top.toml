@@ -9,7 +9,7 @@ patience = 2
 # The layout revision names its files, the partition views that it is built on and the partitions' load
 # (signoff/revisions). make passes the revision that it selects.
 [vars]
-revision = "r12"
+revision = "r13"
 
 [[mode]]
 name = "func"

@@ -11,12 +11,12 @@ gds = "build/views64_r13/mpic_part.gds"
 lib = { slow = "build/views64_r13/mpic_part_SS.lib", typical = "build/views64_r13/mpic_part_TT.lib", fast = "build/views64_r13/mpic_part_FF.lib" }
 
 # Power and IR drop
-# Each partition copy adds its own sign-off power on the workload, taken apart: 19.5 mW of logic and clock in
+# Each partition copy adds its own sign-off power on the workload, taken apart: 19.4 mW of logic and clock in
 # the recovery's partition run, and its six SRAMs at 3 mW each. That run's 70.7 mW counts the SRAMs twice, once
 # by their Liberty and once by the 3 mW (51.2 mW together), so only the 3 mW is kept. The figure is an
 # estimate. The supply enters at the bumps, which the layout gives as the block pins of VDD and VSS on M9.
 [power]
-macro_mw.mpic_part = 37.5
+macro_mw.mpic_part = 37.4
 
 # Area and power targets of the recovery
 # The top's own placed cells without its 12,614 taps, and the power of its own cells on the workload (all but
