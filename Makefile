@@ -605,7 +605,8 @@ synth-top64: $(TOP64_NETLIST)
 # signed off in release 1.2. r13 is its area and power recovery, laid out with MPIC_LAYOUT=recovery in
 # folders of their own, so that both revisions build side by side. The partition's scripts serve both products
 # and run with the production constraints and MPIC_PRODUCT=mpic64, which selects the derivative's sizes.
-# DERIVATIVE_LAYOUT selects the revision that sign-off, the own checks, the views and the pictures take.
+# DERIVATIVE_LAYOUT selects the revision that sign-off, the own checks, the views and the pictures take, r13
+# by default since its top was laid out on the mended handshakes and r12's missed setup there.
 DERIVATIVE_LAYOUT ?= r13
 DERIVATIVE_REVISIONS := r12 r13
 ifeq ($(filter $(DERIVATIVE_LAYOUT),$(DERIVATIVE_REVISIONS)),)

@@ -114,18 +114,20 @@ assumed SRAM power, so their arcs through the SRAMs are estimates. ``make`` also
 (``build/layout/LEVEL/`` for the base, ``build/layout/LEVEL_eco/`` for production) and the partition views that
 the top is built on (``build/views/`` and ``build/views_eco/``).
 
-After the handshake repair the partitions' views are those of their releases, and the tops' views come from
-the layouts that the repair's RTL (commit 83fec19) gave with release 1.2's scripts:
+After the handshake repair the 6-lane partitions' views are those of their releases. The 6-lane tops' views
+come from the layouts that the repair's RTL (commit 83fec19) gave with release 1.2's scripts, the production
+top's with the input hold margin of its ECO. The derivative's views come from its layout r13, the area and power
+recovery, which is the derivative's default from the repair on:
 
 =============================================== ========================= =================================
-views                                           release                   commit
+views                                           layout                    source
 =============================================== ========================= =================================
-base partition                                  1.0                       ae2c736, unchanged since
-production partition                            1.0                       ae2c736, unchanged since
-64 GBd derivative's partition                   1.2                       24636ea (RTL of 3cc5452)
+base partition                                  release 1.0               ae2c736, unchanged since
+production partition                            release 1.0               ae2c736, unchanged since
+64 GBd derivative's partition                   r13                       RTL of 3cc5452
 base top                                        handshake repair          RTL of 83fec19
-production top with the table read-back         handshake repair          RTL of 83fec19
-64 GBd derivative's top                         handshake repair          RTL of 83fec19
+production top with the table read-back         handshake repair          RTL of 83fec19, ECO of 69c686d
+64 GBd derivative's top                         r13                       RTL of 83fec19
 =============================================== ========================= =================================
 
 The derivative's views keep the cell names ``mpic_part`` and ``mpic_top`` and every port name, so a chip that
@@ -141,7 +143,7 @@ partition ``sym_out_x``, ``_y`` 96 bits each                   128 bits each
 ID register                     ``0x4D504906``                 ``0x4D504908``
 partition outline               120.960 by 81.576 um           131.328 by 88.056 um
 top outline                     543.0 by 259.2 um              590.544 by 300.240 um
-power per partition (estimate)  32.9 mW                        38.3 mW
+power per partition (estimate)  32.9 mW                        37.4 mW
 line rate at 1.0 GHz            48 GBd                         64 GBd
 =============================== ============================== ==============================
 
@@ -161,7 +163,10 @@ register of every copy is in place. In the production revision at FF in func mod
 +0.8 ps and the top's sign-off +6.1 ps. The 5.3 ps between them does not come from the partition's view. Neither
 worst path crosses a partition pin, and the gap comes from the register that the two runs take as the reference
 of the port budgets. The table below is from release 1.2's layouts. On the production top of the handshake
-repair the same class of paths reads -0.4 ps flat and +5.1 ps in the top's sign-off, a miss that is still open.
+repair the same class of paths read -0.4 ps flat and +5.8 ps in the top's sign-off. The production ECO now
+repairs hold from the symbol inputs with a margin that covers this gap and the ECO timer's own error there
+(*Production revision*, section The ECO), and the production top reads +11.1 ps on these paths in its sign-off
+and +4.9 ps flat.
 
 Hold at FF in func mode, in ps:
 

@@ -1,17 +1,18 @@
 name,figure,value
 mpic64_part,bench_line_gbd,64
-mpic64_part,cell_area_um2,6481.58
+mpic64_part,cell_area_um2,5708.32
 mpic64_part,core_area_um2,11090.4
 mpic64_part,die_area_um2,11564.2
 mpic64_part,excepted_endpoints,0
 mpic64_part,exceptions,1
-mpic64_part,hold_slack_ns,0.014288
+mpic64_part,hold_slack_ns,0.010412
+mpic64_part,logic_clock_power_mw,19.4471
 mpic64_part,period_ns,1
-mpic64_part,power_mw,71.5685
-mpic64_part,setup_slack_ns,0.067906
+mpic64_part,power_mw,70.6723
+mpic64_part,setup_slack_ns,0.031987
 mpic64_part,synth_cells,32287
 mpic64_part,timed_endpoints,24016
-mpic64_part,wire_length_um,208837
+mpic64_part,wire_length_um,229290
 mpic64_top,bench_line_gbd,64
 mpic64_top,cell_area_um2,7653.71
 mpic64_top,core_area_um2,175227
@@ -81,17 +82,17 @@ mpic_top_eco,synth_cells,15882
 mpic_top_eco,timed_endpoints,31999
 mpic_top_eco,wire_length_um,903000
 mpic_top_readback,bench_line_gbd,48
-mpic_top_readback,cell_area_um2,6041.24
+mpic_top_readback,cell_area_um2,6068.41
 mpic_top_readback,core_area_um2,139024
 mpic_top_readback,die_area_um2,140752
 mpic_top_readback,excepted_endpoints,942
 mpic_top_readback,exceptions,7
-mpic_top_readback,hold_slack_ns,0.005072
+mpic_top_readback,hold_slack_ns,0.005086
 mpic_top_readback,max_delays_ns,7
 mpic_top_readback,period_ns,1
-mpic_top_readback,power_mw,303.371
-mpic_top_readback,readback_share_pct,0.723054
-mpic_top_readback,setup_slack_ns,0.098313
+mpic_top_readback,power_mw,303.446
+mpic_top_readback,readback_share_pct,0.716394
+mpic_top_readback,setup_slack_ns,0.098319
 mpic_top_readback,synth_cells,16128
 mpic_top_readback,timed_endpoints,32336
-mpic_top_readback,wire_length_um,906811
+mpic_top_readback,wire_length_um,907128
