@@ -291,8 +291,8 @@ signoff-base: gds-part views-part-final gds-top
 
 # Hand-off views
 # GDS, netlist, LEF, Liberty and SPEF at each corner and the SDC of each mode, of both routed levels of both
-# revisions and of the derivative, each corner in a session of its own. The production top is the one with
-# the table read-back.
+# revisions and of the derivative's selected layout, each corner in a session of its own. The production top is
+# the one with the table read-back.
 HANDOFF_DIR := build/handoff
 
 # $(1): folder; $(2): level; $(3): layout; $(4): the partition's views; $(5): revision and product
@@ -313,8 +313,8 @@ handoff: gds-part views-part-final gds-top gds-part-eco views-part-eco gds-top-r
 	$(call HANDOFF_LEVEL,base,mpic_top,mpic_top,$(VIEWS_DIR),MPIC_REVISION=base)
 	$(call HANDOFF_LEVEL,production,mpic_part,mpic_part_eco,$(ECO_VIEWS_DIR),MPIC_REVISION=production)
 	$(call HANDOFF_LEVEL,production,mpic_top,mpic_top_readback,$(ECO_VIEWS_DIR),MPIC_REVISION=production)
-	$(call HANDOFF_LEVEL,derivative,mpic_part,mpic64_part,$(VIEWS64_DIR),$(MPIC64_SETTINGS))
-	$(call HANDOFF_LEVEL,derivative,mpic_top,mpic64_top,$(VIEWS64_DIR),$(MPIC64_SETTINGS))
+	$(call HANDOFF_LEVEL,derivative,mpic_part,$(notdir $(PART64_LAYOUT)),$(VIEWS64_DIR),$(MPIC64_SETTINGS))
+	$(call HANDOFF_LEVEL,derivative,mpic_top,$(notdir $(TOP64_LAYOUT)),$(VIEWS64_DIR),$(MPIC64_SETTINGS))
 
 # Pictures
 # OpenROAD draws each routed base level, the production top with the read-back and both levels of the
