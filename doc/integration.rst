@@ -166,7 +166,9 @@ of the port budgets. The table below is from release 1.2's layouts. On the produ
 repair the same class of paths read -0.4 ps flat and +5.8 ps in the top's sign-off. The production ECO now
 repairs hold from the symbol inputs with a margin that covers this gap and the ECO timer's own error there
 (*Production revision*, section The ECO), and the production top reads +11.1 ps on these paths in its sign-off
-and +4.9 ps flat.
+and +4.9 ps flat. The derivative's layout r13 has no such margin yet. Its top reads +8.8 ps on the same class of
+paths in its sign-off and -5.3 ps flat (``sym_in_x[35]`` into ``u_sym_in.g_slice[0].x_q[35]``), so flat timing
+of the derivative misses hold at the input bank at FF until its top is laid out with such a margin.
 
 Hold at FF in func mode, in ps:
 

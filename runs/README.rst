@@ -57,6 +57,10 @@ derivative-3, top   top 64    GDS, sign-off   +72.3      0         +3.4      8 (
 handshake-1         top       GDS, sign-off   +105.1     0         +10.7     61 (adj.)  0 / 0   5,991
 handshake-1         top RB    GDS, sign-off   +98.3      0         +5.1      -          0 / 0   6,041
 handshake-1         top 64    GDS, sign-off   -21.5      -55       +4.8      65 (adj.)  0 / 0   7,609
+handshake-2         top RB    GDS, sign-off   +98.3      0         +5.1      -          0 / 0   6,068
+handshake-2         part 64   GDS, sign-off   +32.0      0         +10.4     2 (adj.)   0 / 0   5,708
+handshake-2         top 64    GDS, sign-off   +66.0      0         +7.3      97 (adj.)  0 / 0   7,059
+handshake-2         top ECO   GDS, sign-off   +105.1     0         +6.3      -          0 / 0   6,018
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``top RB`` is the production top with the table read-back (``mpic_top_readback``), and its flow figures are
@@ -69,17 +73,18 @@ which missed setup in sign-off's slack check and was not released (*Repair cells
 ``derivative-3`` rows are the derivative's layout revision r13, its area and power recovery, in the working
 build: the partition, release 1.2's routed top on r13's partition views (the gate), the first r13 top and the
 r13 top with its cut setup repair (*Area and power recovery of the 64 GBd derivative*). Their record check
-fails, since ``signoff.csv`` holds release 1.2's figures. ``signoff.csv`` holds the figures of the whole sign-off run that recorded each
-configuration, written by ``signoff run --record``: the base revision and ``mpic_part_eco`` from *Sign-off from a
-clean checkout*, ``mpic_top_eco`` from *Release run from a clean checkout*, and ``mpic_top_readback`` from
-*Release 1.1 call from a clean checkout*. *Release 1.1 release run from a clean checkout* recorded nothing and
-found every one of these figures again, and so did *Release 1.2 call from a clean checkout* (``signoff-5``)
-for all six configurations. ``mpic64_part`` was recorded by its first passing run in the working
-build and ``mpic64_top`` by its run in the clean build, both in *First pass of the 64 GBd derivative*. ``routed.sha256`` holds the digests of the signed-off
-routed DEF and netlist of every level and revision, written by ``make routed-digests``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``, the read-back's
+failed, since ``signoff.csv`` then held release 1.2's figures. ``signoff.csv`` holds the figures of the whole
+sign-off run that recorded each configuration, written by ``signoff run --record``: ``mpic_part`` and
+``mpic_part_eco`` from *Sign-off from a clean checkout*, ``mpic_top`` from *Handshake repair*, and
+``mpic_top_readback``, ``mpic_top_eco``, ``mpic64_part`` and ``mpic64_top`` (layout r13) from *Handshake repair, second
+round*. *Release 1.2 call from a clean checkout* (``signoff-5``) found the figures of release 1.2 again for all six
+configurations. ``routed.sha256`` holds the digests of the routed DEF and netlist of every level and revision,
+both derivative layouts included, written by ``make routed-digests``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``, the read-back's
 ECO in ``readback-1.rst``, and the 64 GBd derivative's bench at 8 lanes in ``bench64-1.rst``, its first pass in ``derivative-1.rst``,
 its repair cells in ``derivative-2.rst``, the release 1.2 call in ``signoff-5.rst``, and its area and power
 recovery in ``derivative-3.rst``, with the picture of the r13 top in ``derivative-3.png``. The ``handshake-1``
 rows are the three tops laid out again for the handshake repair, in the working build (*Handshake repair*,
-``handshake-1.rst``, with the picture of the base top in ``handshake-1.png``); their runs recorded the tops'
-figures in ``signoff.csv``, and ``routed.sha256`` holds their digests.
+``handshake-1.rst``, with the picture of the base top in ``handshake-1.png``). The ``handshake-2`` rows are its
+second round: the production top with the ECO's hold margin at the symbol inputs, and the derivative's layout
+r13 on the mended RTL (*Handshake repair, second round*, ``handshake-2.rst``, with the picture of the r13 top in
+``handshake-2.png``).

@@ -14,19 +14,20 @@ mpic64_part,synth_cells,32287
 mpic64_part,timed_endpoints,24016
 mpic64_part,wire_length_um,229290
 mpic64_top,bench_line_gbd,64
-mpic64_top,cell_area_um2,7653.71
+mpic64_top,cell_area_um2,7058.7
 mpic64_top,core_area_um2,175227
 mpic64_top,die_area_um2,177305
-mpic64_top,excepted_endpoints,934
+mpic64_top,excepted_endpoints,940
 mpic64_top,exceptions,7
-mpic64_top,hold_slack_ns,0.006719
+mpic64_top,hold_slack_ns,0.00725
 mpic64_top,max_delays_ns,7
+mpic64_top,own_power_mw,50.9699
 mpic64_top,period_ns,1
-mpic64_top,power_mw,360.607
-mpic64_top,setup_slack_ns,0.005362
-mpic64_top,synth_cells,17946
-mpic64_top,timed_endpoints,37699
-mpic64_top,wire_length_um,1.27487e+06
+mpic64_top,power_mw,350.17
+mpic64_top,setup_slack_ns,0.065978
+mpic64_top,synth_cells,17990
+mpic64_top,timed_endpoints,37711
+mpic64_top,wire_length_um,1.26523e+06
 mpic_part,bench_line_gbd,48
 mpic_part,cell_area_um2,4681.84
 mpic_part,core_area_um2,9430.34
@@ -68,19 +69,19 @@ mpic_top,synth_cells,15841
 mpic_top,timed_endpoints,32011
 mpic_top,wire_length_um,900800
 mpic_top_eco,bench_line_gbd,48
-mpic_top_eco,cell_area_um2,5999.12
+mpic_top_eco,cell_area_um2,6017.72
 mpic_top_eco,core_area_um2,139024
 mpic_top_eco,die_area_um2,140752
-mpic_top_eco,excepted_endpoints,802
+mpic_top_eco,excepted_endpoints,808
 mpic_top_eco,exceptions,7
-mpic_top_eco,hold_slack_ns,0.006133
+mpic_top_eco,hold_slack_ns,0.006349
 mpic_top_eco,max_delays_ns,7
 mpic_top_eco,period_ns,1
-mpic_top_eco,power_mw,302.692
-mpic_top_eco,setup_slack_ns,0.008752
-mpic_top_eco,synth_cells,15882
-mpic_top_eco,timed_endpoints,31999
-mpic_top_eco,wire_length_um,903000
+mpic_top_eco,power_mw,303.356
+mpic_top_eco,setup_slack_ns,0.105058
+mpic_top_eco,synth_cells,15841
+mpic_top_eco,timed_endpoints,32011
+mpic_top_eco,wire_length_um,901134
 mpic_top_readback,bench_line_gbd,48
 mpic_top_readback,cell_area_um2,6068.41
 mpic_top_readback,core_area_um2,139024
