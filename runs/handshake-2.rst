@@ -133,8 +133,13 @@ r13 partition's mean register clock arrival fell 2.0 ps against its longest cloc
 power recovery of the 64 GBd derivative*), and flat hold moves with it, so that is one likely share. The first
 r13 top, on the RTL before the repair, passed flat hold by 2.4 ps with the same partition. The r13 top's flow
 repairs hold against the top's own reference, as the production ECO did before this round. The fix is the same
-margin in that flow, derived from this top's own correlation, then a new layout of the top and a whole run. It
-stands in ``signoff/pending``, so the derivative is not signed off after the repair.
+margin in that flow, derived from this top's own correlation, then a new layout of the top and a whole run. We
+measured that correlation on the routed r13 top as for the production ECO: over its 1,545 endpoints fed by the
+symbol inputs, the flow's timer on its own extraction reads hold at FF 0.8 to 6.2 ps easier than sign-off, and on
+sign-off's extraction 2.0 ps easier at every endpoint (the reference register alone). The margin would
+therefore be 14.2 + 6.2 + 1 ps, about 22 ps, and sign-off reads 18 of these endpoints below 15.2 ps. The change
+was not made in this round, because the layout and a whole run of the derivative's top (110 minutes) did not
+fit in it. The miss stands in ``signoff/pending``, so the derivative is not signed off after the repair.
 
 Before and after
 ----------------
