@@ -66,7 +66,9 @@ check-rebuild`` now builds both revisions of the derivative and finds the digest
 Sign-off
 --------
 
-Every configuration that this round changed ran once in the working build with ``--record``. The base
+The project's own equivalence runs prove both r13 levels equal to the derivative's patched RTL (``make
+equiv-part64 equiv-top64``: ``Verdict: EQUIVALENT (exit 0)`` for each). Every configuration that this round
+changed ran once in the working build with ``--record``. The base
 revision and the 6-lane partitions did not change, and their runs of the first round stand.
 
 ======================= ========= ============================== ======================
