@@ -95,7 +95,25 @@ if {$port_budgets_after_route} {
     set_false_path -from [get_ports scan_en]
     puts "Port budgets: clk_sym against [get_full_name [lindex [at_mean_arrival clk_sym] 3]]"
 }
+
+# Hold from the symbol inputs
+# On the recovery layouts flat timing read the symbol input paths 14.2 ps harder at FF than the top's
+# sign-off, because it takes the port reference inside a partition, and this timer reads the same paths up
+# to 6.2 ps easier than sign-off. So the recovery's last repair sees those inputs 20 ps ahead of their
+# budget, which with the 2 ps hold margin of every end covers 14.2 + 6.2 + 1 ps, and the budget is set
+# back afterwards. The first layouts keep the repair that they were signed off with.
+set symbol_hold_margin [expr {$recovery ? 20 : 0}]
+if {$symbol_hold_margin > 0} {
+    if {![info exists ::sym_outside]} {
+        error "the constraints left no port reference of clk_sym (sym_outside)"
+    }
+    set symbol_inputs [get_ports {sym_in_valid sym_in_x* sym_in_y*}]
+    set_input_delay {*}$::sym_outside -min -$symbol_hold_margin $symbol_inputs
+}
 run_hook after_route_top
+if {$symbol_hold_margin > 0} {
+    set_input_delay {*}$::sym_outside -min 0 $symbol_inputs
+}
 check_antennas -report_file $out_dir/reports/antenna.rpt
 
 # Clock entry
