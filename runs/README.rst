@@ -61,6 +61,7 @@ handshake-2         top RB    GDS, sign-off   +98.3      0         +5.1      -  
 handshake-2         part 64   GDS, sign-off   +32.0      0         +10.4     2 (adj.)   0 / 0   5,708
 handshake-2         top 64    GDS, sign-off   +66.0      0         +7.3      97 (adj.)  0 / 0   7,059
 handshake-2         top ECO   GDS, sign-off   +105.1     0         +6.3      -          0 / 0   6,018
+handshake-3         top 64    GDS, sign-off   +65.8      0         +6.5      97 (adj.)  0 / 0   7,127
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``top RB`` is the production top with the table read-back (``mpic_top_readback``), and its flow figures are
@@ -87,4 +88,6 @@ rows are the three tops laid out again for the handshake repair, in the working 
 ``handshake-1.rst``, with the picture of the base top in ``handshake-1.png``). The ``handshake-2`` rows are its
 second round: the production top with the ECO's hold margin at the symbol inputs, and the derivative's layout
 r13 on the mended RTL (*Handshake repair, second round*, ``handshake-2.rst``, with the picture of the r13 top in
-``handshake-2.png``).
+``handshake-2.png``). The ``handshake-3`` row is its third round, the derivative's r13 top laid out again
+with a hold margin at the symbol inputs (*Handshake repair, third round: the derivative's input hold*,
+``handshake-3.rst``, with the picture of the new top in ``handshake-3.png``).

@@ -14,20 +14,20 @@ mpic64_part,synth_cells,32287
 mpic64_part,timed_endpoints,24016
 mpic64_part,wire_length_um,229290
 mpic64_top,bench_line_gbd,64
-mpic64_top,cell_area_um2,7058.7
+mpic64_top,cell_area_um2,7127.07
 mpic64_top,core_area_um2,175227
 mpic64_top,die_area_um2,177305
 mpic64_top,excepted_endpoints,940
 mpic64_top,exceptions,7
-mpic64_top,hold_slack_ns,0.00725
+mpic64_top,hold_slack_ns,0.006536
 mpic64_top,max_delays_ns,7
-mpic64_top,own_power_mw,50.9699
+mpic64_top,own_power_mw,51.2002
 mpic64_top,period_ns,1
-mpic64_top,power_mw,350.17
-mpic64_top,setup_slack_ns,0.065978
+mpic64_top,power_mw,350.4
+mpic64_top,setup_slack_ns,0.06575
 mpic64_top,synth_cells,17990
 mpic64_top,timed_endpoints,37711
-mpic64_top,wire_length_um,1.26523e+06
+mpic64_top,wire_length_um,1.26781e+06
 mpic_part,bench_line_gbd,48
 mpic_part,cell_area_um2,4681.84
 mpic_part,core_area_um2,9430.34
