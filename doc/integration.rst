@@ -166,9 +166,10 @@ of the port budgets. The table below is from release 1.2's layouts. On the produ
 repair the same class of paths read -0.4 ps flat and +5.8 ps in the top's sign-off. The production ECO now
 repairs hold from the symbol inputs with a margin that covers this gap and the ECO timer's own error there
 (*Production revision*, section The ECO), and the production top reads +11.1 ps on these paths in its sign-off
-and +4.9 ps flat. The derivative's layout r13 has no such margin yet. Its top reads +8.8 ps on the same class of
-paths in its sign-off and -5.3 ps flat (``sym_in_x[35]`` into ``u_sym_in.g_slice[0].x_q[35]``), so flat timing
-of the derivative misses hold at the input bank at FF until its top is laid out with such a margin.
+and +4.9 ps flat. On the derivative's layout r13 flat timing reads these paths 14.2 ps harder than the top's
+sign-off, and the r13 top's routing stage repairs them with a margin of 20 ps above the 2 ps of every end (run
+record *Handshake repair, third round: the derivative's input hold*). Its top reads +23.7 ps on these paths in
+its sign-off, and flat hold of the derivative at FF is +6.5 ps.
 
 Hold at FF in func mode, in ps:
 

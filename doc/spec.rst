@@ -912,11 +912,12 @@ release 1.2 keeps the signed-off layout. The figures and the trial are in run re
 GBd derivative*, as the base of a later area-recovery job.
 
 That job is layout r13, which has been the derivative's default layout since the handshake repair (run records
-*Area and power recovery of the 64 GBd derivative* and *Handshake repair, second round*). Each partition copy
-places 41,316 cells and the top 71,774, so the die holds 402,302. The partition draws 19.4 mW of logic and clock
-on the workload, so a copy counts as 37.4 mW with its SRAMs, and it drops 0.32% on VDD and 0.44% on VSS. The top's
-sign-off, with 37.4 mW per copy, reads 350.2 mW for the whole die, 51.0 mW of it in the top's own cells, and a
-drop of 2.23% on VDD and 2.08% on VSS, so the two levels together drop 2.55% and 2.52% against 3%. These figures
+*Area and power recovery of the 64 GBd derivative*, *Handshake repair, second round* and *Handshake repair,
+third round: the derivative's input hold*). Each partition copy places 41,316 cells and the top 72,501, so the
+die holds 403,029. The partition draws 19.4 mW of logic and clock on the workload, so a copy counts as 37.4 mW
+with its SRAMs, and it drops 0.32% on VDD and 0.44% on VSS. The top's sign-off, with 37.4 mW per copy, reads
+350.4 mW for the whole die, 51.2 mW of it in the top's own cells, and a drop of 2.23% on VDD and 2.08% on VSS, so
+the two levels together drop 2.56% and 2.52% against 3%. These figures
 rest on the SRAMs' assumed 3 mW as well.
 
 Phase loop gain at 8 lanes
