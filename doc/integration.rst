@@ -166,10 +166,11 @@ of the port budgets. The table below is from release 1.2's layouts. On the produ
 repair the same class of paths read -0.4 ps flat and +5.8 ps in the top's sign-off. The production ECO now
 repairs hold from the symbol inputs with a margin that covers this gap and the ECO timer's own error there
 (*Production revision*, section The ECO), and the production top reads +11.1 ps on these paths in its sign-off
-and +4.9 ps flat. On the derivative's layout r13 flat timing reads these paths 14.2 ps harder than the top's
-sign-off, and the r13 top's routing stage repairs them with a margin of 20 ps above the 2 ps of every end (run
-record *Handshake repair, third round: the derivative's input hold*). Its top reads +23.7 ps on these paths in
-its sign-off, and flat hold of the derivative at FF is +6.5 ps.
+and +4.9 ps flat. On the derivative's layout r13 flat timing takes a register of partition P4 as the reference,
+whose clock arrives 14.9 ps before that of the top's reference at FF, and reads these paths harder by exactly
+that. The r13 top's routing stage repairs them with a margin of 20 ps above the 2 ps of every end (run record
+*Handshake repair, third round: the derivative's input hold*). Its top reads +23.7 ps on these paths in its
+sign-off, and flat hold of the derivative at FF is +6.5 ps.
 
 Hold at FF in func mode, in ps:
 

@@ -65,6 +65,28 @@ Setup at SS is +65.8 ps on the endpoint of the second round (``u_status.block_co
 top's own cells draw 51.2 mW on the workload, against 51.0 mW before, and the whole die 350.4 mW (estimates,
 with the SRAMs' assumed 3 mW).
 
+Split of the gap
+----------------
+
+The margin was derived before the gap was split. Afterwards we timed the new layout flat at FF in func mode once
+more and printed the reference register and its launch. Flat timing takes
+``g_part[4].u_part/front[6].lane.product_is[8]`` as the reference of the port budgets, and the top's sign-off
+takes ``u_block_timer.phase_q[4]``:
+
+.. code-block:: text
+
+   split: flat reference g_part[4].u_part/front[6].lane.product_is[8]$_DFF_P_/CLK
+   split: flat_ref worst symbol-input hold 8.85 ps at u_sym_in.g_slice[4].x_q[24]$_DFF_P_/D
+      1.68  312.90 ^ g_part[4].u_part/front[6].lane.product_is[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      1.83  327.77 ^ u_block_timer.phase_q[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+
+The flat reference's clock arrives 14.87 ps earlier, and the worst symbol-input hold reads +8.85 ps flat against
++23.72 ps in the top's sign-off at the same endpoint, 14.87 ps apart. So on this layout the whole gap is the
+reference register, as it was in release 1.2's r12 layouts at 7.8 ps. That it grew in r13 fits the r13
+partition's earlier mean clock arrival (run record *Area and power recovery of the 64 GBd derivative*), but
+that link was not measured. This timing session ran a copy of the flat timing check with these reports in place
+of its slack checks, and that copy is not part of the project.
+
 Own checks
 ----------
 
@@ -111,6 +133,6 @@ What was not run
 
 * No ``make signoff`` call from a clean checkout has judged the repair; every run above is one run in the
   working build.
-* The 14.2 ps gap between flat timing and the top's sign-off at the symbol inputs is covered by the margin, not
-  split into its causes.
+* The margin of 20 ps was set for a 14.2 ps gap, and the gap on the new layout is 14.9 ps. Flat hold at the
+  symbol inputs keeps 8.9 ps, so the margin holds.
 * The other configurations did not change in this round, and their runs of the earlier rounds stand.
