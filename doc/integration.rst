@@ -114,10 +114,10 @@ assumed SRAM power, so their arcs through the SRAMs are estimates. ``make`` also
 (``build/layout/LEVEL/`` for the base, ``build/layout/LEVEL_eco/`` for production) and the partition views that
 the top is built on (``build/views/`` and ``build/views_eco/``).
 
-After the handshake repair the 6-lane partitions' views are those of their releases. The 6-lane tops' views
-come from the layouts that the repair's RTL (commit 83fec19) gave with release 1.2's scripts, the production
-top's with the input hold margin of its ECO. The derivative's views come from its layout r13, the area and power
-recovery, which is the derivative's default from the repair on:
+Release 1.3 (commit 89780bf) carries the handshake repair. Its 6-lane partitions' views are those of release
+1.0. The 6-lane tops' views come from the layouts that the repair's RTL (commit 83fec19) gave with release 1.2's
+scripts, the production top's with the input hold margin of its ECO. The derivative's views come from its layout
+r13, the area and power recovery:
 
 =============================================== ========================= =================================
 views                                           layout                    source

@@ -62,6 +62,12 @@ handshake-2         part 64   GDS, sign-off   +32.0      0         +10.4     2 (
 handshake-2         top 64    GDS, sign-off   +66.0      0         +7.3      97 (adj.)  0 / 0   7,059
 handshake-2         top ECO   GDS, sign-off   +105.1     0         +6.3      -          0 / 0   6,018
 handshake-3         top 64    GDS, sign-off   +65.8      0         +6.5      97 (adj.)  0 / 0   7,127
+signoff-6           part      GDS, release    +85.6      0         +13.9     0          0 / 0   4,682
+signoff-6           top       GDS, release    +105.1     0         +10.7     61 (adj.)  0 / 0   5,991
+signoff-6           part ECO  GDS, release    +85.6      0         +8.9      0          0 / 0   4,682
+signoff-6           top RB    GDS, release    +98.3      0         +5.1      -          0 / 0   6,068
+signoff-6           part 64   GDS, release    +32.0      0         +10.4     2 (adj.)   0 / 0   5,708
+signoff-6           top 64    GDS, release    +65.8      0         +6.5      97 (adj.)  0 / 0   7,127
 =================== ========= =============== ========== ========= ========= ========== ======= ============
 
 ``top RB`` is the production top with the table read-back (``mpic_top_readback``), and its flow figures are
@@ -77,12 +83,13 @@ r13 top with its cut setup repair (*Area and power recovery of the 64 GBd deriva
 failed, since ``signoff.csv`` then held release 1.2's figures. ``signoff.csv`` holds the figures of the whole
 sign-off run that recorded each configuration, written by ``signoff run --record``: ``mpic_part`` and
 ``mpic_part_eco`` from *Sign-off from a clean checkout*, ``mpic_top`` from *Handshake repair*, and
-``mpic_top_readback``, ``mpic_top_eco``, ``mpic64_part`` and ``mpic64_top`` (layout r13) from *Handshake repair, second
-round*. *Release 1.2 call from a clean checkout* (``signoff-5``) found the figures of release 1.2 again for all six
-configurations. ``routed.sha256`` holds the digests of the routed DEF and netlist of every level and revision,
+``mpic_top_readback``, ``mpic_top_eco`` and ``mpic64_part`` (layout r13) from *Handshake repair, second
+round*, and ``mpic64_top`` (layout r13) from *Handshake repair, third round: the derivative's input hold*. *Release 1.2 call from a clean checkout* (``signoff-5``) found the figures of release 1.2 again for all six
+configurations. *Release 1.3 call from a clean checkout* (``signoff-6``) found the recorded figures again for all six
+configurations after the handshake repair. ``routed.sha256`` holds the digests of the routed DEF and netlist of every level and revision,
 both derivative layouts included, written by ``make routed-digests``. The bench's mutant and coverage results are in ``mutants-1.rst`` and ``mutants-2.rst``, the read-back's
 ECO in ``readback-1.rst``, and the 64 GBd derivative's bench at 8 lanes in ``bench64-1.rst``, its first pass in ``derivative-1.rst``,
-its repair cells in ``derivative-2.rst``, the release 1.2 call in ``signoff-5.rst``, and its area and power
+its repair cells in ``derivative-2.rst``, the release 1.2 call in ``signoff-5.rst``, the release 1.3 call in ``signoff-6.rst``, and its area and power
 recovery in ``derivative-3.rst``, with the picture of the r13 top in ``derivative-3.png``. The ``handshake-1``
 rows are the three tops laid out again for the handshake repair, in the working build (*Handshake repair*,
 ``handshake-1.rst``, with the picture of the base top in ``handshake-1.png``). The ``handshake-2`` rows are its
